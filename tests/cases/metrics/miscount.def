@@ -1,0 +1,20 @@
+# ============================================================================
+# miscount.def
+# A section that declares more components than it holds
+# ============================================================================
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN miscount ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2160 1620 ) ;
+ROW ROW_0 asap7sc7p5t 540 540 N DO 20 BY 1 STEP 54 0 ;
+COMPONENTS 3 ;
+    - buffer BUFx2_ASAP7_75t_R + PLACED ( 540 540 ) N ;
+    - inverter INVx1_ASAP7_75t_R + PLACED ( 810 540 ) N ;
+END COMPONENTS
+PINS 0 ;
+END PINS
+NETS 0 ;
+END NETS
+END DESIGN

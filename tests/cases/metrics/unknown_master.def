@@ -1,0 +1,21 @@
+# ============================================================================
+# unknown_master.def
+# A cell whose master no LEF defines
+# ============================================================================
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN unknown_master ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2160 1620 ) ;
+ROW ROW_0 asap7sc7p5t 540 540 N DO 20 BY 1 STEP 54 0 ;
+COMPONENTS 2 ;
+    - buffer BUFx2_ASAP7_75t_R + PLACED ( 540 540 ) N ;
+    - delay DLYx9_NO_SUCH_CELL + PLACED ( 810 540 ) N ;
+END COMPONENTS
+PINS 0 ;
+END PINS
+NETS 1 ;
+    - link ( buffer Y ) ( delay A ) + USE SIGNAL ;
+END NETS
+END DESIGN
