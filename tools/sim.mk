@@ -1,6 +1,6 @@
 # ============================================================================
 # sim.mk
-# Four-state simulation of the top after reset
+# Four-state reset and scan shift checks
 # ============================================================================
 
 POPPY ?= poppy
@@ -30,3 +30,114 @@ xcheck: $(XCHECK_BUILD)/files.f
 xcheck-case: $(XCHECK_BUILD)/files.f
 	! ( $(XCHECK_RUN) +no_reset > $(XCHECK_BUILD)/case.log 2>&1 )
 	grep "^XCHECK FAIL" $(XCHECK_BUILD)/case.log
+
+# ============================================================================
+# Scan shift on the routed netlists
+# ============================================================================
+
+SCAN_SHIFT_BUILD        = $(BUILD_DIR)/scan_shift
+SCAN_SHIFT_PORT_NETLIST ?= $(BUILD_DIR)/swc_port/results/asap7/swc_port/base/6_final.v
+SCAN_SHIFT_PORT_RECORD  ?= $(BUILD_DIR)/swc_port/reports/asap7/swc_port/base/scan_chains.txt
+SCAN_SHIFT_TOP_NETLIST  ?= $(BUILD_DIR)/swc_top/results/asap7/swc_top/base/6_final.v
+SCAN_SHIFT_TOP_RECORD   ?= $(BUILD_DIR)/swc_top/reports/asap7/swc_top/base/scan_chains.txt
+SCAN_SHIFT_THREADS      ?= 4
+SCAN_SHIFT_SEED         ?= 1
+
+SCAN_SHIFT_BENCH  = $(PROJECT_ROOT)/tests/scan/swc_scan_tb.sv
+SCAN_SHIFT_MACROS = $(PROJECT_ROOT)/sim/macros/fakeram_256x64.v $(PROJECT_ROOT)/sim/macros/fakeregfile_64x64.v
+SCAN_SHIFT_MODELS = $(PYTHON) $(PROJECT_ROOT)/tests/scan/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell
+SCAN_SHIFT_TRACER = $(PYTHON) $(PROJECT_ROOT)/tests/scan/scan_chains.py
+SCAN_SHIFT_BREAK  = $(PYTHON) $(PROJECT_ROOT)/tests/cases/scan_shift/break_chain.py
+SCAN_SHIFT_SIM    = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(SCAN_SHIFT_THREADS) \
+  --build-threads $(SCAN_SHIFT_THREADS) --seed $(SCAN_SHIFT_SEED) --top swc_scan_tb
+
+# Models, chain list and file list of one run. Arguments: folder, netlists
+# (the partition first), tracer options.
+define scan_shift_prepare
+	rm -rf $(1) && mkdir -p $(1)
+	$(SCAN_SHIFT_MODELS) --out $(1)/cells $(foreach netlist,$(2),--netlist $(netlist))
+	$(SCAN_SHIFT_TRACER) $(3) --models $(1)/cells/*.v $(SCAN_SHIFT_MACROS) --out $(1)/scan_chains.svh
+	( cat $(1)/cells/cells.f; for model in $(SCAN_SHIFT_MACROS); do echo "-v $$model"; done; \
+	  for netlist in $(2); do echo $$netlist; done ) > $(1)/files.f
+endef
+
+# The run itself, with its wall time at the end of the log. Arguments:
+# folder, simulator options.
+scan_shift_sim = cd $(PROJECT_ROOT) && start=$$(date +%s%N); \
+  $(SCAN_SHIFT_SIM) -f $(1)/files.f +incdir+$(1) $(2) $(SCAN_SHIFT_BENCH) > $(1)/scan_shift.log 2>&1; \
+  status=$$?; echo "wall time $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(1)/scan_shift.log; \
+  test $$status -eq 0
+
+SCAN_SHIFT_PORT_TRACE = --netlist $(SCAN_SHIFT_PORT_NETLIST) --record $(SCAN_SHIFT_PORT_RECORD)
+SCAN_SHIFT_TOP_TRACE  = --netlist $(SCAN_SHIFT_TOP_NETLIST) --record $(SCAN_SHIFT_TOP_RECORD) \
+  --partition $(SCAN_SHIFT_PORT_NETLIST) --partition-record $(SCAN_SHIFT_PORT_RECORD)
+
+# A shifted sequence must return at every scan output after exactly the
+# recorded number of flops, with the polarity of the chain's links.
+.PHONY: scan-shift-port scan-shift-top scan-shift-case
+scan-shift-port:
+	$(call scan_shift_prepare,$(SCAN_SHIFT_BUILD)/port,$(SCAN_SHIFT_PORT_NETLIST),$(SCAN_SHIFT_PORT_TRACE))
+	$(call scan_shift_sim,$(SCAN_SHIFT_BUILD)/port,) || (tail -20 $(SCAN_SHIFT_BUILD)/port/scan_shift.log; exit 1)
+	grep "^SCAN PASS" $(SCAN_SHIFT_BUILD)/port/scan_shift.log
+
+scan-shift-top:
+	$(call scan_shift_prepare,$(SCAN_SHIFT_BUILD)/top,$(SCAN_SHIFT_PORT_NETLIST) $(SCAN_SHIFT_TOP_NETLIST),\
+	  $(SCAN_SHIFT_TOP_TRACE))
+	$(call scan_shift_sim,$(SCAN_SHIFT_BUILD)/top,+define+SCAN_TOP) \
+	  || (tail -20 $(SCAN_SHIFT_BUILD)/top/scan_shift.log; exit 1)
+	grep "^SCAN PASS" $(SCAN_SHIFT_BUILD)/top/scan_shift.log
+
+# Each broken netlist or record must fail with the lines that its generator
+# expects, and a missing netlist must stop the run. The exchanged flops shift
+# correctly under the one test clock, so only the clock trace can fail that
+# case.
+SCAN_SHIFT_CASE = $(SCAN_SHIFT_BUILD)/case
+
+# Arguments: folder, file of expected lines.
+scan_shift_expect = test -s $(2) && while read -r expected; do \
+    grep -qE -- "$$expected" $(1)/scan_shift.log || { echo "not reported: $$expected"; exit 1; }; \
+  done < $(2)
+
+# A broken partition netlist. Arguments: name, generator options.
+define scan_shift_port_case
+	$(SCAN_SHIFT_BREAK) $(2) --record $(SCAN_SHIFT_PORT_RECORD) --expect $(SCAN_SHIFT_CASE)/$(1).expected \
+	  $(SCAN_SHIFT_PORT_NETLIST) $(SCAN_SHIFT_CASE)/$(1).v
+	$(call scan_shift_prepare,$(SCAN_SHIFT_CASE)/$(1),$(SCAN_SHIFT_CASE)/$(1).v,\
+	  --netlist $(SCAN_SHIFT_CASE)/$(1).v --record $(SCAN_SHIFT_PORT_RECORD))
+	! ( $(call scan_shift_sim,$(SCAN_SHIFT_CASE)/$(1),) )
+	$(call scan_shift_expect,$(SCAN_SHIFT_CASE)/$(1),$(SCAN_SHIFT_CASE)/$(1).expected)
+endef
+
+scan-shift-case:
+	rm -rf $(SCAN_SHIFT_CASE) && mkdir -p $(SCAN_SHIFT_CASE)
+	$(call scan_shift_port_case,swap,swap --chain 1 --chain 3)
+	$(call scan_shift_port_case,cut,cut --chain 2)
+	$(call scan_shift_port_case,bypass,bypass --chain 4)
+	$(call scan_shift_port_case,exchange,exchange --chain 0 --chain 2)
+
+	# Record one flop longer than chain 5
+	$(SCAN_SHIFT_BREAK) miscount --chain 5 --record $(SCAN_SHIFT_PORT_RECORD) \
+	  --expect $(SCAN_SHIFT_CASE)/miscount.expected $(SCAN_SHIFT_PORT_RECORD) $(SCAN_SHIFT_CASE)/miscount.txt
+	$(call scan_shift_prepare,$(SCAN_SHIFT_CASE)/miscount,$(SCAN_SHIFT_PORT_NETLIST),\
+	  --netlist $(SCAN_SHIFT_PORT_NETLIST) --record $(SCAN_SHIFT_CASE)/miscount.txt)
+	! ( $(call scan_shift_sim,$(SCAN_SHIFT_CASE)/miscount,) )
+	$(call scan_shift_expect,$(SCAN_SHIFT_CASE)/miscount,$(SCAN_SHIFT_CASE)/miscount.expected)
+
+	# Chains 1 and 2 of u_port0 crossed at the partition's pins
+	$(SCAN_SHIFT_BREAK) cross --instance u_port0 --chain 1 --chain 2 --record $(SCAN_SHIFT_PORT_RECORD) \
+	  --expect $(SCAN_SHIFT_CASE)/cross.expected $(SCAN_SHIFT_TOP_NETLIST) $(SCAN_SHIFT_CASE)/cross.v
+	$(call scan_shift_prepare,$(SCAN_SHIFT_CASE)/cross,$(SCAN_SHIFT_PORT_NETLIST) $(SCAN_SHIFT_CASE)/cross.v,\
+	  $(subst $(SCAN_SHIFT_TOP_NETLIST),$(SCAN_SHIFT_CASE)/cross.v,$(SCAN_SHIFT_TOP_TRACE)))
+	! ( $(call scan_shift_sim,$(SCAN_SHIFT_CASE)/cross,+define+SCAN_TOP) )
+	$(call scan_shift_expect,$(SCAN_SHIFT_CASE)/cross,$(SCAN_SHIFT_CASE)/cross.expected)
+
+	# Opposite polarity expected on chain 3
+	$(call scan_shift_prepare,$(SCAN_SHIFT_CASE)/polarity,$(SCAN_SHIFT_PORT_NETLIST),$(SCAN_SHIFT_PORT_TRACE))
+	! ( $(call scan_shift_sim,$(SCAN_SHIFT_CASE)/polarity,+flip_polarity=3) )
+	grep -E "^CHAIN FAIL 3 .*returns after [0-9]+ flops but [a-z-]+, where the netlist gives" \
+	  $(SCAN_SHIFT_CASE)/polarity/scan_shift.log
+
+	# Missing netlist
+	! $(SCAN_SHIFT_TRACER) --netlist $(SCAN_SHIFT_CASE)/absent.v --record $(SCAN_SHIFT_PORT_RECORD) \
+	  --models $(SCAN_SHIFT_MACROS) --out $(SCAN_SHIFT_CASE)/absent.svh 2> $(SCAN_SHIFT_CASE)/absent.log
+	grep "missing netlist" $(SCAN_SHIFT_CASE)/absent.log
