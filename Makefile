@@ -18,6 +18,7 @@ include $(PROJECT_ROOT)/tools/flow.mk
 include $(PROJECT_ROOT)/tools/sim.mk
 include $(PROJECT_ROOT)/flow/port.mk
 include $(PROJECT_ROOT)/flow/top.mk
+include $(PROJECT_ROOT)/flow/flat.mk
 include $(PROJECT_ROOT)/flow/metrics.mk
 
 # ----------------------------------------------------------------------------
