@@ -60,11 +60,28 @@ set_timing_derate -late  -cell_delay 1.10 $memories
 # ----------------------------------------------------------------------------
 # Core interfaces (clk_core0 to clk_core7)
 # ----------------------------------------------------------------------------
+# The registers of clk_coreN stand inside partition N. Where the partition
+# is read as a timing view, they are hidden and at_mean_arrival would count
+# from the ideal edge, which asks for 400 ps of hold delay on every core
+# input and costs that much setup once the design is timed flat. The
+# arrival at the partition's clk_core pin is the reference there instead;
+# it leaves out the partition's own insertion (115 to 230 ps), which only
+# tightens hold. Read flat, the registers are seen and the mean serves.
+proc core_reference {clock core} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  if {[llength [get_lib_cells -quiet */swc_port]]} {
+    return [list -clock $clock -reference_pin [get_pins u_port$core/clk_core]]
+  }
+  return [at_mean_arrival $clock]
+}
+
 foreach core $cores {
   set core_inputs  [get_ports "c${core}_desc_valid c${core}_desc[*] c${core}_data_ready"]
   set core_outputs [get_ports "c${core}_desc_ready c${core}_data_valid c${core}_data[*] c${core}_data_last c${core}_data_error c${core}_area_ready[*]"]
 
-  set outside [at_mean_arrival clk_core$core]
+  set outside [core_reference clk_core$core $core]
   set_input_delay  {*}$outside -max  800 $core_inputs
   set_input_delay  {*}$outside -min   50 $core_inputs
   set_output_delay {*}$outside -max  800 $core_outputs
@@ -145,32 +162,38 @@ set_false_path -hold -from $reset_inputs
 # Chain ends carry no function here but keep a bound on the clock of their
 # chain. Their budget is 500 ps, not the cores' 800 ps, because the ends of
 # the partitions' chains pass through the top from the partition's own
-# output register and the 200 ps left by 800 ps is the partition's share. Partition N shifts its clk_coreN flops on chain 6N and its clk_swc
-# flops on chains 6N+1 to 6N+5; the top's own chains 48 to 55 are bounded on
-# clk_swc, and those of clk_noc and hclk fall under the crossing bounds.
-foreach core $cores {
-  set core_chain_in  [get_ports "scan_in\[[expr {6 * $core}]\]"]
-  set core_chain_out [get_ports "scan_out\[[expr {6 * $core}]\]"]
-  set outside [at_mean_arrival clk_core$core]
-  set_input_delay  {*}$outside -max  500 $core_chain_in
-  set_input_delay  {*}$outside -min   50 $core_chain_in
-  set_output_delay {*}$outside -max  500 $core_chain_out
-  set_output_delay {*}$outside -min  -50 $core_chain_out
+# output register and the 200 ps left by 800 ps is the partition's share.
+# Partition N shifts its clk_coreN flops on chain 6N and its clk_swc flops
+# on chains 6N+1 to 6N+5. The top's own chains are 48 on clk_noc, 49 to 54
+# on clk_swc and 55 on hclk.
+set chain_clocks [dict create 48 clk_noc 55 hclk]
+for {set bit 0} {$bit < 56} {incr bit} {
+  if {$bit < 48 && $bit % 6 == 0} {
+    set core [expr {$bit / 6}]
+    set outside [core_reference clk_core$core $core]
+    set_input_delay  {*}$outside -max  500 [get_ports "scan_in\[$bit\]"]
+    set_input_delay  {*}$outside -min   50 [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$outside -max  500 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$outside -min  -50 [get_ports "scan_out\[$bit\]"]
+    continue
+  }
+  set chain_clock clk_swc
+  if {[dict exists $chain_clocks $bit]} {
+    set chain_clock [dict get $chain_clocks $bit]
+  }
+  dict lappend chain_ins  $chain_clock {*}[get_ports "scan_in\[$bit\]"]
+  dict lappend chain_outs $chain_clock {*}[get_ports "scan_out\[$bit\]"]
 }
 
-set swc_chain_ins  {}
-set swc_chain_outs {}
-for {set bit 0} {$bit < 56} {incr bit} {
-  if {$bit < 48 && $bit % 6 == 0} continue
-  lappend swc_chain_ins  {*}[get_ports "scan_in\[$bit\]"]
-  lappend swc_chain_outs {*}[get_ports "scan_out\[$bit\]"]
+dict for {chain_clock ports} $chain_ins {
+  set outside [at_mean_arrival $chain_clock]
+  set_input_delay  {*}$outside -max  500 $ports
+  set_input_delay  {*}$outside -min   50 $ports
+  set_output_delay {*}$outside -max  500 [dict get $chain_outs $chain_clock]
+  set_output_delay {*}$outside -min  -50 [dict get $chain_outs $chain_clock]
 }
 
 set outside [at_mean_arrival clk_swc]
-set_input_delay  {*}$outside -max  500 $swc_chain_ins
-set_input_delay  {*}$outside -min   50 $swc_chain_ins
-set_output_delay {*}$outside -max  500 $swc_chain_outs
-set_output_delay {*}$outside -min  -50 $swc_chain_outs
 
 # scan_en is static in both modes. The layout flow times it as a clk_swc
 # input to size its buffer tree; 200 ps leaves the partitions' own 245 ps of
