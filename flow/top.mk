@@ -21,6 +21,7 @@ TOP_UNITS ?= swc_pkg swc_reset_sync swc_clock_gate swc_sync swc_sram_256x64 swc_
              swc_ahb_regs swc_top
 swc_top_RTL ?= $(foreach unit,$(TOP_UNITS),$(PROJECT_ROOT)/rtl/$(unit).sv)
 swc_top_SDC  = $(PROJECT_ROOT)/constraints/swc_top/func.sdc
+TOP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/swc_top/shift.sdc
 
 TOP_BUILD    = $(BUILD_DIR)/swc_top
 TOP_NETLIST  = $(TOP_BUILD)/synth/swc_top.v
@@ -173,23 +174,23 @@ TOP_PORT_GDS ?= $(BUILD_DIR)/swc_port/final/swc_port.gds
 TOP_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/swc_top/config.mk DONT_USE_CELLS="$(TOP_DONT_USE)" \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(NUM_CORES) \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(swc_top_SDC) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(swc_top_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
   TOP_PORT_LEF=$(PORT_FINAL_VIEWS)/swc_port.lef TOP_PORT_SLOW_LIB=$(PORT_FINAL_VIEWS)/swc_port_slow.lib \
   TOP_PORT_FAST_LIB=$(PORT_FINAL_VIEWS)/swc_port_fast.lib TOP_MACRO_FAST_LIBS="$(TOP_MACRO_FAST_LIBS)" \
   TOP_PORT_GDS=$(TOP_PORT_GDS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/1_synth.odb \
   -o $(TOP_RESULTS)/2_floorplan.odb -o $(TOP_RESULTS)/3_place.odb -o $(TOP_RESULTS)/3_place.sdc
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PORT_FINAL_VIEWS)/swc_port.lef \
-                          $(PROJECT_ROOT)/flow/swc_top/pre_cts.tcl $(PROJECT_ROOT)/flow/swc_top/post_cts.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PORT_FINAL_VIEWS)/swc_port.lef $(TOP_SHIFT_SDC) \
+                          $(foreach file,pre_cts.tcl post_cts.tcl replica.tcl shift_hold.tcl,$(PROJECT_ROOT)/flow/swc_top/$(file))
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_ROUTE_FLOW) cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/swc_top/post_grt.tcl
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_ROUTE_FLOW) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(PROJECT_ROOT)/flow/swc_top/post_drt.tcl
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
 	$(TOP_ROUTE_FLOW) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc \
 	  -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc route

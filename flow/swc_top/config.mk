@@ -81,10 +81,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # budget. Repair after placement buffers what timing needs.
 export GPL_KEEP_OVERFLOW      = 0
 
-# Core pins run straight through the pin strip, which has no rows, onto the
-# partitions' pins. A port buffer would land on the far side of the
-# partition, so none is added.
-export DONT_BUFFER_PORTS      = 1
+# Every port gets a buffer. Those of the core pins stand in the rows of the
+# pin strip, between the die edge and the partition pin that they serve.
+export DONT_BUFFER_PORTS      = 0
+export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_R
 
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
 
@@ -99,13 +99,25 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SWC_SDC_FILE           = $(TOP_SDC)
-export CLOCK_MATCH_PS         = 10
-export CLOCK_MATCH_CELL       = BUFx2_ASAP7_75t_R
+export SWC_SHIFT_SDC_FILE     = $(TOP_SHIFT_SDC)
+export CLOCK_MATCH_PS             = 10
+export CLOCK_REPLICA_AIM_PS         = 12
+export CLOCK_REPLICA_TOLERANCE_PS   = 3
+export CLOCK_MATCH_CELL           = BUFx2_ASAP7_75t_R
 
 # Sign-off times one corner a session; the flow loads both, which moves
 # hold at the fast corner by a few ps.
 export HOLD_SLACK_MARGIN      = 5
 export TNS_END_PERCENT        = 100
+
+# Shift-mode hold is repaired after the tree (shift_hold.tcl) and again on
+# the routed layout's extracted wires (post_drt.tcl), where the replicas are
+# trimmed too. The global route's estimate reads the clock trees too slow to
+# judge either.
+export SHIFT_HOLD_SLACK_MARGIN  = 8
+export SHIFT_ROUTED_HOLD_MARGIN = 3
+export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/post_grt.tcl
+export POST_DETAIL_ROUTE_TCL    = $(TOP_FLOW_DIR)/post_drt.tcl
 
 # ----------------------------------------------------------------------------
 # Final

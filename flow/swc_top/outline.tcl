@@ -9,7 +9,8 @@
 # ----------------------------------------------------------------------------
 # Margins and channels
 # ----------------------------------------------------------------------------
-set pin_strip        2.16   ;# die edge to a partition's outer edge, no rows
+set pin_strip        4.32   ;# die edge to a partition's outer edge
+set core_margin      0.54   ;# die edge to the first row, north and south
 set side_margin      0.864  ;# west and east die edge to the core
 set port_channel     4.0    ;# least gap between partitions
 set register_strip   10.0   ;# least gap from a partition to its bank row
@@ -64,5 +65,5 @@ set fifo_low_y       [snap_down [expr {$xbar_middle - $fifo_gap / 2 - $fifo_heig
 set fifo_high_y      [snap_up [expr {$xbar_middle + $fifo_gap / 2}] $y_grid]
 
 set die_area         [list 0 0 $die_width $die_height]
-set core_area        [list $side_margin $pin_strip \
-                       [expr {$die_width - $side_margin}] [expr {$die_height - $pin_strip}]]
+set core_area        [list $side_margin $core_margin \
+                       [expr {$die_width - $side_margin}] [expr {$die_height - $core_margin}]]

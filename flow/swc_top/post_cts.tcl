@@ -74,40 +74,75 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Matched roots
+# Replica branches of clk_coreN
 # ----------------------------------------------------------------------------
-# All clocks run as one in shift mode, and the partitions take clk_coreN
-# and clk_swc as arriving together. Each short root gets buffers until it
-# is within CLOCK_MATCH_PS at the slow corner: clk_coreN of clk_swc at its
-# partition's pins, clk_noc and hclk of clk_swc's mean at the registers.
-proc match_root {port location early} {
-  for {set added 0} {$added < 40} {incr added} {
-    if {[eval $early] <= $::env(CLOCK_MATCH_PS)} break
-    insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $::env(CLOCK_MATCH_CELL) \
-      -location $location -buffer_name ${port}_match -net_name ${port}_match
-    estimate_parasitics -placement
-  }
-  puts "clock match: $port $added buffers, [format %.1f [eval $early]] ps early"
-}
+source $::env(TOP_FLOW_DIR)/replica.tcl
 
-proc pin_location {pin} {
-  lassign [$pin getAvgXY] found x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
-}
-
+set plans [dict create]
+set replicas [dict create]
 foreach inst [get_cells -filter "ref_name == swc_port"] {
-  set name [get_full_name $inst]
-  set port clk_core[string index $name end]
-  match_root $port [pin_location [$block findITerm $name/clk_swc]] \
-    "expr {\[get_property \[get_pins $name/clk_swc\] arrival_max_rise\] -
-           \[get_property \[get_pins $name/clk_core\] arrival_max_rise\]}"
+  set partition [get_full_name $inst]
+  set port clk_core[string index $partition end]
+  set plan [replica_plan $partition]
+  dict set plans $partition $plan
+
+  # Cells go in from the partition pin back to the port.
+  set location [list [lindex [dict get $plan pin_xy] 0] [dict get $plan row_y]]
+  foreach master [lreverse [dict get $plan masters]] {
+    insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $master \
+      -location $location -buffer_name ${port}_replica -net_name ${port}_replica
+  }
+  dict set replicas $partition [replica_cells $partition]
 }
+replica_fit $plans $replicas {estimate_parasitics -placement}
+
+# ----------------------------------------------------------------------------
+# Matched roots of clk_noc and hclk
+# ----------------------------------------------------------------------------
+# All clocks run as one in shift mode. The short roots get buffers beside
+# their pins until their mean register arrival at the slow corner is within
+# CLOCK_MATCH_PS of clk_swc's.
 foreach clock {clk_noc hclk} {
   lassign [[$block findBTerm $clock] getFirstPinLocation] found x y
-  match_root $clock [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    "expr {\[mean_clock_arrival clk_swc slow\] - \[mean_clock_arrival $clock slow\]}"
+  for {set added 0} {$added < 40} {incr added} {
+    set early [expr {[mean_clock_arrival clk_swc slow] - [mean_clock_arrival $clock slow]}]
+    if {$early <= $::env(CLOCK_MATCH_PS)} break
+    insert_buffer -net [get_nets -of_objects [get_ports $clock]] -buffer_cell $::env(CLOCK_MATCH_CELL) \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${clock}_match -net_name ${clock}_match
+    estimate_parasitics -placement
+  }
+  puts "clock match: $clock $added buffers, [format %.1f $early] ps early"
 }
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Scan stitching comes after the ports are buffered, so the top's own chain
+# ends can meet their ports with no buffer between.
+set clock_ports [lmap port [get_ports {clk_swc clk_noc hclk clk_core*}] {get_full_name $port}]
+set added 0
+foreach port [all_inputs] {
+  if {[get_full_name $port] in $clock_ports} continue
+  set net [get_nets -of_objects $port]
+  set loads [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+  if {[llength $loads] && ![string match BUF* [get_property [lindex $loads 0] ref_name]]} {
+    insert_buffer -net $net -buffer_cell $::env(PORT_BUFFER_CELL) -location [micron_location [$block findBTerm [get_full_name $port]]] \
+      -buffer_name port_buffer -net_name port_buffer
+    incr added
+  }
+}
+foreach port [all_outputs] {
+  set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  if {[llength $driver] == 1 && ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    insert_buffer -load_pins $port -buffer_cell $::env(PORT_BUFFER_CELL) -location [micron_location [$block findBTerm [get_full_name $port]]] \
+      -buffer_name port_buffer -net_name port_buffer
+    incr added
+  }
+}
+puts "port buffers after the tree: $added"
 detailed_placement
 estimate_parasitics -placement
 
@@ -119,5 +154,13 @@ report_worst_slack -min
 
 repair_timing_helper
 
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold
+# ----------------------------------------------------------------------------
+set ::shift_hold_parasitics -placement
+source $::env(TOP_FLOW_DIR)/shift_hold.tcl
 detailed_placement
 check_placement -verbose

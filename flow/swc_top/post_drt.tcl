@@ -1,0 +1,194 @@
+# ============================================================================
+# post_drt.tcl
+# Replica trim and shift-mode hold on extracted wires
+# ============================================================================
+
+# The global route's estimate reads the clk_swc tree about 55 ps slow and the
+# replicas about 40 ps slow against the extracted wires (top_route_04), so
+# the replicas come out some 20 ps late. Here, on the routed layout, they
+# are trimmed against extracted parasitics and shift-mode hold is repaired,
+# each as an ECO: only the cells that it moves or adds are legalized, and
+# only their nets are routed again.
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_DIR)/replica.tcl
+set block [ord::get_db_block]
+
+# The extraction reaches the timer only through a SPEF, read for each corner.
+proc extract_wires {} {
+  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}
+
+set next [dict create]
+
+# Every instance but the given ones is locked while the design is legalized.
+proc legalize_only {moved} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc touched_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc route_again {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+
+# ----------------------------------------------------------------------------
+# Replica trim
+# ----------------------------------------------------------------------------
+# The first step of each replica's wire factor takes the placement
+# estimate's slope. Later steps take the slope that the extracted wires
+# showed, held within 0.7 to 3 times the estimate, since a rerouted wire can
+# move the gap by a few ps on its own. Each step is at most 0.2, for at most
+# three rounds, each legalized and routed.
+
+# Present factor, from the cells' places
+proc present_scale {plan replica} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set total 0.0
+  set x [lindex [dict get $plan pin_xy] 0]
+  foreach cell $replica {
+    lassign [$cell getLocation] cell_x cell_y
+    set cell_x [expr {double($cell_x) / $dbu}]
+    set total [expr {$total + abs($cell_x - $x)}]
+    set x $cell_x
+  }
+  set planned [tcl::mathop::+ {*}[lrange [dict get $plan lengths] 1 end]]
+  expr {$total / $planned}
+}
+
+extract_wires
+set plans [dict create]
+set replicas [dict create]
+set slopes [dict create]
+foreach inst [get_cells -filter "ref_name == swc_port"] {
+  set partition [get_full_name $inst]
+  dict set plans $partition [replica_plan $partition]
+  dict set replicas $partition [replica_cells $partition]
+  dict set gaps $partition [replica_gap $partition]
+  dict set scales $partition [present_scale [dict get $plans $partition] [dict get $replicas $partition]]
+  puts [format "clock replica: %s extracted, clk_core %.1f ps after clk_swc" $partition [dict get $gaps $partition]]
+}
+
+foreach partition [dict keys $plans] {
+  set plan [dict get $plans $partition]
+  set replica [dict get $replicas $partition]
+  set homes [lmap cell $replica {$cell getLocation}]
+  set scale [dict get $scales $partition]
+  replica_place $plan $replica [expr {$scale + 0.1}]
+  estimate_parasitics -placement
+  set upper [replica_gap $partition]
+  replica_place $plan $replica $scale
+  estimate_parasitics -placement
+  dict set slopes $partition [expr {($upper - [replica_gap $partition]) / 0.1}]
+  dict set estimates $partition [dict get $slopes $partition]
+  foreach cell $replica home $homes {
+    $cell setLocation {*}$home
+  }
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set moved {}
+  global_route -start_incremental
+  foreach partition [dict keys $plans] {
+    set miss [expr {[dict get $gaps $partition] - $::env(CLOCK_REPLICA_AIM_PS)}]
+    set slope [dict get $slopes $partition]
+    if {abs($miss) <= $::env(CLOCK_REPLICA_TOLERANCE_PS) || $slope <= 0} continue
+    set scale [dict get $scales $partition]
+    set step [expr {max(-0.2, min(0.2, -$miss / $slope))}]
+    set target [expr {min(2.5, max(0.2, $scale + $step))}]
+    replica_place [dict get $plans $partition] [dict get $replicas $partition] $target
+    lappend moved {*}[dict get $replicas $partition]
+    dict set next $partition $target
+    puts [format "clock replica: %s round %d, wires x%.2f to x%.2f" $partition $round $scale $target]
+  }
+  if {![llength $moved]} {
+    global_route -end_incremental
+    break
+  }
+  legalize_only $moved
+  route_again [touched_nets $moved]
+  extract_wires
+  foreach partition [dict keys $next] {
+    set scale [present_scale [dict get $plans $partition] [dict get $replicas $partition]]
+    set gap [replica_gap $partition]
+    set change [expr {$scale - [dict get $scales $partition]}]
+    if {abs($change) > 0.02} {
+      set measured [expr {($gap - [dict get $gaps $partition]) / $change}]
+      set estimated [dict get $estimates $partition]
+      dict set slopes $partition [expr {max(0.7 * $estimated, min(3.0 * $estimated, $measured))}]
+    }
+    dict set scales $partition $scale
+    dict set gaps $partition $gap
+  }
+  set next [dict create]
+}
+foreach partition [dict keys $plans] {
+  puts [format "clock replica: %s trimmed, clk_core %.1f ps after clk_swc" $partition [dict get $gaps $partition]]
+}
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold
+# ----------------------------------------------------------------------------
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+delete_clock [all_clocks]
+read_sdc $::env(SWC_SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(SHIFT_ROUTED_HOLD_MARGIN) -max_buffer_percent 5
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "shift hold: [llength $changed] cells added or resized"
+legalize_only $changed
+route_again [touched_nets $changed]
+
+extract_wires
+report_worst_slack -min
+delete_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+read_sdc $::env(SWC_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
