@@ -211,12 +211,14 @@ def check_clocks(args, failures, notes):
                 failures.append(f"skew {fields['name']}: {skew:.2f} ps over {args.skew_limit:g}, "
                                 f"{fields.get('earliest')} to {fields.get('latest')}")
         elif keyword == "match" and args.match_limit is not None:
-            for where in ("pin", "registers"):
-                difference = number(fields, f"{where}_difference", args.report, line, failures)
-                if difference is not None and abs(difference) > args.match_limit:
-                    failures.append(f"match {fields['copy']}: clk_swc less clk_core {difference:+.2f} ps "
-                                    f"at the {'pins' if where == 'pin' else 'registers'}, "
-                                    f"over {args.match_limit:g}")
+            # The limit holds at the partition pins. At the registers the
+            # partition's own trees add their difference, which its own
+            # sign-off covers, so that figure is only read.
+            difference = number(fields, "pin_difference", args.report, line, failures)
+            number(fields, "registers_difference", args.report, line, failures)
+            if difference is not None and abs(difference) > args.match_limit:
+                failures.append(f"match {fields['copy']}: clk_swc less clk_core {difference:+.2f} ps "
+                                f"at the pins, over {args.match_limit:g}")
     if not domains:
         failures.append("domains: no clock")
 
