@@ -48,7 +48,8 @@ model rate model-self-test:
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-CI_STEPS = bench-top bench-port model-self-test rate xcheck xcheck-case ci-port early-top
+CI_STEPS = bench-top bench-port model-self-test rate xcheck xcheck-case ci-port early-top \
+           flat-cases metrics-case
 
 .PHONY: ci ci-steps
 ci-steps:
@@ -62,3 +63,24 @@ ci:
 # ----------------------------------------------------------------------------
 .PHONY: all
 all: port-place top-place
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the whole sign-off of each (the partition first, as the
+# top's levels check reads its run), then the project's own checks on the
+# same layouts. Every step runs, and the target fails if any did. Outside CI.
+SIGNOFF_ARGS  ?=
+SIGNOFF_CHECKS = flat-timing clock-report metrics-port metrics-top scan-shift-port scan-shift-top
+
+.PHONY: signoff layouts
+layouts: port-final top-port-final-views top-final
+
+signoff: layouts
+	status=0; \
+	signoff run signoff/swc_port.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/swc_top.toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
