@@ -25,3 +25,6 @@ top_signoff_01,2026-12-24,swc_top,signoff,0.002,,-0.179,,0,5587,,SIGNOFF FAIL: s
 top_route_02,2026-12-24,swc_top,6_final,-0.005,-0.005,0.0053,0,0,5826,46643,SRAM clock pins behind own BUFx12; clk_noc hclk clk_coreN roots delayed to clk_swc; clk_coreN -54 to -24 ps at SS; 5931 hold buffers
 top_signoff_02,2026-12-24,swc_top,signoff,-0.006,,-0.025,,0,5826,,SIGNOFF FAIL: structure; crossings; electrical; slack (func setup -5.8 ps on a scan input; shift hold -25 ps); record; clocks now pass
 top_signoff_03,2026-12-24,swc_top,signoff,,,,,,,,structure and crossings entries with reasons; both groups PASS on the top_route_02 layout; no whole run
+top_route_03,2026-12-24,swc_top,6_final,0.032,,0.004,0,0,,,pin strips of 12 rows with port buffers; core ports from the partition pin; replicas fitted on global route; flat timing passes; clk_coreN 9 to 30 ps late
+top_route_04,2026-12-24,swc_top,6_final,0.004,,-0.0004,0,0,6449,,replicas aimed early; global-route estimate misleads; hold buffers 10.94% over 10%
+top_route_05,2026-12-24,swc_top,6_final,0.030,,0.0066,0,0,6135,48692,replica trim and shift hold on extracted wires after the route; clk_coreN 10 to 21 ps late at every corner; hold buffers 7.72%

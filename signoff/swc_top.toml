@@ -141,9 +141,3 @@ scheme = "other"
 from   = ["rst_swc_n", "rst_core*_n"]
 to     = ["u_port*.rst_swc_n", "u_port*.rst_core_n"]
 reason = "the resets go straight to the partitions, whose own synchronizers release them; the partition's sign-off checks that scheme"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_ahb_regs.access_wdata", "u_axi_rd.beat_data[30]"]
-to     = ["scan_out"]
-reason = "the last flops of the hclk and clk_noc chains drive their scan outputs, which carry nothing in functional mode"
