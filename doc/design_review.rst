@@ -149,18 +149,26 @@ Test or run                             Status
 message model and pipeline model        run, pass (``make model``), every failing
                                         variant fails as expected
 rate model                              run, pass (``make rate``)
-testbench, eleven runs                  run, pass
-+test=reset_phase                       run, fails on a bench check of the held
-                                        address, which is being relaxed
-placement of both levels                run (port_place_01 to port_place_05,
-                                        top_place_01 to top_place_07)
-floorplan and scan check                run at placement (port_place_05), routed
-                                        utilization not yet measured
-partition clock tree and hold repair    run once, at a depth of 24 (port_cts_01)
-routing and sign-off                    not run
-flat timing script                      not run
-clock skew and slew script              not run
-hold-buffer report                      not run
+testbench, twelve runs                  run, pass, in CI
+four-state check after reset            run, pass, in CI
+partition sign-off                      whole run, SIGNOFF PASS (port_signoff_03)
+top sign-off                            groups of timing, structure and crossings
+                                        pass on top_route_05 (top_r5_timing); the
+                                        whole run is in ``runs/signoff.csv`` once
+                                        recorded
+flat timing script                      run, pass at SS, FF and TT in both modes
+                                        (top_route_05)
+clock skew and slew script              run, pass at every corner and mode, the
+                                        clk_coreN match 10 to 21 ps at the pins
+                                        (top_route_05)
+hold-buffer report                      run, pass, 4.44% in the partition
+                                        (port_route_04) and 7.72% at the top
+                                        (top_route_05)
+layout figures                          run, pass: routed utilization 61.19%,
+                                        channels 4.21 um, SLVT 1.0% and 16.8%,
+                                        chains at most 639 flops
+scan shift test                         run, pass, 6 and 56 chains (port_route_04,
+                                        top_route_05)
 ======================================  ================================================
 
 The results of the models are given in *Protocol and rate models*, and

@@ -8,7 +8,7 @@ Cliffrose-SWC: Integration Notes
 =================================
 
 The cache is delivered as one hardened block, ``swc_top``, of
-424.22 x 198.99 um in ASAP7 (top_place_07), with the eight ``swc_port``
+424.22 x 203.31 um in ASAP7 (top_route_03), with the eight ``swc_port``
 partitions inside it. Its ports,
 registers and protocols are given in *Cliffrose-SWC: Ports, Registers and
 Timing*, and its design in *Cliffrose-SWC: Specification*. These notes give
@@ -36,7 +36,11 @@ skew between clk_swc and clk_coreN at the block pins (*Cliffrose-SWC:
 Specification*, section 2.1). The SoC must deliver the two within 5 ps of
 each other at every corner, or give the block its figure so that the
 margins are recomputed. The port budgets are counted from the mean clock
-arrival at the block's registers.
+arrival at the block's registers. The registers behind a core's pins stand
+inside its partition, which the top's own constraints see as a timing view.
+There the budgets count from the arrival at the partition's clk_core pin,
+which leaves out the partition's insertion (115 ps at FF to 230 ps at SS) and
+so only tightens hold. Timed flat, they count from the registers' mean.
 
 2. Resets
 =========

@@ -49,7 +49,7 @@ Synthesized size    8,938 cells per partition, 20,500 to 21,400 at the top,
 Estimated size      22,000 cells per partition, 17,000 at the top, 193,000 in all
 Planned cells       44,000 per partition and 34,000 at the top, twice the
                     estimates; synthesis may give at most 1.5 times these
-Outline             partition 102.06 x 34.56 um, top 424.22 x 198.99 um
+Outline             partition 102.06 x 34.56 um, top 424.22 x 203.31 um
 ==================  ==============================================================
 
 The sustained rate follows from the load. 8K60 luma is 7680 x 4320 x 60 =
@@ -424,7 +424,7 @@ banks, and data runs back outward. The arrangement is shown below.
 
           north edge: c0 to c3 pins, scan bits 0 to 23, scan_en
    +----------------------------------------------------------------+
-   |  pin strip, no rows                                            |
+   |  pin strip: port buffers and clk_core replicas of 0 to 3       |
    |  u_port0 (R0) |  u_port1 (R0) |  u_port2 (R0) |  u_port3 (R0)  |
    |  register strips: request and response registers of 0 to 3    |
    +-----+--------------------------------------------------+-------+
@@ -434,7 +434,7 @@ banks, and data runs back outward. The arrangement is shown below.
    +-----+--------------------------------------------------+-------+
    |  register strips: request and response registers of 4 to 7    |
    |  u_port4 (MX) |  u_port5 (MX) |  u_port6 (MX) |  u_port7 (MX)  |
-   |  pin strip, no rows                                            |
+   |  pin strip: port buffers and clk_core replicas of 4 to 7       |
    +----------------------------------------------------------------+
           south edge: c4 to c7 pins, scan bits 24 to 47
 
@@ -443,8 +443,8 @@ faces the banks and each outer edge lines up with its core's pins. A
 partition has its core interface, scan pins, clk_core and rst_core_n on its
 outer edge, and the crossbar and scoreboard pins with clk_swc and rst_swc_n
 on its inner edge. The top's core pins stand on the same M5 tracks as the
-partition pins that they feed, across a pin strip without rows, so they
-need no port buffers. Each port's request register (cycle 1) and response
+partition pins that they feed, across a pin strip of 12 rows that holds
+their port buffers and the clk_coreN replica branches. Each port's request register (cycle 1) and response
 register (cycle 4) are held in the register strip beside its partition.
 
 The placed top of run top_place_07 is shown below.
@@ -475,7 +475,7 @@ routed block.
 
 The top's flow computes the die from the partition outline and the macro
 sizes. The sizes are listed below. With this partition they give a die of
-424.22 x 198.99 um (top_place_07).
+424.22 x 203.31 um (top_route_03).
 
 =======================  =========================================================
 Item                     Size
@@ -492,11 +492,12 @@ Bank rows                two rows of 8 tiles, 7 x 45.792 + 45.664 = 366.21 um
 Register strips          10.8 um (south) and 10.11 um (north) between each
                          partition row and its bank row
 West and east columns    28.08 um and 28.21 um
-Pin strips               2.16 um along the north and south edges, no rows
+Pin strips               4.32 um along the north and south edges, the rows
+                         starting 0.54 um inside the die edge
 Side margins             0.864 um
 Die width                366.21 + 28.08 + 28.21 + 2 x 0.864 = 424.22 um
-Die height               2 x (2.16 + 34.56) + 10.8 + 10.11 + 2 x 42 + 20.64
-                         = 198.99 um
+Die height               2 x (4.32 + 34.56) + 10.8 + 10.11 + 2 x 42 + 20.64
+                         = 203.31 um
 =======================  =========================================================
 
 Macro origins lie on a grid of 0.432 um across and 2.16 um up, on which the
@@ -540,10 +541,18 @@ the clk_core root bring its mean arrival at SS within 10 ps of clk_swc's
 (port_cts_01, 67.8 ps of delay).
 
 Each clk_coreN is matched to the clk_swc branch of its partition by a
-replica of that path: the same buffer cells, wire length and layers. ASAP7
-has one RC set, so wire delay does not scale with the corner while buffer
-delay falls by 1.7 to 2 from SS to FF, and a match of buffers alone would
-drift. The top keeps the measured mismatch within 25 ps at SS, TT and FF.
+replica of that path: the same buffer cells in the same order, each wire
+about as long as the one it copies, laid out in the pin strip in front of
+the partition. ASAP7 has one RC set, so wire delay does not scale with the
+corner while buffer delay falls by 1.7 to 2 from SS to FF, and a match of
+buffers alone would drift. The replicas' wires are scaled by one factor
+each until clk_coreN arrives 12 ps after clk_swc at SS, first on the
+placement and global-route estimates and last on the routed layout's
+extracted wires, because the global route's estimate reads the clk_swc
+path about 15 ps slower than the replica. The aim lies on the late side,
+because in shift mode the core outputs are held against the test clock's
+mean. On top_route_05 clk_coreN arrives 10 to 16 ps after clk_swc at SS,
+14 to 21 ps at FF and 14 to 19 ps at TT, within the 25 ps.
 
 The macros' clock pins are taken off before clock tree synthesis and hung
 on the register tree after it, so they sit at the registers' latency and
