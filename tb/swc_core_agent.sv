@@ -122,6 +122,9 @@ module swc_core_agent
         position_pic = int'(d[15:14]);
         position_ty  = int'(d[13:7]);
         position_tx  = int'(d[6:0]);
+        held_pic[PORT] = position_pic;
+        held_tx[PORT]  = position_tx;
+        held_ty[PORT]  = position_ty;
         return;
       end
       KIND_BLOCK: begin
@@ -181,6 +184,8 @@ module swc_core_agent
     bit           row_end;
 
     beats_taken[PORT]++;
+    if (beat_log_on[PORT])
+      beat_times[PORT].push_back($realtime);
     if (expected.size() == 0) begin
       report_error($sformatf("%s: beat with no block outstanding (last %0b error %0b)",
                              name, data_last, data_error));

@@ -148,6 +148,13 @@ package swc_tb_pkg;
   int unsigned beats_taken      [NUM_PORTS];
   bit          offering         [NUM_PORTS];
 
+  // Last position accepted on each channel, and beat times while logged
+  int          held_pic         [NUM_PORTS];
+  int          held_tx          [NUM_PORTS];
+  int          held_ty          [NUM_PORTS];
+  bit          beat_log_on      [NUM_PORTS];
+  realtime     beat_times       [NUM_PORTS][$];
+
   // Mix of the random generator, in percent of descriptors
   int          random_position_percent = 3;
   int          random_reserved_percent = 3;

@@ -823,6 +823,37 @@ module swc_top_tb;
                              what, leader, blocks, least));
   endtask
 
+  // A port issues only its oldest pending read whose bank matches its turn,
+  // so the beats of a stream of one-word blocks into one bank come exactly
+  // one turn period apart, whatever the reorder buffer's pointers are.
+  task automatic check_turn_spacing(logic [7:0] ports, int beats, string what);
+    real gap;
+    int  wrong;
+    for (int p = 0; p < 8; p++) begin
+      if (!ports[p])
+        continue;
+      if (beat_times[p].size() != beats)
+        report_error($sformatf("%s: port %0d logged %0d beats, expected %0d", what, p,
+                               beat_times[p].size(), beats));
+      wrong = 0;
+      for (int i = 1; i < beat_times[p].size(); i++) begin
+        gap = (beat_times[p][i] - beat_times[p][i-1]) / swc_period;
+        if (gap < 7.99 || gap > 8.01) begin
+          if (wrong == 0)
+            report_error($sformatf("%s: port %0d beat %0d came %0.1f clk_swc cycles after the one before, expected 8",
+                                   what, p, i, gap));
+          wrong++;
+        end
+      end
+      if (wrong > 1)
+        report_error($sformatf("%s: port %0d has %0d beats off the turn period", what, p, wrong));
+      beat_log_on[p] = 0;
+      beat_times[p].delete();
+    end
+  endtask
+
+  localparam int ONE_BANK_BLOCKS = 72;
+
   task automatic test_conflicts();
     int unsigned base [8];
     logic [47:0] pair_blocks [$];
@@ -833,14 +864,18 @@ module swc_top_tb;
       send_position(p, p % 2, 5, p + 1);
     wait_areas(8'hFF, 20000, "conflict fill");
 
-    // Every port reads one word of one bank
+    // Every port reads one word of one bank, long enough for the reorder
+    // buffer to fill and its allocation pointer to pass every entry
     foreach (base[p])
       base[p] = blocks_done[p];
-    for (int p = 0; p < 8; p++)
-      repeat (32)
+    for (int p = 0; p < 8; p++) begin
+      beat_log_on[p] = 1;
+      repeat (ONE_BANK_BLOCKS)
         send(p, block_descriptor(16, 10, 8, 1));
-    check_fairness(base, 32, "one bank, eight ports");
-    wait_idle(8'hFF, 8000, "one bank, eight ports");
+    end
+    check_fairness(base, ONE_BANK_BLOCKS, "one bank, eight ports");
+    wait_idle(8'hFF, 12000, "one bank, eight ports");
+    check_turn_spacing(8'hFF, ONE_BANK_BLOCKS, "one bank, eight ports");
 
     // Eight ports walk the same blocks in lockstep
     foreach (base[p])
@@ -1039,8 +1074,35 @@ module swc_top_tb;
     read_area(2);
     wait_idle(8'h0F, 40000, "refill beside reads");
     wait_areas(8'h0F, 2000, "areas after the moves");
+    ahb_expect(REG_STATUS, 32'd0, "refill: STATUS after the moves");
+    ahb_expect(REG_REFILL_COUNT, 32'd47, "refill: REFILL_COUNT after the moves");
+
+    // Port 1 changes row while its first column fails, which must leave
+    // ERR_COLUMN on the column fetched and not on the port's new position
+    fail_strip = 48;
+    axi_error_addresses.push_back(column_address(0, fail_strip, 3) + 40'd1024);
+    axi_error_beats.push_back(15);
+    send_position(1, 0, 12, 3);
+    send_position(1, 0, 12, 6);
+    value = 32'd0;
+    for (int i = 0; i < 20 && value !== position_value(0, 12, 6); i++)
+      ahb_read(REG_POSITION + 12'd4, value);
+    ahb_read(REG_STATUS, value);
+    if ((value & STATUS_AXI_ERROR) != 0 || axi_errors_injected != 1)
+      report_error("refill: row change during a failing fetch not set up (fetch over before the new position)");
+    wait_refill_idle("refill: failing fetch under a row change");
+    if (axi_errors_injected != 2)
+      report_error("refill: the error response under a row change was not injected");
+    ahb_expect(REG_STATUS, STATUS_AXI_ERROR, "refill: STATUS after a failing fetch under a row change",
+               STATUS_AXI_ERROR);
+    ahb_expect(REG_ERR_COLUMN, error_column_value(1, 0, fail_strip, 3),
+               "refill: ERR_COLUMN after a row change during the fetch");
+    ahb_write(REG_STATUS, STATUS_AXI_ERROR);
+    wait_area(1, 6'h3F, 20000, "refill: area of the new row");
+    send(1, block_descriptor(40, 60, 32, 20));
+    wait_idle(8'h02, 8000, "refill: reads of the new row");
     ahb_expect(REG_STATUS, 32'd0, "refill: STATUS at the end");
-    ahb_expect(REG_REFILL_COUNT, 32'd47, "refill: REFILL_COUNT at the end");
+    ahb_expect(REG_REFILL_COUNT, 32'd54, "refill: REFILL_COUNT at the end");
   endtask
 
   // ==========================================================================
@@ -1050,6 +1112,7 @@ module swc_top_tb;
     logic [31:0]   value;
     logic [31:0]   pattern;
     ahb_response_t response;
+    ahb_response_t responses [$];
     logic [11:0]   unmapped [8];
     logic [39:0]   new_base;
     int            fail_strip;
@@ -1114,6 +1177,22 @@ module swc_top_tb;
     // Back-to-back reads
     for (int i = 0; i < 12; i++)
       ahb_expect(REG_ID, ID_VALUE, "ahb: repeated ID read");
+
+    // Accesses queued with no idle cycle between them, each address phase
+    // waiting out the one before
+    ahb_push(0, REG_ID, 32'd0);
+    ahb_push(1, REG_STRIP_PITCH, 32'h0012_3400);
+    ahb_push(0, REG_STRIP_PITCH, 32'd0);
+    ahb_push(0, REG_ID, 32'd0);
+    ahb_collect(4, responses);
+    foreach (responses[i])
+      if (responses[i].error || responses[i].aborted)
+        report_error($sformatf("ahb: queued access %0d gave error %0b aborted %0b", i,
+                               responses[i].error, responses[i].aborted));
+    if (responses[0].data !== ID_VALUE || responses[3].data !== ID_VALUE)
+      report_error($sformatf("ahb: queued reads of ID gave %h and %h", responses[0].data, responses[3].data));
+    if (responses[2].data !== 32'h0012_3400)
+      report_error($sformatf("ahb: queued read after a write gave %h, expected 00123400", responses[2].data));
 
     // A register write during a refill
     set_layout(0);
@@ -1399,7 +1478,21 @@ module swc_top_tb;
     for (int p = 0; p < 4; p++)
       read_area(p);
     wait_idle(8'h0F, 12000, "area reads after rst_noc_n");
-    ahb_expect(REG_REFILL_COUNT, 32'd38, "reset_noc: REFILL_COUNT at the end");
+    ahb_expect(REG_REFILL_COUNT, 32'd38, "reset_noc: REFILL_COUNT after two pulses");
+
+    // rst_noc_n under the fetch of a column whose port was reset meanwhile.
+    // The port holds no position, so the column is left EMPTY and fetched
+    // again for the port's next position.
+    send_position(3, 3, 30, 5);
+    wait_bursts(axi_bursts_issued + 2, 4000, "reset_noc: fetch before the port reset");
+    pulse_core_reset(3);
+    swc_cycles(20);
+    if (axi_outstanding == axi_stale)
+      report_error("reset_noc: port reset case not set up (no burst of the fetch outstanding)");
+    pulse_noc_reset();
+    send_position(3, 3, 30, 5);
+    read_area(3);
+    wait_idle(8'h08, 20000, "reset_noc: area reads after the port reset and rst_noc_n");
   endtask
 
   // ==========================================================================
@@ -1714,6 +1807,47 @@ module swc_top_tb;
     if (count_after - count_before != 32'(columns))
       report_error($sformatf("%s: %0d columns fetched, expected %0d", what, count_after - count_before, columns));
   endtask
+
+  // The position held by each given port is sent again. Every column is
+  // VALID with the same tag, so none may be queued: no column fetch starts,
+  // and area_ready is back at 6'b111111 once the scoreboard has answered.
+  // The port shows no column while it waits for the echo, which comes back
+  // over the two-stage link within seven cycles (the RTL shows 6 clk_swc
+  // cycles of 0), so a gap of up to 12 is allowed. Every port is checked at
+  // a tx of 1 modulo 3, a slot rotation that the moves of port 2 leave out.
+  localparam int ECHO_GAP_CYCLES = 12;
+
+  task automatic expect_position_kept(logic [7:0] ports, string what);
+    int fetches;
+    int low [8];
+    wait_areas(ports, 8000, what);
+    wait_refill_idle(what);
+    fetches = axi_column_address.size();
+    foreach (low[p])
+      low[p] = 0;
+    for (int p = 0; p < 8; p++)
+      if (ports[p])
+        send_position(p, held_pic[p], held_tx[p], held_ty[p]);
+    repeat (200) begin
+      @(posedge clk_swc);
+      for (int p = 0; p < 8; p++)
+        if (ports[p] && area_ready[p] !== 6'h3F)
+          low[p]++;
+    end
+    for (int p = 0; p < 8; p++)
+      if (ports[p]) begin
+        if (area_ready[p] !== 6'h3F)
+          report_error($sformatf("%s: port %0d area_ready %b after position (%0d,%0d,%0d) was sent again",
+                                 what, p, area_ready[p], held_pic[p], held_tx[p], held_ty[p]));
+        else if (low[p] > ECHO_GAP_CYCLES)
+          report_error($sformatf("%s: port %0d area_ready below 6'b111111 for %0d clk_swc cycles, at most %0d expected",
+                                 what, p, low[p], ECHO_GAP_CYCLES));
+      end
+    if (axi_column_address.size() != fetches)
+      report_error($sformatf("%s: %0d column fetches after positions were sent again", what,
+                             axi_column_address.size() - fetches));
+  endtask
+
   task automatic test_position();
     int unsigned base [8];
     int unsigned done [8];
@@ -1724,6 +1858,7 @@ module swc_top_tb;
     // Reads queued on both sides of two position changes
     send_position(0, 0, 10, 2);
     wait_area(0, 6'h3F, 8000, "position: first area");
+    expect_position_kept(8'h01, "position: port 0 sent again");
     ready_percent[0] = 0;
     send(0, block_descriptor(0, 0, 16, 16));
     send(0, block_descriptor(20, 30, 32, 20));
@@ -1749,6 +1884,7 @@ module swc_top_tb;
     expect_refills(2, 1, 30, 6, 6, "position: other picture");
     expect_refills(2, 1, 29, 6, 4, "position: move back again");
     expect_refills(2, 1, 31, 6, 6, "position: move forward by two");
+    expect_position_kept(8'h04, "position: port 2 sent again");
 
     // Positions back to back: A, B, A, then a block in column 5
     send_position(1, 0, 12, 4);
@@ -1765,6 +1901,7 @@ module swc_top_tb;
     send(1, block_descriptor(84, 40, 8, 16));
     read_area(1);
     wait_idle(8'h02, 20000, "position: A, B, A with the area valid");
+    expect_position_kept(8'h02, "position: port 1 sent again");
 
     // The same again with the returns flowing
     ready_percent[0] = 60;
@@ -1783,6 +1920,7 @@ module swc_top_tb;
     send_position(6, 2, 7, 3);
     send_position(7, 3, 7, 3);
     wait_areas(8'hF8, 12000, "position: aliased areas");
+    expect_position_kept(8'hE0, "position: ports 5 to 7 sent again");
     area_traffic_only();
     foreach (base[p])
       base[p] = blocks_done[p];
@@ -1800,6 +1938,7 @@ module swc_top_tb;
     for (int p = 3; p < 8; p++)
       read_area(p);
     wait_idle(8'hF8, 12000, "position: aliased area reads");
+    expect_position_kept(8'h18, "position: ports 3 and 4 sent again");
   endtask
 
   // ==========================================================================
