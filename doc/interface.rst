@@ -297,7 +297,9 @@ while the port holds no position. After a position descriptor is accepted,
 the bits keep showing the old area until the port has sent the new position,
 that is until every read of the earlier blocks has returned. A FAILED column
 shows 0. A column that is VALID stays VALID until the next position or a
-reset of the clk_swc side. The bits tell a core where blocks will start at
+reset of the clk_swc side. A position that equals the one before is taken
+as a new position too, so the bits can show 0 for up to 12 clk_swc cycles
+while the scoreboard takes it, although no column is fetched again. The bits tell a core where blocks will start at
 once. A block into a column that is not yet valid is accepted and waits.
 
 6. Window storage and refill
