@@ -25,7 +25,7 @@ include $(PROJECT_ROOT)/flow/metrics.mk
 # Sign-off groups run in CI
 # ----------------------------------------------------------------------------
 # Each call gets its own output folder, because a run empties its folder.
-CI_SIGNOFF_GROUPS ?= lock,design,bench,mutants
+CI_SIGNOFF_GROUPS ?= lock,design,bench,mutants,coverage
 
 .PHONY: bench-top bench-port early-top
 bench-top:

@@ -817,9 +817,14 @@ floorplan and scan check of utilization, keep-outs, pin sides, macro
 orientation, chain lengths, channel widths, routing layers and SLVT share.
 The tools that run each step are listed in ``tools/README.rst``.
 
-The models, the rate run and the testbench have been run, and their status
-is given in *Cliffrose-SWC: Design Review*, section 2. Both levels have been
-placed (port_place_01 to port_place_05, top_place_01 to top_place_07), and
-the partition's clock tree and hold repair have been run once, at a depth
-of 24 (port_cts_01). Routing, sign-off, flat timing and the clock scripts
-are still to be run.
+The models, the rate run, the testbench, both levels' layouts, their
+sign-off and the project's own scripts have been run, and their status is
+given in *Cliffrose-SWC: Design Review*, section 2.
+
+14.4 RTL freeze
+---------------
+
+The RTL is frozen at commit 7dfcbec. The routed layouts, their sign-off,
+flat timing and the other checks called for no RTL change. A later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.

@@ -28,3 +28,5 @@ top_signoff_03,2026-12-24,swc_top,signoff,,,,,,,,structure and crossings entries
 top_route_03,2026-12-24,swc_top,6_final,0.032,,0.004,0,0,,,pin strips of 12 rows with port buffers; core ports from the partition pin; replicas fitted on global route; flat timing passes; clk_coreN 9 to 30 ps late
 top_route_04,2026-12-24,swc_top,6_final,0.004,,-0.0004,0,0,6449,,replicas aimed early; global-route estimate misleads; hold buffers 10.94% over 10%
 top_route_05,2026-12-24,swc_top,6_final,0.030,,0.0066,0,0,6135,48692,replica trim and shift hold on extracted wires after the route; clk_coreN 10 to 21 ps late at every corner; hold buffers 7.72%
+top_signoff_04,2026-12-24,swc_top,signoff,0.044,,0.0063,,0,5844,48692,whole run with --record on top_route_05: every group passes but record; the pending row of this run was still listed
+top_signoff_05,2026-12-24,swc_top,signoff,0.044,,0.0063,,0,5844,48692,whole sign-off with --record on top_route_05: SIGNOFF PASS; 3 mutants survive
