@@ -28,6 +28,13 @@ model = ["sim/macros/fakeram_256x64.v"]
 name  = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# The partition's own bench drives the crossbar side, so that denies fill
+# the reorder buffer, which the top's bench cannot arrange.
+[[extra_bench]]
+top      = "swc_port_tb"
+files    = ["tests/bench/swc_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
