@@ -30,3 +30,4 @@ top_route_04,2026-12-24,swc_top,6_final,0.004,,-0.0004,0,0,6449,,replicas aimed 
 top_route_05,2026-12-24,swc_top,6_final,0.030,,0.0066,0,0,6135,48692,replica trim and shift hold on extracted wires after the route; clk_coreN 10 to 21 ps late at every corner; hold buffers 7.72%
 top_signoff_04,2026-12-24,swc_top,signoff,0.044,,0.0063,,0,5844,48692,whole run with --record on top_route_05: every group passes but record; the pending row of this run was still listed
 top_signoff_05,2026-12-24,swc_top,signoff,0.044,,0.0063,,0,5844,48692,whole sign-off with --record on top_route_05: SIGNOFF PASS; 3 mutants survive
+port_signoff_04,2026-12-24,swc_port,signoff,0.004,,0.003,,0,1988,11214,whole sign-off with --record and the partition bench: SIGNOFF PASS; 1 mutant survives
