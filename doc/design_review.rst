@@ -151,11 +151,11 @@ message model and pipeline model        run, pass (``make model``), every failin
 rate model                              run, pass (``make rate``)
 testbench, twelve runs                  run, pass, in CI
 four-state check after reset            run, pass, in CI
-partition sign-off                      whole run, SIGNOFF PASS (port_signoff_03)
-top sign-off                            groups of timing, structure and crossings
-                                        pass on top_route_05 (top_r5_timing); the
-                                        whole run is in ``runs/signoff.csv`` once
-                                        recorded
+partition sign-off                      whole run, SIGNOFF PASS (port_signoff_03,
+                                        and port_signoff_04 with its own bench)
+top sign-off                            whole run, SIGNOFF PASS (top_signoff_05 on
+                                        top_route_05), recorded in
+                                        ``runs/signoff.csv``
 flat timing script                      run, pass at SS, FF and TT in both modes
                                         (top_route_05)
 clock skew and slew script              run, pass at every corner and mode, the
