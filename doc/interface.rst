@@ -141,7 +141,11 @@ sent, and sends a new position only then.
 ---------------
 
 The budgets at the ports of ``swc_top`` are listed below. They are counted
-from the mean clock arrival at the capturing or launching registers.
+from the mean clock arrival at the capturing or launching registers. For
+the ``cN_*`` ports those registers stand inside partition N, and the top's
+own constraints, which see the partition as a timing view, count from the
+arrival at its clk_core pin instead (*Cliffrose-SWC: Integration Notes*,
+section 1).
 
 ==============  ============  ============  ============  ===========
 Ports           Input valid   Input held    Output due    Output held
