@@ -49,7 +49,7 @@ Synthesized size    8,938 cells per partition, 20,500 to 21,400 at the top,
 Estimated size      22,000 cells per partition, 17,000 at the top, 193,000 in all
 Planned cells       44,000 per partition and 34,000 at the top, twice the
                     estimates; synthesis may give at most 1.5 times these
-Outline             partition 102.06 x 34.56 um, top 424.22 x 203.31 um
+Outline             partition 102.06 x 34.56 um, top 424.22 x 211.95 um
 ==================  ==============================================================
 
 The sustained rate follows from the load. 8K60 luma is 7680 x 4320 x 60 =
@@ -475,7 +475,7 @@ routed block.
 
 The top's flow computes the die from the partition outline and the macro
 sizes. The sizes are listed below. With this partition they give a die of
-424.22 x 203.31 um (top_route_03).
+424.22 x 211.95 um (top_route_07).
 
 =======================  =========================================================
 Item                     Size
@@ -488,7 +488,7 @@ Bank tile                16.72 + 12.224 + 16.72 = 45.664 um wide, 42 um high,
                          address and output registers and the tile's clock
                          driver
 Bank rows                two rows of 8 tiles, 7 x 45.792 + 45.664 = 366.21 um
-                         wide, with a 20.64 um crossbar channel between them
+                         wide, with a 29.28 um crossbar channel between them
 Register strips          10.8 um (south) and 10.11 um (north) between each
                          partition row and its bank row
 West and east columns    28.08 um and 28.21 um
@@ -496,13 +496,20 @@ Pin strips               4.32 um along the north and south edges, the rows
                          starting 0.54 um inside the die edge
 Side margins             0.864 um
 Die width                366.21 + 28.08 + 28.21 + 2 x 0.864 = 424.22 um
-Die height               2 x (4.32 + 34.56) + 10.8 + 10.11 + 2 x 42 + 20.64
-                         = 203.31 um
+Die height               2 x (4.32 + 34.56) + 10.8 + 10.11 + 2 x 42 + 29.28
+                         = 211.95 um
 =======================  =========================================================
 
 Macro origins lie on a grid of 0.432 um across and 2.16 um up, on which the
 site grid and the M4 and M5 track grids meet. The channels and strips are
-the least widths rounded up to that grid. The west column holds the
+the least widths rounded up to that grid. The crossbar channel is sized for
+its horizontal wires. At 20.64 um a rebuild from a clean checkout overflowed
+the global route at the channel's centre once repair had added 13,251
+buffers, and at 24.96 um the same netlist took 6,520 and routed
+(top_route_06). That width moved the north partitions by half an M6 track
+pitch, and the router left 38 spacing faults at their inner pins, so the
+channel grows in steps of 8.64 um, where rows and the M4 and M6 tracks
+repeat, to 29.28 um. The west column holds the
 scoreboard, the refill path, the AXI master and the two FIFO macros
 (8.36 x 28 um each) on either side of the crossbar channel's centre line,
 with the AXI pins, clk_swc and rst_swc_n on the west edge. The east column

@@ -31,3 +31,5 @@ top_route_05,2026-12-24,swc_top,6_final,0.030,,0.0066,0,0,6135,48692,replica tri
 top_signoff_04,2026-12-24,swc_top,signoff,0.044,,0.0063,,0,5844,48692,whole run with --record on top_route_05: every group passes but record; the pending row of this run was still listed
 top_signoff_05,2026-12-24,swc_top,signoff,0.044,,0.0063,,0,5844,48692,whole sign-off with --record on top_route_05: SIGNOFF PASS; 3 mutants survive
 port_signoff_04,2026-12-24,swc_port,signoff,0.004,,0.003,,0,1988,11214,whole sign-off with --record and the partition bench: SIGNOFF PASS; 1 mutant survives
+top_route_06,2026-12-24,swc_top,6_final,0.037,,0.0060,0,38,6190,49141,crossbar channel 24.96 um clears the clean build's congestion; north partitions half an M6 pitch off: 38 router faults at their inner pins
+top_clean_01,2026-12-24,swc_top,5_1_grt,,,,62891,,,,make signoff in a clean clone: the top's global route overflowed in the crossbar channel (13251 repair buffers); partition identical

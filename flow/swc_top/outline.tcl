@@ -14,14 +14,17 @@ set core_margin      0.54   ;# die edge to the first row, north and south
 set side_margin      0.864  ;# west and east die edge to the core
 set port_channel     4.0    ;# least gap between partitions
 set register_strip   10.0   ;# least gap from a partition to its bank row
-set xbar_channel     20.0   ;# least gap between the two bank rows
+set xbar_channel     29.0   ;# least gap between the two bank rows
 set tile_channel     12.0   ;# least gap between the two macros of a tile
 set column_width     28.0   ;# least width of the west and east columns
 set fifo_gap         4.32   ;# between the FIFO macros, clk_swc enters here
 
 # Macro origins on both the site grid (0.054) and the M5 track grid (0.048),
 # so pins on either side of a mirrored macro land on a track; rows of 0.27
-# and M4 tracks of 0.048 meet every 2.16 um.
+# and M4 tracks of 0.048 meet every 2.16 um. Rows, M4 and M6 tracks repeat
+# every 8.64 um: moved by 4.32 um against the M6 tracks, the north
+# partitions' inner pins left the router 38 spacing faults (top_route_06),
+# so the crossbar channel steps in 8.64 um.
 set x_grid           0.432
 set y_grid           2.16
 set row_height       0.27
