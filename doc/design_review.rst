@@ -153,22 +153,22 @@ testbench, twelve runs                  run, pass, in CI
 four-state check after reset            run, pass, in CI
 partition sign-off                      whole run, SIGNOFF PASS (port_signoff_03,
                                         and port_signoff_04 with its own bench)
-top sign-off                            whole run, SIGNOFF PASS (top_signoff_05 on
-                                        top_route_05), recorded in
+top sign-off                            whole run, SIGNOFF PASS (top_signoff_07 on
+                                        top_route_07), recorded in
                                         ``runs/signoff.csv``
 flat timing script                      run, pass at SS, FF and TT in both modes
-                                        (top_route_05)
+                                        (top_route_07)
 clock skew and slew script              run, pass at every corner and mode, the
-                                        clk_coreN match 10 to 21 ps at the pins
-                                        (top_route_05)
+                                        clk_coreN match 0 to 19 ps at the pins
+                                        (top_route_07)
 hold-buffer report                      run, pass, 4.44% in the partition
-                                        (port_route_04) and 7.72% at the top
-                                        (top_route_05)
+                                        (port_route_04) and 7.98% at the top
+                                        (top_route_07)
 layout figures                          run, pass: routed utilization 61.19%,
-                                        channels 4.21 um, SLVT 1.0% and 16.8%,
+                                        channels 4.21 um, SLVT 1.0% and 15.0%,
                                         chains at most 639 flops
 scan shift test                         run, pass, 6 and 56 chains (port_route_04,
-                                        top_route_05)
+                                        top_route_07)
 ======================================  ================================================
 
 The results of the models are given in *Protocol and rate models*, and

@@ -558,8 +558,8 @@ placement and global-route estimates and last on the routed layout's
 extracted wires, because the global route's estimate reads the clk_swc
 path about 15 ps slower than the replica. The aim lies on the late side,
 because in shift mode the core outputs are held against the test clock's
-mean. On top_route_05 clk_coreN arrives 10 to 16 ps after clk_swc at SS,
-14 to 21 ps at FF and 14 to 19 ps at TT, within the 25 ps.
+mean. On top_route_07 clk_coreN arrives 0 to 19 ps after clk_swc at the
+partition pins at SS, TT and FF, within the 25 ps.
 
 The macros' clock pins are taken off before clock tree synthesis and hung
 on the register tree after it, so they sit at the registers' latency and

@@ -16,16 +16,16 @@ swc_port,timed_endpoints,12064
 swc_port,wire_length_um,68618.7
 swc_top,bench_peak_port_reads,9
 swc_top,bench_port_reads_per_kcycle,7939
-swc_top,cell_area_um2,5844.09
-swc_top,core_area_um2,85441.4
-swc_top,die_area_um2,86249
+swc_top,cell_area_um2,5788.41
+swc_top,core_area_um2,89091.7
+swc_top,die_area_um2,89914.3
 swc_top,excepted_endpoints,372
 swc_top,exceptions,14
-swc_top,hold_slack_ns,0.006318
+swc_top,hold_slack_ns,0.005291
 swc_top,max_delays_ns,1
 swc_top,period_ns,1
-swc_top,power_mw,192.836
-swc_top,setup_slack_ns,0.043995
-swc_top,synth_cells,21381
+swc_top,power_mw,192.312
+swc_top,setup_slack_ns,0.045306
+swc_top,synth_cells,21358
 swc_top,timed_endpoints,26286
-swc_top,wire_length_um,659821
+swc_top,wire_length_um,642794
