@@ -35,3 +35,4 @@ top_route_06,2026-12-24,swc_top,6_final,0.037,,0.0060,0,38,6190,49141,crossbar c
 top_clean_01,2026-12-24,swc_top,5_1_grt,,,,62891,,,,make signoff in a clean clone: the top's global route overflowed in the crossbar channel (13251 repair buffers); partition identical
 top_route_07,2026-12-24,swc_top,6_final,0.035,,0.0054,0,0,6089,47880,crossbar channel 29.28 um on the 8.64 um track grid; router clean; clk_coreN 0 to 19 ps late at every corner; hold buffers 7.98%
 top_signoff_07,2026-12-24,swc_top,signoff,0.045,,0.0053,,0,5788,47880,whole sign-off with --record on top_route_07: SIGNOFF PASS; 3 mutants survive
+top_clean_02,2026-12-24,both,signoff,0.045,,0.0053,0,0,5788,47880,make signoff in a clean clone at d6362c2: both levels SIGNOFF PASS and every own check passes in 27 min 52 s; top DEF identical to top_route_07
