@@ -32,3 +32,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at RTL freeze: the routed standard cells (2,002 um2) fill 62% of
+# the core, with the present core-to-die margin
+[[goal]]
+figure = "die_area_um2"
+max    = 3485

@@ -78,3 +78,9 @@ min    = 7000
 [[goal]]
 figure = "bench_peak_port_reads"
 min    = 8
+
+# Outline at RTL freeze: two rows of four partitions, two rows of eight bank
+# tiles, the crossbar channel and the west and east columns
+[[goal]]
+figure = "die_area_um2"
+max    = 89950
