@@ -34,17 +34,16 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline: 102 um wide, so that four partitions and three 4 um channels span
-# the 420 um die. At a reorder depth of 24 synthesis gave 1373 um2; placement
-# with scan, port buffers, taps and the scan_en tree gave 1644 um2, and the
-# clock tree with hold repair 1740 um2 (+27%, over the 8 to 24% allowance,
-# since flops are 54% of the logic and each scan swap adds a quarter to its
-# flop). At the chosen depth of 28 synthesis gives 1571 um2, so the same
-# growth and 1% for routing repairs need 3240 um2 of core at 62%: 100.98 um
-# by 32.40 um (120 rows). The core keeps 0.54 um to the die at the sides and
-# 1.08 um at the pin edges.
-export DIE_AREA            = 0 0 102.06 34.56
-export CORE_AREA           = 0.54 1.08 101.52 33.48
+# Outline: 102.06 um wide, so that four partitions and three channels span
+# the bank band; the height is set in row pairs (0.54 um) so that the routed
+# cells fill 62% of the core. At RTL freeze the routed partition held
+# 2,002 um2 of cells (port_route_04), which needs 3,229 um2 of core at 62%.
+# With the core 100.98 um wide that is 31.98 um, and the nearest height in
+# row pairs is 31.86 um (118 rows, 3,217 um2, 62.2%). The core keeps 0.54 um
+# to the die at the sides and 1.08 um at the pin edges: 102.06 x 34.02 um,
+# 3,472 um2. Specification, section 8.1.
+export DIE_AREA            = 0 0 102.06 34.02
+export CORE_AREA           = 0.54 1.08 101.52 32.94
 export PLANNED_UTILIZATION = 62
 
 export MIN_ROUTING_LAYER     = M2
