@@ -89,3 +89,24 @@ foreach bterm [$block getBTerms] {
     error "pins.tcl: port $name is on no edge"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Metal under unread inputs
+# ----------------------------------------------------------------------------
+# The router draws no metal to a pin whose net has no load inside the block
+# (the unused descriptor bits), so its pin shape would stand alone in the GDS.
+# Each such pin gets a special wire of its own shape. Scan inputs are left
+# out, because the stitching after placement gives them their loads.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[string match scan_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {[llength [$net getITerms]]} continue
+  $net setSpecial
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set swire [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+    }
+  }
+}
