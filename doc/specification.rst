@@ -457,18 +457,25 @@ The placed top of run top_place_07 is shown below.
 8.1 Partition outline
 ---------------------
 
-The partition outline is set from the synthesized area and the growth
-measured up to the repaired clock tree. The layout flow's synthesis gives
-1,571 um2 at a depth of 28 (port_place_05). At a depth of 24 the block grew
-by 27% from synthesis to the repaired tree (port_cts_01), because flops are
-about half of its area and each scan swap adds a quarter to its flop. With
-that growth and 1% for routing repairs the core needs about 3,240 um2 at the
-specification's 62%. The width is 102.06 um, so that four partitions span
-the bank band, and the core is 100.98 x 32.40 um (120 rows of 0.27 um). The
-core keeps 0.54 um to the outline at the sides and 1.08 um at the pin
-edges, which gives an outline of 102.06 x 34.56 um. Placement reaches 57.2%
-of the core (port_place_05). The routed utilization is measured on the
-routed block.
+The partition outline is sized so that the routed standard cells fill 62%
+of the core. At RTL freeze the routed partition held 2,002 um2 of cells
+(port_route_04), so the core needs 3,229 um2. The width stays at 102.06 um,
+because four partitions and their channels span the bank band and the pins
+of both edges are spread along it on the M5 track grid. The height is
+therefore the free dimension, and it moves in row pairs of 0.54 um, so that
+the M1 supply rails keep their order and the M6 supply straps (pitch 5.4 um)
+keep their count. The core is 100.98 um wide, which asks for a core height
+of 31.98 um. The nearest height in row pairs is 31.86 um (118 rows,
+3,217 um2, 62.2%). The core keeps 0.54 um to the outline at the sides and
+1.08 um at the pin edges, which gives an outline of 102.06 x 34.02 um
+(3,472 um2, within the goal of 3,485 um2).
+
+The routed utilization is judged against the outline in steps of a row
+pair. An outline passes when neither one row pair fewer nor one row pair
+more would bring the routed utilization nearer to 62%. This fails a looser
+outline as well as a tighter one, so the die area does not grow unnoticed
+when the cell area shrinks. At 118 rows one row pair moves the figure by
+about one percentage point.
 
 8.2 Die
 -------

@@ -50,6 +50,7 @@ METRICS_LEFS      = $(METRICS_CELL_LEFS) $(METRICS_PORT_LEF)
 # Limits of the specification
 # ----------------------------------------------------------------------------
 METRICS_UTILIZATION = 62
+METRICS_STEP_ROWS   = 2
 METRICS_CHANNEL     = 10
 METRICS_SLVT        = 25
 METRICS_CHAIN       = 700
@@ -71,7 +72,7 @@ metrics-port:
 	mkdir -p $(PORT_METRICS)
 	status=0; \
 	$(PYTHON) $(METRICS_SCRIPTS)/layout_utilization.py --def $(METRICS_PORT_DEF) --lef $(METRICS_LEFS) \
-	  --limit $(METRICS_UTILIZATION) --run $(METRICS_PORT_RUN) --csv $(PORT_METRICS)/utilization.csv || status=1; \
+	  --target $(METRICS_UTILIZATION) --step-rows $(METRICS_STEP_ROWS) --run $(METRICS_PORT_RUN) --csv $(PORT_METRICS)/utilization.csv || status=1; \
 	$(PYTHON) $(METRICS_SCRIPTS)/layout_vt.py --def $(METRICS_PORT_DEF) --netlist $(METRICS_PORT_NETLIST) \
 	  --lef $(METRICS_LEFS) --limit $(METRICS_SLVT) --run $(METRICS_PORT_RUN) \
 	  --csv $(PORT_METRICS)/threshold.csv || status=1; \
@@ -122,13 +123,16 @@ expect_case = timeout $(METRICS_CASE_TIMEOUT) $(4) > $(CASE_METRICS)/$(1).log 2>
 
 metrics-case:
 	mkdir -p $(CASE_METRICS)
-	@$(call expect_case,utilization,1,FAIL  utilization 75.00% of the core is over 62.0%, \
+	@$(call expect_case,utilization,1,FAIL  utilization 75.00% of the core against 62.0%$(comma) 150.00% with 1 rows fewer$(comma) 50.00% with 1 more, \
 	  $(PYTHON) $(METRICS_SCRIPTS)/layout_utilization.py --def $(METRICS_CASES)/over_utilization.def \
-	  --lef $(CASE_LEFS) --limit $(METRICS_UTILIZATION) --run case --csv $(CASE_METRICS)/utilization.csv)
+	  --lef $(CASE_LEFS) --target $(METRICS_UTILIZATION) --step-rows 1 --run case --csv $(CASE_METRICS)/utilization.csv)
 	grep -q '^case,"utilization, taps left out",,0.41,70.00,' $(CASE_METRICS)/utilization.csv
-	@$(call expect_case,utilization_taps,1,FAIL  utilization 75.00% of the core is over 72.0%, \
+	@$(call expect_case,utilization_loose,1,FAIL  utilization 37.50% of the core against 62.0%$(comma) 50.00% with 1 rows fewer, \
+	  $(PYTHON) $(METRICS_SCRIPTS)/layout_utilization.py --def $(METRICS_CASES)/loose_outline.def \
+	  --lef $(CASE_LEFS) --target $(METRICS_UTILIZATION) --step-rows 1 --run case --csv $(CASE_METRICS)/utilization_loose.csv)
+	@$(call expect_case,utilization_taps,1,FAIL  utilization 75.00% of the core against 60.0%, \
 	  $(PYTHON) $(METRICS_SCRIPTS)/layout_utilization.py --def $(METRICS_CASES)/over_utilization.def \
-	  --lef $(CASE_LEFS) --limit 72 --run case --csv $(CASE_METRICS)/utilization_taps.csv)
+	  --lef $(CASE_LEFS) --target 60 --step-rows 1 --run case --csv $(CASE_METRICS)/utilization_taps.csv)
 	@$(call expect_case,channels,1,FAIL  channels u_port0 to u_port1 11.000 um, \
 	  $(PYTHON) $(METRICS_SCRIPTS)/layout_channels.py --def $(METRICS_CASES)/wide_channel.def \
 	  --lef $(CASE_LEFS) --partition tiny_port --bank fakeram_256x64 --limit $(METRICS_CHANNEL) \
@@ -195,8 +199,8 @@ metrics-case:
 	  --cells-csv $(CASE_METRICS)/unparsed_net_cells.csv)
 	@$(call expect_case,miscount,2,miscount.def:12: COMPONENTS declares 3$(comma) holds 2, \
 	  $(PYTHON) $(METRICS_SCRIPTS)/layout_utilization.py --def $(METRICS_CASES)/miscount.def \
-	  --lef $(CASE_LEFS) --limit $(METRICS_UTILIZATION) --run case --csv $(CASE_METRICS)/miscount.csv)
+	  --lef $(CASE_LEFS) --target $(METRICS_UTILIZATION) --step-rows 1 --run case --csv $(CASE_METRICS)/miscount.csv)
 	@$(call expect_case,missing_file,2,missing file $(METRICS_CASES)/no_such.def, \
 	  $(PYTHON) $(METRICS_SCRIPTS)/layout_utilization.py --def $(METRICS_CASES)/no_such.def \
-	  --lef $(CASE_LEFS) --limit $(METRICS_UTILIZATION) --run case --csv $(CASE_METRICS)/missing.csv)
+	  --lef $(CASE_LEFS) --target $(METRICS_UTILIZATION) --step-rows 1 --run case --csv $(CASE_METRICS)/missing.csv)
 	@echo "metrics-case: every case as expected"

@@ -14,7 +14,9 @@ def main():
     parser = argparse.ArgumentParser(description="Utilization of a routed layout.")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--limit", type=float, required=True, help="percent of the core")
+    parser.add_argument("--target", type=float, required=True, help="percent of the core")
+    parser.add_argument("--step-rows", type=int, required=True,
+                        help="rows by which the outline's height steps")
     parser.add_argument("--run", required=True, help="run name for the table")
     parser.add_argument("--csv", required=True)
     arguments = parser.parse_args()
@@ -50,7 +52,18 @@ def main():
     counted = area["logic"] + area["tap"] + area["block"]
     flow_figure = 100.0 * counted / core
     logic_only = 100.0 * area["logic"] / core
-    passed = flow_figure <= arguments.limit
+
+    # Nearest outline
+    # The height moves in steps of whole row pairs, so the outline passes when
+    # neither the next smaller nor the next larger height in such steps comes
+    # nearer to the target: a looser outline fails as well as a tighter one.
+    step_area = arguments.step_rows * core / len(layout.rows)
+    if step_area >= core:
+        fail("layout_utilization", f"{arguments.layout} has no more than {arguments.step_rows} rows")
+    smaller = 100.0 * counted / (core - step_area)
+    larger = 100.0 * counted / (core + step_area)
+    distance = abs(flow_figure - arguments.target)
+    passed = distance <= abs(smaller - arguments.target) and distance <= abs(larger - arguments.target)
 
     header = ["run", "figure", "cells", "area_um2", "percent_of_core", "limit_percent", "verdict"]
     rows = [
@@ -61,15 +74,19 @@ def main():
         [arguments.run, "fill and decap (left out)", count["fill"], f"{area['fill']:.2f}",
          f"{100.0 * area['fill'] / core:.2f}", "", ""],
         [arguments.run, "utilization, taps counted", "", f"{counted:.2f}", f"{flow_figure:.2f}",
-         f"{arguments.limit:.1f}", "PASS" if passed else "FAIL"],
+         f"{arguments.target:.1f}", "PASS" if passed else "FAIL"],
+        [arguments.run, f"{arguments.step_rows} rows fewer", "", "", f"{smaller:.2f}", "", ""],
+        [arguments.run, f"{arguments.step_rows} rows more", "", "", f"{larger:.2f}", "", ""],
         [arguments.run, "utilization, taps left out", "", f"{area['logic']:.2f}", f"{logic_only:.2f}", "", ""],
     ]
     print_table(header, rows)
     write_table(arguments.csv, header, rows)
+    nearest = (f"{flow_figure:.2f}% of the core against {arguments.target:.1f}%, "
+               f"{smaller:.2f}% with {arguments.step_rows} rows fewer, {larger:.2f}% with {arguments.step_rows} more")
     if not passed:
-        print(f"FAIL  utilization {flow_figure:.2f}% of the core is over {arguments.limit:.1f}%")
+        print(f"FAIL  utilization {nearest}")
         return 1
-    print(f"PASS  utilization {flow_figure:.2f}% of the core, at most {arguments.limit:.1f}%")
+    print(f"PASS  utilization {nearest}")
     return 0
 
 
