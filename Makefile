@@ -12,6 +12,26 @@ PYTHON       ?= python3
 
 export PROJECT_ROOT BUILD_DIR FLOW_HOME PLATFORM_DIR
 
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+# A stage depends on a stamp that holds a digest of its inputs, rewritten only
+# when the digest changes, so that a checkout's dates decide nothing. Scripts
+# lose their comment and blank lines before the digest; data counts in full.
+# The stamp recipe runs under make -n too, so that -n shows the real work.
+# STAMP_ADOPT=1 takes the results of a build folder made before the stamps
+# as made from the checked-out inputs.
+STAMP_ADOPT ?=
+STAMP        = python3 $(PROJECT_ROOT)/scripts/stamp.py $(if $(STAMP_ADOPT),--adopt)
+
+# $(call stamp_rule,STAMP,SCRIPTS,DATA,VALUES)
+define stamp_rule
+$(1): stamp-inputs
+	+@$$(STAMP) $(1) --script $(2) --data $(3) --value $(4)
+endef
+
+.PHONY: stamp-inputs
+
 .DEFAULT_GOAL := all
 
 include $(PROJECT_ROOT)/tools/flow.mk
@@ -73,6 +93,11 @@ all: port-place top-place
 SIGNOFF_ARGS  ?=
 SIGNOFF_CHECKS = flat-timing clock-report metrics-port metrics-top scan-shift-port scan-shift-top
 
+# The checks are called through SIGNOFF_MAKE and not $(MAKE) itself. A
+# recipe line that names $(MAKE) runs under make -n, and this one would then
+# start both whole sign-offs.
+SIGNOFF_MAKE = $(MAKE)
+
 .PHONY: signoff layouts
 layouts: port-final top-port-final-views top-final
 
@@ -81,6 +106,6 @@ signoff: layouts
 	signoff run signoff/swc_port.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/swc_top.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	  $(SIGNOFF_MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -91,7 +91,14 @@ flat_environment = env -u SWC_SDC_ROLE LIB_FILES="$(call flat_libs,$(2))" \
 # A missing input stops the session itself, so that the message names it.
 # $(call flat_session_rule,MODE,CORNER)
 define flat_session_rule
-$(FLAT_DIR)/$(1)/$(2)/timing.rpt: $(FLAT_TCL)/flat_timing.tcl $(FLAT_SCRIPTS) $(FLAT_TOP_SDC_DIR)/$(1).sdc \
+$(call stamp_rule,$(FLAT_DIR)/$(1)/$(2)/timing.stamp,$(FLAT_TCL)/flat_timing.tcl $(FLAT_SCRIPTS) \
+  $(FLAT_TOP_SDC_DIR)/$(1).sdc,,'LIBS=$(call flat_libs,$(2))' 'COPIES=$(FLAT_COPIES)')
+$(call stamp_rule,$(CLOCKS_DIR)/flat/$(1)/$(2)/clocks.stamp,$(FLAT_TCL)/clock_report.tcl $(FLAT_SCRIPTS) \
+  $(FLAT_TOP_SDC_DIR)/$(1).sdc,,'LIBS=$(call flat_libs,$(2))' 'COPIES=$(FLAT_COPIES)')
+$(call stamp_rule,$(CLOCKS_DIR)/partition/$(1)/$(2)/clocks.stamp,$(FLAT_TCL)/clock_report.tcl $(FLAT_SCRIPTS) \
+  $(FLAT_PORT_SDC_DIR)/$(1).sdc,,'LIBS=$(call flat_libs,$(2))')
+
+$(FLAT_DIR)/$(1)/$(2)/timing.rpt: $(FLAT_DIR)/$(1)/$(2)/timing.stamp \
                                   $(call flat_seq_libs,$(2)) $(wildcard $(FLAT_INPUTS))
 	mkdir -p $$(@D)
 	rm -f $$@
@@ -101,7 +108,7 @@ $(FLAT_DIR)/$(1)/$(2)/timing.rpt: $(FLAT_TCL)/flat_timing.tcl $(FLAT_SCRIPTS) $(
 	  || (tail -5 $$(@D)/timing.log; echo "FAIL  flat timing $(1) $(2): session stopped"; exit 1)
 	mv $$@.tmp $$@
 
-$(CLOCKS_DIR)/flat/$(1)/$(2)/clocks.rpt: $(FLAT_TCL)/clock_report.tcl $(FLAT_SCRIPTS) $(FLAT_TOP_SDC_DIR)/$(1).sdc \
+$(CLOCKS_DIR)/flat/$(1)/$(2)/clocks.rpt: $(CLOCKS_DIR)/flat/$(1)/$(2)/clocks.stamp \
                                          $(call flat_seq_libs,$(2)) $(wildcard $(FLAT_INPUTS))
 	mkdir -p $$(@D)
 	rm -f $$@
@@ -110,7 +117,7 @@ $(CLOCKS_DIR)/flat/$(1)/$(2)/clocks.rpt: $(FLAT_TCL)/clock_report.tcl $(FLAT_SCR
 	  || (tail -5 $$(@D)/clocks.log; echo "FAIL  flat clocks $(1) $(2): session stopped"; exit 1)
 	mv $$@.tmp $$@
 
-$(CLOCKS_DIR)/partition/$(1)/$(2)/clocks.rpt: $(FLAT_TCL)/clock_report.tcl $(FLAT_SCRIPTS) $(FLAT_PORT_SDC_DIR)/$(1).sdc \
+$(CLOCKS_DIR)/partition/$(1)/$(2)/clocks.rpt: $(CLOCKS_DIR)/partition/$(1)/$(2)/clocks.stamp \
                                               $(call flat_seq_libs,$(2)) $(wildcard $(PORT_INPUTS))
 	mkdir -p $$(@D)
 	rm -f $$@

@@ -46,29 +46,40 @@ PORT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PORT_STAGES = 2_1_floorplan 2_3_floorplan_tapcell 2_4_floorplan_pdn \
               3_3_place_gp 3_4_place_resized 3_5_place_dp
 
+# Input stamps by stage
+PORT_STAMPS = $(PORT_BUILD)/stamps
+PORT_VALUES = 'FLOW_HOME=$(FLOW_HOME)' 'PLATFORM_DIR=$(PLATFORM_DIR)' 'DONT_USE=$(PORT_DONT_USE)'
+
+$(eval $(call stamp_rule,$(PORT_STAMPS)/place.stamp, \
+  $(wildcard $(PROJECT_ROOT)/flow/swc_port/*) $(swc_port_SDC) \
+  $(PROJECT_ROOT)/flow/common/scan_swap.tcl $(PROJECT_ROOT)/flow/common/scan_stitch.tcl,,$(PORT_VALUES)))
+$(eval $(call stamp_rule,$(PORT_STAMPS)/cts.stamp,$(PROJECT_ROOT)/flow/common/post_cts.tcl,,))
+$(eval $(call stamp_rule,$(PORT_STAMPS)/grt.stamp,$(PROJECT_ROOT)/flow/common/post_grt.tcl,,))
+$(eval $(call stamp_rule,$(PORT_STAMPS)/final.stamp,$(PROJECT_ROOT)/flow/common/final_timing.tcl,,))
+$(eval $(call stamp_rule,$(PORT_STAMPS)/def.stamp,$(PROJECT_ROOT)/flow/common/write_def.tcl,,))
+
 $(PORT_RESULTS)/1_synth.odb: $(PORT_NETLIST)
 	$(PORT_FLOW) synth
 
 # The flow does not see its own settings change, so every layout run starts
 # again from the floorplan; the netlist stays.
-$(PORT_PLACED).odb: $(PORT_RESULTS)/1_synth.odb $(wildcard $(PROJECT_ROOT)/flow/swc_port/*) \
-                    $(wildcard $(PROJECT_ROOT)/flow/common/*) $(swc_port_SDC)
+$(PORT_PLACED).odb: $(PORT_RESULTS)/1_synth.odb $(PORT_STAMPS)/place.stamp
 	rm -f $(PORT_RESULTS)/2_* $(PORT_RESULTS)/3_*
 	$(PORT_FLOW) -o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_synth.odb place
 
 # A DEF beside each stage's database, for the checks and for other readers.
-$(PORT_RESULTS)/%.def: $(PORT_RESULTS)/%.odb
+$(PORT_RESULTS)/%.def: $(PORT_RESULTS)/%.odb $(PORT_STAMPS)/def.stamp
 	DB=$< DEF=$@ $(LAYOUT_TOOL) $(PROJECT_ROOT)/flow/common/write_def.tcl > $@.log 2>&1 \
 	  || (tail -20 $@.log; exit 1)
 
 # Clock tree and repair, outside CI.
-$(PORT_RESULTS)/4_cts.odb: $(PORT_PLACED).odb $(PROJECT_ROOT)/flow/common/post_cts.tcl
+$(PORT_RESULTS)/4_cts.odb: $(PORT_PLACED).odb $(PORT_STAMPS)/cts.stamp
 	rm -f $(PORT_RESULTS)/4_*
 	$(PORT_FLOW) -o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_synth.odb \
 	  -o $(PORT_PLACED).odb -o $(PORT_PLACED).sdc cts
 
 # Global route and its repair, judged before the detailed route.
-$(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/common/post_grt.tcl
+$(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb $(PORT_STAMPS)/grt.stamp
 	rm -f $(PORT_RESULTS)/5_* $(PORT_RESULTS)/6_*
 	$(PORT_FLOW) -o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_synth.odb \
 	  -o $(PORT_PLACED).odb -o $(PORT_PLACED).sdc -o $(PORT_RESULTS)/4_cts.odb \
@@ -81,12 +92,12 @@ $(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb
 	  -o $(PORT_RESULTS)/5_1_grt.sdc route
 
 # Final database, DEF, netlist, SPEF and GDS.
-$(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/common/final_timing.tcl
+$(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/5_route.odb $(PORT_STAMPS)/final.stamp
 	rm -f $(PORT_RESULTS)/6_*
 	$(PORT_FLOW) -o $(PORT_RESULTS)/5_1_grt.odb -o $(PORT_RESULTS)/5_route.odb \
 	  -o $(PORT_RESULTS)/5_route.sdc finish
 
-$(PORT_RESULTS)/6_final.def: $(PORT_RESULTS)/6_final.gds ;
+$(PORT_RESULTS)/6_final.def $(PORT_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.gds ;
 
 # The files that sign-off reads.
 $(PORT_BUILD)/final/swc_port.gds: $(PORT_RESULTS)/6_final.gds $(PORT_RESULTS)/6_final.def
@@ -121,7 +132,10 @@ swc_port_LEFS = $(PORT_LEFS)
 # Constraints, placement and supplies of the placed partition. A name in the
 # SDC that matches nothing is only a warning of the timer, so the log is read
 # for those too.
-$(PORT_BUILD)/checks/placed.pass: $(PORT_PLACED).def $(swc_port_SDC)
+$(eval $(call stamp_rule,$(PORT_STAMPS)/placed_check.stamp, \
+  $(PROJECT_ROOT)/flow/common/check_placed.tcl $(swc_port_SDC),,'LEFS=$(PORT_LEFS)' 'LIBS=$(PORT_SLOW_LIBS)'))
+
+$(PORT_BUILD)/checks/placed.pass: $(PORT_PLACED).def $(PORT_STAMPS)/placed_check.stamp
 	mkdir -p $(dir $@)
 	DEF=$< LEF_FILES="$(PORT_LEFS)" LIB_FILES="$(PORT_SLOW_LIBS)" SDC=$(swc_port_SDC) \
 	  SWC_SDC_ROLE=layout PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(dir $@)placement.rpt \
@@ -132,7 +146,11 @@ $(PORT_BUILD)/checks/placed.pass: $(PORT_PLACED).def $(swc_port_SDC)
 	touch $@
 
 # Floorplan and scan targets against the flow's settings.
-$(PORT_BUILD)/checks/floorplan.pass: $(PORT_PLACED).def $(PROJECT_ROOT)/flow/swc_port/config.mk
+# The check reads the settings as data, so their comments count.
+$(eval $(call stamp_rule,$(PORT_STAMPS)/floorplan_check.stamp,, \
+  $(PROJECT_ROOT)/flow/swc_port/config.mk $(PROJECT_ROOT)/scripts/check_floorplan.py,'LEFS=$(PORT_LEFS)'))
+
+$(PORT_BUILD)/checks/floorplan.pass: $(PORT_PLACED).def $(PORT_STAMPS)/floorplan_check.stamp
 	mkdir -p $(dir $@)
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $< \
 	  --config $(PROJECT_ROOT)/flow/swc_port/config.mk --lef $(PORT_LEFS)

@@ -132,9 +132,16 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	cp $< $@
 	rm -f $(TOP_RESULTS)/1_synth.odb
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(swc_top_SDC)
+# Input stamps by stage
+TOP_STAMPS   = $(TOP_BUILD)/stamps
+TOP_SETTINGS = $(PROJECT_ROOT)/flow/swc_top
+TOP_VALUES   = 'FLOW_HOME=$(FLOW_HOME)' 'PLATFORM_DIR=$(PLATFORM_DIR)' 'DONT_USE=$(TOP_DONT_USE)'
+
+$(eval $(call stamp_rule,$(TOP_STAMPS)/sdc.stamp,$(swc_top_SDC),,))
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_STAMPS)/sdc.stamp
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(swc_top_SDC) $@
 	rm -f $(TOP_RESULTS)/1_synth.odb
 
 TOP_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_MACRO_FAST_LIBS) \
@@ -143,16 +150,23 @@ TOP_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_MACRO
 # The flow's own steps do not depend on these scripts, so a change restarts
 # it from the stage that reads the script.
 TOP_FLOORPLAN_SCRIPTS = $(foreach file,config.mk outline.tcl die_area.tcl macro_place.tcl pins.tcl pdn.tcl, \
-                          $(PROJECT_ROOT)/flow/swc_top/$(file))
-TOP_PLACE_SCRIPTS     = $(foreach file,config.mk regions.tcl place_repair.tcl,$(PROJECT_ROOT)/flow/swc_top/$(file))
+                          $(TOP_SETTINGS)/$(file)) $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+TOP_PLACE_SCRIPTS     = $(foreach file,config.mk regions.tcl place_repair.tcl,$(TOP_SETTINGS)/$(file)) \
+                        $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_INPUTS) $(TOP_FLOORPLAN_SCRIPTS)
+$(eval $(call stamp_rule,$(TOP_STAMPS)/floorplan.stamp,$(TOP_FLOORPLAN_SCRIPTS),,$(TOP_VALUES)))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/place.stamp,$(TOP_PLACE_SCRIPTS),,$(TOP_VALUES)))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/def.stamp,$(PROJECT_ROOT)/flow/common/write_def.tcl,,))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_INPUTS) $(TOP_STAMPS)/floorplan.stamp
 	rm -f $(TOP_RESULTS)/2_*.odb $(TOP_RESULTS)/3_*.odb
 	$(TOP_FLOW) floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
+# The flow's floorplan steps depend on the checked-out macro_place.tcl and
+# pdn.tcl by date, so they are held off here.
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.stamp
 	rm -f $(TOP_RESULTS)/3_*.odb
-	$(TOP_FLOW) place
+	$(TOP_FLOW) -o $(TOP_RESULTS)/2_floorplan.odb -o $(TOP_RESULTS)/2_floorplan.sdc place
 
 $(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn,$(TOP_RESULTS)/$(stage).odb): \
   $(TOP_RESULTS)/2_floorplan.odb ;
@@ -160,7 +174,7 @@ $(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floo
 $(foreach stage,3_3_place_gp 3_4_place_resized 3_5_place_dp,$(TOP_RESULTS)/$(stage).odb): \
   $(TOP_RESULTS)/3_place.odb ;
 
-$(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
+$(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb $(TOP_STAMPS)/def.stamp
 	DB=$< DEF=$@ $(LAYOUT_TOOL) $(PROJECT_ROOT)/flow/common/write_def.tcl > $@.log 2>&1 \
 	  || (tail -20 $@.log; exit 1)
 
@@ -181,21 +195,26 @@ TOP_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/1_synth.odb \
   -o $(TOP_RESULTS)/2_floorplan.odb -o $(TOP_RESULTS)/3_place.odb -o $(TOP_RESULTS)/3_place.sdc
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PORT_FINAL_VIEWS)/swc_port.lef $(TOP_SHIFT_SDC) \
-                          $(foreach file,pre_cts.tcl post_cts.tcl replica.tcl shift_hold.tcl,$(PROJECT_ROOT)/flow/swc_top/$(file))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/cts.stamp,$(TOP_SHIFT_SDC) \
+  $(foreach file,pre_cts.tcl post_cts.tcl replica.tcl shift_hold.tcl,$(TOP_SETTINGS)/$(file)),,))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/grt.stamp,$(TOP_SETTINGS)/post_grt.tcl $(TOP_SETTINGS)/replica.tcl,,))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/route.stamp,$(TOP_SETTINGS)/post_drt.tcl $(TOP_SETTINGS)/replica.tcl,,))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/final.stamp,$(PROJECT_ROOT)/flow/common/final_timing.tcl,,))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PORT_FINAL_VIEWS)/swc_port.lef $(TOP_STAMPS)/cts.stamp
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_ROUTE_FLOW) cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/swc_top/post_grt.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.stamp
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_ROUTE_FLOW) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(PROJECT_ROOT)/flow/swc_top/post_drt.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.stamp
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
 	$(TOP_ROUTE_FLOW) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc \
 	  -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc route
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_PORT_GDS)
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_PORT_GDS) $(TOP_STAMPS)/final.stamp
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ROUTE_FLOW) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/5_1_grt.odb \
 	  -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
@@ -224,7 +243,9 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
            $(TOP_PORT_LEF)
 
-$(TOP_FIGURE): $(TOP_RESULTS)/3_place.def $(PROJECT_ROOT)/scripts/layout_picture.py
+$(eval $(call stamp_rule,$(TOP_STAMPS)/picture.stamp,,$(PROJECT_ROOT)/scripts/layout_picture.py,'LEFS=$(TOP_LEFS)'))
+
+$(TOP_FIGURE): $(TOP_RESULTS)/3_place.def $(TOP_STAMPS)/picture.stamp
 	mkdir -p $(@D)
 	python3 $(PROJECT_ROOT)/scripts/layout_picture.py --def $< \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) --width 800 --out $@
@@ -232,7 +253,7 @@ $(TOP_FIGURE): $(TOP_RESULTS)/3_place.def $(PROJECT_ROOT)/scripts/layout_picture
 TOP_ROUTED_FIGURE = $(PROJECT_ROOT)/doc/figures/swc_top_routed.png
 TOP_FINAL_LEFS    = $(filter-out $(TOP_PORT_LEF),$(TOP_LEFS)) $(PORT_FINAL_VIEWS)/swc_port.lef
 
-$(TOP_ROUTED_FIGURE): $(TOP_RESULTS)/6_final.def $(PROJECT_ROOT)/scripts/layout_picture.py
+$(TOP_ROUTED_FIGURE): $(TOP_RESULTS)/6_final.def $(TOP_STAMPS)/picture.stamp
 	mkdir -p $(@D)
 	python3 $(PROJECT_ROOT)/scripts/layout_picture.py --def $< \
 	  $(foreach lef,$(TOP_FINAL_LEFS),--lef $(lef)) --width 800 --out $@
@@ -254,7 +275,9 @@ TOP_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_21112
                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
                 $(TOP_MACRO_LIBS) $(TOP_PORT_SLOW_LIB)
 
-$(TOP_BUILD)/reports/%.rpt: $(TOP_RESULTS)/%.def $(PROJECT_ROOT)/flow/swc_top/placement_report.tcl
+$(eval $(call stamp_rule,$(TOP_STAMPS)/report.stamp,$(TOP_SETTINGS)/placement_report.tcl,,'LIBS=$(TOP_SLOW_LIBS)'))
+
+$(TOP_BUILD)/reports/%.rpt: $(TOP_RESULTS)/%.def $(TOP_STAMPS)/report.stamp
 	mkdir -p $(@D)
 	DEF=$< LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_SLOW_LIBS)" SDC=$(TOP_RESULTS)/3_place.sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@.tmp CONGESTION=$(@D)/$*.congestion.rpt \
