@@ -20,7 +20,10 @@ LAYOUT_TOOL          = $(LAYPNR) -exit -no_init
 # $(call synthesis_rule,TOP): builds BUILD_DIR/TOP/synth/TOP.v from TOP_RTL
 # and TOP_SDC, with the inner stages that guide the equivalence check.
 define synthesis_rule
-$(BUILD_DIR)/$(1)/synth/$(1).v: $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl
+$(call stamp_rule,$(BUILD_DIR)/$(1)/stamps/synth.stamp,$$($(1)_SDC) $(TOOLS_DIR)/synth.tcl,$$($(1)_RTL), \
+  'PLATFORM_DIR=$(PLATFORM_DIR)' 'GATESYN=$(GATESYN)')
+
+$(BUILD_DIR)/$(1)/synth/$(1).v: $(BUILD_DIR)/$(1)/stamps/synth.stamp
 	mkdir -p $$(dir $$@)
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	  $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $$(dir $$@) $$($(1)_SDC) $$($(1)_RTL) \
@@ -39,7 +42,10 @@ endef
 EQUIVALENCE_WALL_S ?= 1800
 
 define equivalence_rule
-$(BUILD_DIR)/$(1)/equivalence/pass: $(2) $$($(1)_RTL)
+$(call stamp_rule,$(BUILD_DIR)/$(1)/stamps/equivalence.stamp,$(TOOLS_DIR)/eqcheck_netlist.tcl,$$($(1)_RTL), \
+  'LIBS=$$($(1)_LIBS)' 'LEFS=$$($(1)_LEFS)' 'CLOCKS=$(3)' 'EQCHECK=$(EQCHECK)')
+
+$(BUILD_DIR)/$(1)/equivalence/pass: $(2) $(BUILD_DIR)/$(1)/stamps/equivalence.stamp
 	rm -rf $(BUILD_DIR)/$(1)/equivalence
 	mkdir -p $(BUILD_DIR)/$(1)/equivalence/in
 	$(GATESYN) ref --top $(1) $$(foreach lib,$$($(1)_LIBS),--lib $$(lib)) \

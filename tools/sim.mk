@@ -11,9 +11,11 @@ XCHECK_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The design's files come from design.json, the clock gate's model from the
 # kit's cell models, and the macros from their own models.
-$(XCHECK_BUILD)/files.f: $(PROJECT_ROOT)/design.json
+$(eval $(call stamp_rule,$(XCHECK_BUILD)/files.stamp,,$(PROJECT_ROOT)/design.json,))
+
+$(XCHECK_BUILD)/files.f: $(XCHECK_BUILD)/files.stamp
 	mkdir -p $(@D)
-	python3 -c "import json; print('\n'.join(json.load(open('$<'))['files']))" > $@
+	python3 -c "import json; print('\n'.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))" > $@
 	echo $(PROJECT_ROOT)/sim/macros/fakeram_256x64.v >> $@
 	echo $(PROJECT_ROOT)/sim/macros/fakeregfile_64x64.v >> $@
 
