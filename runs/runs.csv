@@ -36,3 +36,4 @@ top_clean_01,2026-12-24,swc_top,5_1_grt,,,,62891,,,,make signoff in a clean clon
 top_route_07,2026-12-24,swc_top,6_final,0.035,,0.0054,0,0,6089,47880,crossbar channel 29.28 um on the 8.64 um track grid; router clean; clk_coreN 0 to 19 ps late at every corner; hold buffers 7.98%
 top_signoff_07,2026-12-24,swc_top,signoff,0.045,,0.0053,,0,5788,47880,whole sign-off with --record on top_route_07: SIGNOFF PASS; 3 mutants survive
 top_clean_02,2026-12-24,both,signoff,0.045,,0.0053,0,0,5788,47880,make signoff in a clean clone at d6362c2: both levels SIGNOFF PASS and every own check passes in 27 min 52 s; top DEF identical to top_route_07
+make_deps_01,2026-12-24,swc_port,5_1_grt,,,,,,,,stages depend on input stamps: kept build in a fresh clone redoes nothing; comment in config.mk nothing; PLACE_DENSITY 0.68 redoes floorplan to grt in 68 s at 3 threads
