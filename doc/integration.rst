@@ -8,7 +8,7 @@ Cliffrose-SWC: Integration Notes
 =================================
 
 The cache is delivered as one hardened block, ``swc_top``, of
-424.22 x 211.95 um in ASAP7 (top_route_07), with the eight ``swc_port``
+424.22 x 211.41 um in ASAP7 (top_route_08), with the eight ``swc_port``
 partitions inside it. Its ports,
 registers and protocols are given in *Cliffrose-SWC: Ports, Registers and
 Timing*, and its design in *Cliffrose-SWC: Specification*. These notes give

@@ -49,7 +49,7 @@ Synthesized size    8,938 cells per partition, 20,500 to 21,400 at the top,
 Estimated size      22,000 cells per partition, 17,000 at the top, 193,000 in all
 Planned cells       44,000 per partition and 34,000 at the top, twice the
                     estimates; synthesis may give at most 1.5 times these
-Outline             partition 102.06 x 34.56 um, top 424.22 x 211.95 um
+Outline             partition 102.06 x 34.02 um, top 424.22 x 211.41 um
 ==================  ==============================================================
 
 The sustained rate follows from the load. 8K60 luma is 7680 x 4320 x 60 =
@@ -482,12 +482,12 @@ about one percentage point.
 
 The top's flow computes the die from the partition outline and the macro
 sizes. The sizes are listed below. With this partition they give a die of
-424.22 x 211.95 um (top_route_07).
+424.22 x 211.41 um (89,685 um2, within the goal of 89,950 um2; top_route_08).
 
 =======================  =========================================================
 Item                     Size
 =======================  =========================================================
-Partition                102.06 x 34.56 um at a pitch of 106.272 um, channels
+Partition                102.06 x 34.02 um at a pitch of 106.272 um, channels
                          of 4.212 um
 Bank tile                16.72 + 12.224 + 16.72 = 45.664 um wide, 42 um high,
                          pitch 45.792 um, left macro MY, right macro R0, pins
@@ -496,15 +496,15 @@ Bank tile                16.72 + 12.224 + 16.72 = 45.664 um wide, 42 um high,
                          driver
 Bank rows                two rows of 8 tiles, 7 x 45.792 + 45.664 = 366.21 um
                          wide, with a 29.28 um crossbar channel between them
-Register strips          10.8 um (south) and 10.11 um (north) between each
+Register strips          11.34 um (south) and 10.11 um (north) between each
                          partition row and its bank row
 West and east columns    28.08 um and 28.21 um
 Pin strips               4.32 um along the north and south edges, the rows
                          starting 0.54 um inside the die edge
 Side margins             0.864 um
 Die width                366.21 + 28.08 + 28.21 + 2 x 0.864 = 424.22 um
-Die height               2 x (4.32 + 34.56) + 10.8 + 10.11 + 2 x 42 + 29.28
-                         = 211.95 um
+Die height               2 x (4.32 + 34.02) + 11.34 + 10.11 + 2 x 42 + 29.28
+                         = 211.41 um
 =======================  =========================================================
 
 Macro origins lie on a grid of 0.432 um across and 2.16 um up, on which the

@@ -37,3 +37,5 @@ top_route_07,2026-12-24,swc_top,6_final,0.035,,0.0054,0,0,6089,47880,crossbar ch
 top_signoff_07,2026-12-24,swc_top,signoff,0.045,,0.0053,,0,5788,47880,whole sign-off with --record on top_route_07: SIGNOFF PASS; 3 mutants survive
 top_clean_02,2026-12-24,both,signoff,0.045,,0.0053,0,0,5788,47880,make signoff in a clean clone at d6362c2: both levels SIGNOFF PASS and every own check passes in 27 min 52 s; top DEF identical to top_route_07
 make_deps_01,2026-12-24,swc_port,5_1_grt,,,,,,,,stages depend on input stamps: kept build in a fresh clone redoes nothing; comment in config.mk nothing; PLACE_DENSITY 0.68 redoes floorplan to grt in 68 s at 3 threads
+port_route_05,2026-12-24,swc_port,6_final,-0.025,-0.589,-0.011,1,0,1991,11164,outline 102.06 x 34.02 um (3472 um2): routed 62.31% of the core; 58 output delay buffers; metal under the 24 unread pins; flow figures are the derated reading
+port_signoff_05,2026-12-24,swc_port,signoff,0.003,,0.0039,,0,1991,11164,whole sign-off with --record on port_route_05 with the outline goal: SIGNOFF PASS (+3.1 ps setup; +3.9 ps hold; IR 0.17%)
