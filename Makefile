@@ -20,6 +20,7 @@ include $(PROJECT_ROOT)/flow/port.mk
 include $(PROJECT_ROOT)/flow/top.mk
 include $(PROJECT_ROOT)/flow/flat.mk
 include $(PROJECT_ROOT)/flow/metrics.mk
+include $(PROJECT_ROOT)/flow/classes.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run in CI

@@ -53,8 +53,6 @@ METRICS_UTILIZATION = 62
 METRICS_CHANNEL     = 10
 METRICS_SLVT        = 25
 METRICS_CHAIN       = 700
-METRICS_HOLD_PORT   = 8
-METRICS_HOLD_TOP    = 10
 
 # ----------------------------------------------------------------------------
 # Figures
@@ -78,9 +76,7 @@ metrics-port:
 	$(PYTHON) $(METRICS_SCRIPTS)/layout_scan.py --def $(METRICS_PORT_DEF) --record $(METRICS_PORT_CHAINS) \
 	  --lef $(METRICS_LEFS) --limit $(METRICS_CHAIN) --run $(METRICS_PORT_RUN) \
 	  --csv $(PORT_METRICS)/scan_chains.csv || status=1; \
-	$(PYTHON) $(METRICS_SCRIPTS)/layout_hold.py --def $(METRICS_PORT_DEF) --lef $(METRICS_LEFS) \
-	  --limit $(METRICS_HOLD_PORT) --run $(METRICS_PORT_RUN) --csv $(PORT_METRICS)/hold_buffers.csv \
-	  --cells-csv $(PORT_METRICS)/hold_cells.csv || status=1; \
+	$(MAKE) --no-print-directory hold-classes-port || status=1; \
 	exit $$status
 
 # The chains of the top run through the partitions, so the partition's DEF is
@@ -97,9 +93,7 @@ metrics-top:
 	$(PYTHON) $(METRICS_SCRIPTS)/layout_scan.py --def $(METRICS_TOP_DEF) --record $(METRICS_TOP_CHAINS) \
 	  --block swc_port=$(METRICS_PORT_DEF) --lef $(METRICS_LEFS) --limit $(METRICS_CHAIN) \
 	  --run $(METRICS_TOP_RUN) --csv $(TOP_METRICS)/scan_chains.csv || status=1; \
-	$(PYTHON) $(METRICS_SCRIPTS)/layout_hold.py --def $(METRICS_TOP_DEF) --lef $(METRICS_LEFS) \
-	  --partition swc_port --limit $(METRICS_HOLD_TOP) --run $(METRICS_TOP_RUN) \
-	  --csv $(TOP_METRICS)/hold_buffers.csv --cells-csv $(TOP_METRICS)/hold_cells.csv || status=1; \
+	$(MAKE) --no-print-directory hold-classes-top || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -107,7 +101,8 @@ metrics-top:
 # ----------------------------------------------------------------------------
 # Each figure must fail on its bad case with the expected line, exit status 1
 # for a figure over its limit and 2 for an input that cannot be read. The
-# 700-flop chain and the class of each hold buffer are checked to pass.
+# 700-flop chain is checked to pass. The hold-buffer cases stand in
+# classes.mk.
 CASE_METRICS = $(METRICS_DIR)/cases
 CASE_LEFS    = $(METRICS_CELL_LEFS) $(METRICS_CASES)/tiny_partition.lef
 
@@ -172,31 +167,22 @@ metrics-case:
 	  $(PYTHON) $(METRICS_SCRIPTS)/layout_scan.py --def $(METRICS_CASES)/chain_loop.def \
 	  --record $(METRICS_CASES)/chain_fork.txt --lef $(CASE_LEFS) --limit $(METRICS_CHAIN) \
 	  --run case --csv $(CASE_METRICS)/chain_loop.csv)
-	@$(call expect_case,hold_buffers,1,FAIL  hold_buffers 0.73 um2 is 20.24% of 3.60 um2$(comma) over 8.0%, \
-	  $(PYTHON) $(METRICS_SCRIPTS)/layout_hold.py --def $(METRICS_CASES)/hold_classes.def \
-	  --lef $(CASE_LEFS) --limit $(METRICS_HOLD_PORT) --run case --csv $(CASE_METRICS)/hold_buffers.csv \
-	  --cells-csv $(CASE_METRICS)/hold_cells.csv)
-	for entry in hold1:scan hold2:macro hold3:crossing hold4:port output_hold5:other hold6:scan hold7:port \
-	             hold8:port hold9:scan hold10:crossing; do \
-	  grep -q "^case,$${entry%%:*},[^,]*,$${entry#*:}," $(CASE_METRICS)/hold_cells.csv \
-	    || { echo "metrics-case: $${entry%%:*} is not in class $${entry#*:}"; exit 1; }; \
-	done
 	@$(call expect_case,unknown_master,2,unknown master DLYx9_NO_SUCH_CELL, \
-	  $(PYTHON) $(METRICS_SCRIPTS)/layout_hold.py --def $(METRICS_CASES)/unknown_master.def \
-	  --lef $(CASE_LEFS) --limit $(METRICS_HOLD_PORT) --run case --csv $(CASE_METRICS)/unknown.csv \
-	  --cells-csv $(CASE_METRICS)/unknown_cells.csv)
+	  $(PYTHON) $(METRICS_SCRIPTS)/layout_utilization.py --def $(METRICS_CASES)/unknown_master.def \
+	  --lef $(CASE_LEFS) --limit $(METRICS_UTILIZATION) --run case --csv $(CASE_METRICS)/unknown.csv)
 	@$(call expect_case,unparsed_line,2,unparsed_line.def:14: unparsed line, \
 	  $(PYTHON) $(METRICS_SCRIPTS)/layout_scan.py --def $(METRICS_CASES)/unparsed_line.def \
 	  --record $(METRICS_CASES)/chain_record.txt --lef $(CASE_LEFS) --limit $(METRICS_CHAIN) \
 	  --run case --csv $(CASE_METRICS)/unparsed.csv)
 	@$(call expect_case,unparsed_net,2,unparsed_net.def:19: unparsed line: - link ( buffer Y ) inverter A, \
-	  $(PYTHON) $(METRICS_SCRIPTS)/layout_hold.py --def $(METRICS_CASES)/unparsed_net.def \
-	  --lef $(CASE_LEFS) --limit $(METRICS_HOLD_PORT) --run case --csv $(CASE_METRICS)/unparsed_net.csv \
-	  --cells-csv $(CASE_METRICS)/unparsed_net_cells.csv)
+	  $(PYTHON) $(METRICS_SCRIPTS)/layout_scan.py --def $(METRICS_CASES)/unparsed_net.def \
+	  --record $(METRICS_CASES)/chain_record.txt --lef $(CASE_LEFS) --limit $(METRICS_CHAIN) \
+	  --run case --csv $(CASE_METRICS)/unparsed_net.csv)
 	@$(call expect_case,miscount,2,miscount.def:12: COMPONENTS declares 3$(comma) holds 2, \
 	  $(PYTHON) $(METRICS_SCRIPTS)/layout_utilization.py --def $(METRICS_CASES)/miscount.def \
 	  --lef $(CASE_LEFS) --limit $(METRICS_UTILIZATION) --run case --csv $(CASE_METRICS)/miscount.csv)
 	@$(call expect_case,missing_file,2,missing file $(METRICS_CASES)/no_such.def, \
 	  $(PYTHON) $(METRICS_SCRIPTS)/layout_utilization.py --def $(METRICS_CASES)/no_such.def \
 	  --lef $(CASE_LEFS) --limit $(METRICS_UTILIZATION) --run case --csv $(CASE_METRICS)/missing.csv)
+	$(MAKE) --no-print-directory classes-case
 	@echo "metrics-case: every case as expected"
