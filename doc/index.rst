@@ -24,6 +24,7 @@ integration         clocks, resets, picture layout, programming, scan,
                     hand-off views, pin sides
 models              protocol and rate models and their results
 design_review       faults found in the plan and their fixes
+risks               the known risks answered from the routed layouts
 ==================  ==========================================================
 
 .. toctree::
@@ -34,3 +35,4 @@ design_review       faults found in the plan and their fixes
    integration
    models
    design_review
+   risks
