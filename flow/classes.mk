@@ -67,21 +67,23 @@ CLASSES_HOLD_TOP  = 10
 HOLD_PATTERN   = ^(output_)?hold[0-9]+$$
 CLASSES_PORT   = $(CLASSES_DIR)/$(CLASSES_PORT_RUN)
 CLASSES_TOP    = $(CLASSES_DIR)/$(CLASSES_TOP_RUN)
-HOLD_SCRIPTS   = $(CLASSES_TCL)/read_level.tcl $(CLASSES_TCL)/hold_paths.tcl
+HOLD_SCRIPTS   = $(CLASSES_TCL)/read_level.tcl $(CLASSES_TCL)/hold_paths.tcl $(PROJECT_ROOT)/flow/flat/clock_network.tcl
+PORT_TREES     = clk_core clk_core clk_swc clk_swc
+TOP_TREES      = clk_swc clk_swc clk_noc clk_noc hclk hclk clk_core clk_core*
 
 hold_environment = SWC_SDC_ROLE=layout HOLD_PATTERN='$(HOLD_PATTERN)' \
   MACRO_CELLS="$(CLASSES_MACROS)" PARTITION_CELLS=swc_port
 
 $(CLASSES_PORT)/hold_paths_func.tsv: $(HOLD_SCRIPTS) $(call flat_seq_libs,FF)
 	mkdir -p $(@D)
-	$(hold_environment) LIB_FILES="$(call flat_libs,FF)" DESIGN=swc_port \
+	$(hold_environment) LIB_FILES="$(call flat_libs,FF)" DESIGN=swc_port TREES="$(PORT_TREES)" \
 	  NETLIST=$(CLASSES_PORT_NETLIST) SPEF=$(CLASSES_PORT_SPEF) SDC=$(PROJECT_ROOT)/constraints/swc_port/func.sdc \
 	  OUTPUT=$@ $(LAYOUT_TOOL) -threads $(CLASSES_THREADS) $(CLASSES_TCL)/hold_paths.tcl > $(@D)/hold_paths_func.log 2>&1 \
 	  || (tail -5 $(@D)/hold_paths_func.log; echo "FAIL  hold paths swc_port func: session stopped"; exit 1)
 
 $(CLASSES_TOP)/hold_paths_%.tsv: $(HOLD_SCRIPTS) $(call flat_seq_libs,FF)
 	mkdir -p $(@D)
-	$(hold_environment) LIB_FILES="$(call flat_libs,FF) $(CLASSES_VIEW_FF)" DESIGN=swc_top \
+	$(hold_environment) LIB_FILES="$(call flat_libs,FF) $(CLASSES_VIEW_FF)" DESIGN=swc_top TREES="$(TOP_TREES)" \
 	  NETLIST=$(CLASSES_TOP_NETLIST) SPEF=$(CLASSES_TOP_SPEF) SDC=$(PROJECT_ROOT)/constraints/swc_top/$*.sdc \
 	  OUTPUT=$@ $(LAYOUT_TOOL) -threads $(CLASSES_THREADS) $(CLASSES_TCL)/hold_paths.tcl > $(@D)/hold_paths_$*.log 2>&1 \
 	  || (tail -5 $(@D)/hold_paths_$*.log; echo "FAIL  hold paths swc_top $*: session stopped"; exit 1)
@@ -134,13 +136,14 @@ MARGINS_STA    ?= sta
 MARGINS_SCRIPTS = $(CLASSES_TCL)/read_level.tcl $(CLASSES_TCL)/class_margins.tcl \
                   $(PROJECT_ROOT)/flow/flat/clock_network.tcl
 
-margins_environment = env -u SWC_SDC_ROLE MACRO_CELLS="$(CLASSES_MACROS)" PARTITION_CELLS=swc_port
+margins_environment = env -u SWC_SDC_ROLE MACRO_CELLS="$(CLASSES_MACROS)" PARTITION_CELLS=swc_port \
+  HOLD_PATTERN='$(HOLD_PATTERN)'
 
 # $(call margins_rule,LEVEL,MODE,CORNER)
 define margins_rule
 $(MARGINS_DIR)/$(1)_$(2)_$(3).tsv: $(MARGINS_SCRIPTS) $(call flat_seq_libs,$(3))
 	mkdir -p $$(@D)
-	$(margins_environment) LEVEL=$(1) MODE=$(2) CORNER=$(3) OUTPUT=$$@ \
+	$$(margins_environment) LEVEL=$(1) MODE=$(2) CORNER=$(3) OUTPUT=$$@ \
 	  $(if $(filter port,$(1)),DESIGN=swc_port NETLIST=$(CLASSES_PORT_NETLIST) \
 	    SPEF=$(CLASSES_PORT_SIGNOFF)/parasitics/$(3).spef LIB_FILES="$(call flat_libs,$(3))" \
 	    SDC=$(PROJECT_ROOT)/constraints/swc_port/$(2).sdc, \
@@ -197,6 +200,7 @@ classes-case:
 	  grep -q "^case,$$1,[^,]*,[^,]*,$$3,$$2," $(CLASSES_CASE_DIR)/hold_within_cells.csv \
 	    || { echo "classes-case: $$1 is not in class $$2 by mode $$3"; exit 1; }; \
 	done
+	grep -q '^case,hold4,.*,"shift mode, clk_noc to clk_swc",' $(CLASSES_CASE_DIR)/hold_within_cells.csv
 	grep -q "^case,crossing,clk_core to clk_swc,1," $(CLASSES_CASE_DIR)/hold_within.csv
 	grep -q "^case,not counted,delay cells under other names,1," $(CLASSES_CASE_DIR)/hold_within.csv
 	@$(call classes_case,unclassified,1,FAIL  hold_buffers 1 buffers have no hold path in their stage's modes$(comma) hold2, \

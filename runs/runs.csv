@@ -36,5 +36,5 @@ top_clean_01,2026-12-24,swc_top,5_1_grt,,,,62891,,,,make signoff in a clean clon
 top_route_07,2026-12-24,swc_top,6_final,0.035,,0.0054,0,0,6089,47880,crossbar channel 29.28 um on the 8.64 um track grid; router clean; clk_coreN 0 to 19 ps late at every corner; hold buffers 7.98%
 top_signoff_07,2026-12-24,swc_top,signoff,0.045,,0.0053,,0,5788,47880,whole sign-off with --record on top_route_07: SIGNOFF PASS; 3 mutants survive
 top_clean_02,2026-12-24,both,signoff,0.045,,0.0053,0,0,5788,47880,make signoff in a clean clone at d6362c2: both levels SIGNOFF PASS and every own check passes in 27 min 52 s; top DEF identical to top_route_07
-hold_classes_01,2026-12-24,both,hold classes,,,,,,,hold buffers classed by the worst hold path through each: partition 4.44% (crossings 2.03%); top 7.95% with no crossing (partition pins 2.72% scan 2.37% macro 1.43%)
+hold_classes_01,2026-12-24,both,hold classes,,,,,,,,hold buffers classed by the worst hold path through each: partition 4.44% (crossings 2.03%); top 7.95% with no crossing (partition pins 2.72% scan 2.37% macro 1.43%)
 margins_01,2026-12-24,both,margins,0.0037,,0.0031,,,,,worst path of each class at SS TT FF in both modes on the sign-off parasitics: every class positive; partition +3.7 ps on xb_req_bank[2] behind three output hold buffers; top stage 2 +45.3 ps

@@ -13,7 +13,8 @@ from layout_reader import BUFFER, LayoutError, Layout, fail, opened, print_table
 
 HOLD_NAME = r"^(output_)?hold\d+$"
 CLASSES = ("crossing", "macro", "scan", "partition", "port", "other")
-PATH_FIELDS = ("cell", "master", "slack", "role", "start", "start_kind", "launch", "end", "end_kind", "capture")
+PATH_FIELDS = ("cell", "master", "slack", "role", "start", "start_kind", "launch", "end", "end_kind", "capture",
+               "start_tree", "end_tree")
 KINDS = ("port", "register", "macro", "partition")
 SCAN_PINS = ("SI", "SE")
 SCAN_PORTS = re.compile(r"^(scan_in|scan_out|scan_en)(\[\d+\])?$")
@@ -103,7 +104,10 @@ def clock_family(clock):
 def classify(path, mode):
     """Class and detail of one buffer from the path that it serves."""
     if mode == "shift":
-        return "scan", "shift mode"
+        trees = (path["start_tree"], path["end_tree"])
+        if trees[0] == trees[1]:
+            return "scan", f"shift mode, {trees[0]}"
+        return "scan", f"shift mode, {trees[0]} to {trees[1]}"
     if serves_scan(path):
         return "scan", scan_detail(path)
     launch, capture = path["launch"], path["capture"]
@@ -217,7 +221,7 @@ def main():
         if mode is None:
             unclassified.append(name)
             cell_rows.append([arguments.run, name, master.name, stage, "none", "unclassified", "no hold path",
-                              "", "", "", "", ""])
+                              "", "", "", "", "", "", ""])
             continue
         path = paths[mode][name]
         kind, detail = classify(path, mode)
@@ -226,7 +230,8 @@ def main():
         detail_count[(kind, detail)] += 1
         detail_area[(kind, detail)] += master.area
         cell_rows.append([arguments.run, name, master.name, stage, mode, kind, detail, f"{path['slack']:.2f}",
-                          path["start"], path["end"], path["launch"], path["capture"]])
+                          path["start"], path["end"], path["launch"], path["capture"], path["start_tree"],
+                          path["end_tree"]])
 
     total_count = sum(count.values()) + len(unclassified)
     total = sum(area.values()) + sum(layout.cells[name].master.area for name in unclassified)
@@ -261,7 +266,7 @@ def main():
     print_table(header, rows)
     write_table(arguments.csv, header, rows)
     write_table(arguments.cells_csv, ["run", "cell", "master", "stage", "mode", "class", "detail", "slack_ps",
-                                      "start", "end", "launch", "capture"], cell_rows)
+                                      "start", "end", "launch", "capture", "start_tree", "end_tree"], cell_rows)
 
     status = 0
     if unclassified:

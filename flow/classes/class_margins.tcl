@@ -4,7 +4,6 @@
 # ============================================================================
 
 source [file dirname [info script]]/read_level.tcl
-source [file dirname [info script]]/../flat/clock_network.tcl
 
 set level $::env(LEVEL)
 set mode $::env(MODE)
@@ -48,9 +47,7 @@ proc checked_inputs {clock_pins} {
 }
 
 foreach {tree ports} $trees {
-  # A port's net carries the port's name.
-  set nets [get_nets [lmap port [get_ports $ports] { get_full_name $port }]]
-  set sinks($tree) [dict get [clock_network $nets] sinks]
+  set sinks($tree) [tree_sinks $ports]
   set inputs($tree) [checked_inputs $sinks($tree)]
   puts "class margins: tree $tree [llength $sinks($tree)] clock pins, [llength $inputs($tree)] checked inputs"
 }
@@ -84,10 +81,20 @@ if {$level eq "port"} {
   lappend classes "crossbar into partitions"   [list -to [pins_of u_port*/xb_* input]]
   lappend classes "crossbar from partitions"   [list -through [pins_of u_port*/xb_* output]]
   lappend classes "scoreboard from partitions" [list -through [pins_of u_port*/sb_* output]]
-  set macros [get_cells -quiet -filter "ref_name =~ fake*"]
-  set macro_clocks [get_pins -quiet -of_objects $macros -filter "is_register_clock"]
+  set macro_clocks {}
+  foreach {tree ports} $trees {
+    foreach pin $sinks($tree) {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_cells} { lappend macro_clocks $pin }
+    }
+  }
   lappend classes "macro inputs"       [list -to [checked_inputs $macro_clocks]]
   lappend classes "macro outputs"      [list -from $macro_clocks]
+  # Stage 2 ends at the macro inputs, and its hold buffers spend the setup
+  # slack ahead of the SRAM read.
+  set hold_outputs [get_pins -quiet -of_objects [get_cells -quiet -regexp $::env(HOLD_PATTERN)] \
+    -filter "direction == output"]
+  lappend classes "macro inputs through hold buffers" \
+    [list -through $hold_outputs -to [checked_inputs $macro_clocks]]
   lappend classes "AXI ports"          [list -through [get_ports axi_*]]
   lappend classes "AHB ports"          [list -through [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp}]]
   set pairs {clk_core clk_swc clk_swc clk_core clk_noc clk_swc clk_swc clk_noc hclk clk_swc clk_swc hclk}

@@ -14,6 +14,8 @@ foreach file [concat $::env(LIB_FILES) $::env(NETLIST) $::env(SPEF) $::env(SDC)]
   }
 }
 
+source [file dirname [info script]]/../flat/clock_network.tcl
+
 # ----------------------------------------------------------------------------
 # Libraries, netlist and parasitics
 # ----------------------------------------------------------------------------
@@ -52,6 +54,22 @@ proc pin_kind {pin} {
     return partition
   }
   return register
+}
+
+# Clock pins that the tree from the given clock ports reaches. A macro clock
+# pin that its Liberty does not mark as a clock (the FIFO's wclk) still ends
+# the tree there.
+proc tree_sinks {ports} {
+  set nets [get_nets [lmap port [get_ports $ports] { get_full_name $port }]]
+  set network [clock_network $nets]
+  set sinks [dict get $network sinks]
+  foreach pin [dict get $network pins] {
+    if {[get_property $pin direction] eq "input" &&
+        [get_property [get_cells -of_objects $pin] ref_name] in $::macro_cells} {
+      lappend sinks $pin
+    }
+  }
+  lsort -unique $sinks
 }
 
 proc clock_name {clock} {
