@@ -227,5 +227,4 @@ classes-case-layout:
 	mkdir -p $(CLASSES_CASE_DIR)
 	@$(call classes_case,missing_spef,2,missing input $(CLASSES_CASES)/no_such.spef, \
 	  $(MAKE) --no-print-directory CLASSES_PORT_SPEF=$(CLASSES_CASES)/no_such.spef \
-	  CLASSES_DIR=$(CLASSES_CASE_DIR)/missing_spef $(CLASSES_CASE_DIR)/missing_spef/$(CLASSES_PORT_RUN)/hold_paths_func.tsv \
-	  && cat $(CLASSES_CASE_DIR)/missing_spef/$(CLASSES_PORT_RUN)/hold_paths_func.log)
+	  CLASSES_DIR=$(CLASSES_CASE_DIR)/missing_spef $(CLASSES_CASE_DIR)/missing_spef/$(CLASSES_PORT_RUN)/hold_paths_func.tsv)
