@@ -39,3 +39,5 @@ top_clean_02,2026-12-24,both,signoff,0.045,,0.0053,0,0,5788,47880,make signoff i
 make_deps_01,2026-12-24,swc_port,5_1_grt,,,,,,,,stages depend on input stamps: kept build in a fresh clone redoes nothing; comment in config.mk nothing; PLACE_DENSITY 0.68 redoes floorplan to grt in 68 s at 3 threads
 port_route_05,2026-12-24,swc_port,6_final,-0.025,-0.589,-0.011,1,0,1991,11164,outline 102.06 x 34.02 um (3472 um2): routed 62.31% of the core; 58 output delay buffers; metal under the 24 unread pins; flow figures are the derated reading
 port_signoff_05,2026-12-24,swc_port,signoff,0.003,,0.0039,,0,1991,11164,whole sign-off with --record on port_route_05 with the outline goal: SIGNOFF PASS (+3.1 ps setup; +3.9 ps hold; IR 0.17%)
+hold_classes_01,2026-12-24,both,hold classes,,,,,,,,hold buffers classed by the worst hold path through each: partition 4.44% (crossings 2.03%); top 7.95% with no crossing (partition pins 2.72% scan 2.37% macro 1.43%)
+margins_01,2026-12-24,both,margins,0.0037,,0.0031,,,,,worst path of each class at SS TT FF in both modes on the sign-off parasitics: every class positive; partition +3.7 ps on xb_req_bank[2] behind three output hold buffers; top stage 2 +45.3 ps
