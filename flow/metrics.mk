@@ -173,7 +173,7 @@ metrics-case:
 	  --run case --csv $(CASE_METRICS)/chain_loop.csv)
 	@$(call expect_case,unknown_master,2,unknown master DLYx9_NO_SUCH_CELL, \
 	  $(PYTHON) $(METRICS_SCRIPTS)/layout_utilization.py --def $(METRICS_CASES)/unknown_master.def \
-	  --lef $(CASE_LEFS) --limit $(METRICS_UTILIZATION) --run case --csv $(CASE_METRICS)/unknown.csv)
+	  --lef $(CASE_LEFS) --target $(METRICS_UTILIZATION) --step-rows 1 --run case --csv $(CASE_METRICS)/unknown.csv)
 	@$(call expect_case,unparsed_line,2,unparsed_line.def:14: unparsed line, \
 	  $(PYTHON) $(METRICS_SCRIPTS)/layout_scan.py --def $(METRICS_CASES)/unparsed_line.def \
 	  --record $(METRICS_CASES)/chain_record.txt --lef $(CASE_LEFS) --limit $(METRICS_CHAIN) \
