@@ -35,7 +35,7 @@ as data, so its stamp counts that file in full. NUM_CORES is not counted.
 ----------------
 
 The branch was cloned into the build area, and the partition's build
-folder was copied beside it from the integrator's build. That build held
+folder was copied beside it from the working build. That build held
 the partition through global route (``5_1_grt``), so ``port-grt`` was the
 target. The top's copy was being rebuilt and had no placed database, so
 the top was not demonstrated. The copy predates the stamps, so the first
