@@ -46,7 +46,7 @@ CLASSES_VIEW_TT     = $(CLASSES_PORT_VIEWS)/swc_port_typical.lib
 CLASSES_VIEW_FF     = $(CLASSES_PORT_VIEWS)/swc_port_fast.lib
 
 # Sign-off runs, whose extracted parasitics the margins are timed on.
-CLASSES_PORT_SIGNOFF ?= $(BUILD_DIR)/signoff/swc_port_final
+CLASSES_PORT_SIGNOFF ?= $(BUILD_DIR)/signoff/swc_port
 CLASSES_TOP_SIGNOFF  ?= $(BUILD_DIR)/signoff/swc_top
 
 CLASSES_LEFS = $(METRICS_CELL_LEFS) $(CLASSES_PORT_VIEWS)/swc_port.lef
