@@ -222,9 +222,13 @@ classes-case:
 	  $(CLASSES_CASES)/margins_cut_short.tsv)
 	@echo "classes-case: every case as expected"
 
-# The timing sessions stop on a layout input that is not there.
+# The timing sessions stop on a layout input that is not there, and on
+# parasitics that belong to another netlist.
 classes-case-layout:
 	mkdir -p $(CLASSES_CASE_DIR)
 	@$(call classes_case,missing_spef,2,missing input $(CLASSES_CASES)/no_such.spef, \
 	  $(MAKE) --no-print-directory CLASSES_PORT_SPEF=$(CLASSES_CASES)/no_such.spef \
 	  CLASSES_DIR=$(CLASSES_CASE_DIR)/missing_spef $(CLASSES_CASE_DIR)/missing_spef/$(CLASSES_PORT_RUN)/hold_paths_func.tsv)
+	@$(call classes_case,foreign_spef,2,loaded drivers have no parasitics, \
+	  $(MAKE) --no-print-directory CLASSES_PORT_SIGNOFF=$(CLASSES_TOP_SIGNOFF) \
+	  MARGINS_DIR=$(CLASSES_CASE_DIR)/foreign_spef $(CLASSES_CASE_DIR)/foreign_spef/port_func_TT.tsv)
