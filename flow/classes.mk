@@ -67,7 +67,7 @@ CLASSES_HOLD_TOP  = 10
 HOLD_PATTERN   = ^(output_)?hold[0-9]+$$
 CLASSES_PORT   = $(CLASSES_DIR)/$(CLASSES_PORT_RUN)
 CLASSES_TOP    = $(CLASSES_DIR)/$(CLASSES_TOP_RUN)
-HOLD_SCRIPTS   = $(CLASSES_TCL)/read_level.tcl $(CLASSES_TCL)/hold_paths.tcl $(PROJECT_ROOT)/flow/flat/clock_network.tcl
+HOLD_SCRIPTS   = $(CLASSES_TCL)/read_level.tcl $(PROJECT_ROOT)/flow/common/parasitics_check.tcl $(CLASSES_TCL)/hold_paths.tcl $(PROJECT_ROOT)/flow/flat/clock_network.tcl
 PORT_TREES     = clk_core clk_core clk_swc clk_swc
 TOP_TREES      = clk_swc clk_swc clk_noc clk_noc hclk hclk clk_core clk_core*
 
@@ -134,7 +134,7 @@ MARGINS_MODES   = func shift
 MARGINS_CORNERS = SS TT FF
 MARGINS_STA    ?= sta
 MARGINS_SCRIPTS = $(CLASSES_TCL)/read_level.tcl $(CLASSES_TCL)/class_margins.tcl \
-                  $(PROJECT_ROOT)/flow/flat/clock_network.tcl
+                  $(PROJECT_ROOT)/flow/flat/clock_network.tcl $(PROJECT_ROOT)/flow/common/parasitics_check.tcl
 
 margins_environment = env -u SWC_SDC_ROLE MACRO_CELLS="$(CLASSES_MACROS)" PARTITION_CELLS=swc_port \
   HOLD_PATTERN='$(HOLD_PATTERN)'

@@ -79,7 +79,7 @@ flat_libs     = $(filter-out %_nldm_220123.lib,$(call port_libs,$(1))) $(call fl
 # Sessions
 # ----------------------------------------------------------------------------
 # One corner's libraries a session: with several, latencies mix corners.
-FLAT_SCRIPTS = $(FLAT_TCL)/read_flat.tcl $(FLAT_TCL)/clock_network.tcl
+FLAT_SCRIPTS = $(FLAT_TCL)/read_flat.tcl $(FLAT_TCL)/clock_network.tcl $(PROJECT_ROOT)/flow/common/parasitics_check.tcl
 FLAT_INPUTS  = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF)
 PORT_INPUTS  = $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF)
 

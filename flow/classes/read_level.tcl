@@ -15,6 +15,7 @@ foreach file [concat $::env(LIB_FILES) $::env(NETLIST) $::env(SPEF) $::env(SDC)]
 }
 
 source [file dirname [info script]]/../flat/clock_network.tcl
+source [file dirname [info script]]/../common/parasitics_check.tcl
 
 # ----------------------------------------------------------------------------
 # Libraries, netlist and parasitics
@@ -26,30 +27,7 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 read_spef $::env(SPEF)
 
-# Parasitics of another layout leave nets unannotated and read as plausible
-# slack, so the session stops on any driver of a loaded net that the SPEF
-# does not cover. Unread inputs and unloaded cell outputs have no wire.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $annotation -> count listed]} {
-  error "read_level: no parasitic annotation report"
-}
-set unannotated {}
-foreach name $listed {
-  set pin [expr {[string match */* $name] ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
-  if {$pin eq ""} {
-    error "read_level: unannotated driver $name not found"
-  }
-  set net [expr {[string match */* $name] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    lappend unannotated $name
-  }
-}
-if {[llength $listed] != $count} {
-  error "read_level: $count unannotated drivers reported, [llength $listed] listed"
-}
-if {[llength $unannotated] > 0} {
-  error "read_level: [llength $unannotated] loaded drivers have no parasitics in $::env(SPEF), first [lindex $unannotated 0]"
-}
+check_parasitics read_level $::env(SPEF)
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -17,6 +17,8 @@ if {$::env(LEVEL) eq "flat"} {
   read_verilog $::env(PORT_NETLIST)
   link_design swc_port
   read_spef $::env(PORT_SPEF)
+  source [file dirname [info script]]/../common/parasitics_check.tcl
+  check_parasitics clock_report $::env(PORT_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]

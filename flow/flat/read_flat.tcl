@@ -42,6 +42,8 @@ read_spef $::env(TOP_SPEF)
 foreach copy $::env(PORT_COPIES) {
   read_spef -path $copy $::env(PORT_SPEF)
 }
+source [file dirname [info script]]/../common/parasitics_check.tcl
+check_parasitics read_flat "$::env(TOP_SPEF) $::env(PORT_SPEF)"
 
 # ----------------------------------------------------------------------------
 # Constraints
