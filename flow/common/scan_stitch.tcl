@@ -123,6 +123,10 @@ if {[info exists ::env(SCAN_CHAIN_CLOCKS)] && $shared ne $::env(SCAN_CHAIN_CLOCK
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-10s %6s  %-40s %s" chain domain flops first last]
 
+# Every flop of every chain, from scan_in on
+set order [open $::env(REPORTS_DIR)/scan_order.txt w]
+puts $order [format "%-6s %8s  %s" chain position flop]
+
 set core   [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 
@@ -201,8 +205,14 @@ foreach clock [lsort [dict keys $domains]] {
 
     puts $report [format "%-6s %-10s %6d  %-40s %s" $bit $clock [llength $walk] \
       [[lindex $walk 0] getName] [[lindex $walk end] getName]]
+    set position 0
+    foreach inst $walk {
+      puts $order [format "%-6s %8d  %s" $bit $position [$inst getName]]
+      incr position
+    }
   }
 }
 close $report
+close $order
 
 puts "scan_stitch: [dict size $domains] domains, $next_chain chains"
