@@ -197,6 +197,55 @@ def read_record(path):
     return chains
 
 
+def read_order(path):
+    """Flops of every chain from scan_in on, as the stitcher wrote them."""
+    if not os.path.isfile(path):
+        fail(f"missing chain order {path}")
+    chains = {}
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split() != ["chain", "position", "flop"]:
+        fail(f"{path}: no order header")
+    for number, line in enumerate(lines[1:], start=2):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 3 or not words[0].isdigit() or not words[1].isdigit():
+            fail(f"{path}:{number}: line not read: {line}")
+        flops = chains.setdefault(int(words[0]), [])
+        if int(words[1]) != len(flops):
+            fail(f"{path}:{number}: position {words[1]} of chain {words[0]} follows position {len(flops) - 1}")
+        flops.append(words[2].replace("\\", ""))
+    if not chains:
+        fail(f"{path}: no chains")
+    return chains
+
+
+def order_faults(traced, ordered, record):
+    """Differences between a traced chain, its stitching order and its record."""
+    notes = []
+    ends = tuple(plain(flop.split("/")[-1]) for flop in (ordered[0], ordered[-1]))
+    if len(ordered) != record["length"] or ends != (record["first"], record["last"]):
+        notes.append(f"the stitching order holds {len(ordered)} flops from {ends[0]} to {ends[1]}, "
+                     f"the record {record['length']} from {record['first']} to {record['last']}")
+    if traced == ordered:
+        return notes
+    off = [position for position in range(min(len(traced), len(ordered))) if traced[position] != ordered[position]]
+    if len(traced) != len(ordered):
+        notes.append(f"{len(traced)} flops traced where the stitching order has {len(ordered)}")
+    if off:
+        first = off[0]
+        notes.append(f"{len(off)} of {len(ordered)} flops off the stitching order, first at position {first}: "
+                     f"{plain(traced[first])} where the order has {plain(ordered[first])}")
+    return notes
+
+
+def marked_positions(length, marks):
+    """Positions checked in the simulation: every one, or marks spread from end to end."""
+    if marks == 0 or marks >= length:
+        return list(range(length))
+    return sorted({round(index * (length - 1) / (marks - 1)) for index in range(marks)})
+
+
 # ----------------------------------------------------------------------------
 # Trace
 # ----------------------------------------------------------------------------
@@ -277,34 +326,40 @@ class Level:
 def trace(level, bit, partitions):
     """Walk back from scan_out[bit] to its scan input.
 
-    Returns the flops from input to output, the number of inverting cells
-    (flops and inverters), the scan input reached (or None), the partition
-    chains passed and a fault, empty when the walk ended on a scan input.
-    partitions maps a partition's module to the traces of its chains.
+    Gives the flops from input to output, for each the number of inverting
+    cells between its output and scan_out, the number of inverting cells in
+    all (flops and inverters), the scan input reached (or None), the
+    partition chains passed and a fault, empty when the walk ended on a scan
+    input. partitions maps a partition's module to the traces of its chains.
     """
-    flops, inverting, route = [], 0, []
+    flops, downstream, inverting, route = [], [], 0, []
     net = f"scan_out[{bit}]"
     last = net
     seen = set()
+
+    def result(source, fault):
+        return {"flops": flops[::-1], "downstream": downstream[::-1], "inverting": inverting,
+                "source": source, "route": route, "fault": fault}
+
     while True:
         if net is None:
-            return flops[::-1], inverting, None, route, f"the chain input of {plain(last)} is open"
+            return result(None, f"the chain input of {plain(last)} is open")
         if net in seen:
-            return flops[::-1], inverting, None, route, f"loop at net {plain(net)}"
+            return result(None, f"loop at net {plain(net)}")
         seen.add(net)
         if net.startswith("1'b"):
-            return flops[::-1], inverting, None, route, f"link tied to {net}"
+            return result(None, f"link tied to {net}")
         driver = level.drivers.get(net)
         if driver is None:
-            return flops[::-1], inverting, None, route, f"net {plain(net)} has no driver"
+            return result(None, f"net {plain(net)} has no driver")
         if net in level.shorted:
-            return flops[::-1], inverting, None, route, f"net {plain(net)} has more than one driver"
+            return result(None, f"net {plain(net)} has more than one driver")
         kind, name, detail = driver
         if kind == "port":
             match = re.match(r"scan_in\[(\d+)\]$", detail)
             if not match:
-                return flops[::-1], inverting, None, route, f"link comes from input {detail}"
-            return flops[::-1], inverting, int(match.group(1)), route, ""
+                return result(None, f"link comes from input {detail}")
+            return result(int(match.group(1)), "")
         if kind == "assign":
             net = name
             continue
@@ -313,6 +368,7 @@ def trace(level, bit, partitions):
         last = name
         if SCAN_FLOP.match(cell) and pin == "QN":
             flops.append(name)
+            downstream.append(inverting)
             inverting += 1
             net = level.pin_net(name, "SI", 0)
         elif BUFFER.match(cell):
@@ -323,20 +379,18 @@ def trace(level, bit, partitions):
         elif cell in partitions and pin == "scan_out":
             inner = partitions[cell][index]
             if inner["fault"]:
-                return flops[::-1], inverting, None, route, f"{name} chain {index}: {inner['fault']}"
+                return result(None, f"{name} chain {index}: {inner['fault']}")
             flops += [f"{name}/{flop}" for flop in reversed(inner["flops"])]
+            downstream += [inverting + count for count in reversed(inner["downstream"])]
             inverting += inner["inverting"]
             route.append((name, index))
             net = level.pin_net(name, "scan_in", inner["source"])
         else:
-            return flops[::-1], inverting, None, route, f"link comes from {cell} {plain(name)} pin {pin}"
+            return result(None, f"link comes from {cell} {plain(name)} pin {pin}")
 
 
 def trace_level(level, bits, partitions):
-    return {
-        bit: dict(zip(("flops", "inverting", "source", "route", "fault"), trace(level, bit, partitions)))
-        for bit in bits
-    }
+    return {bit: trace(level, bit, partitions) for bit in bits}
 
 
 # ----------------------------------------------------------------------------
@@ -346,8 +400,8 @@ def sv_string(text):
     return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
 
-def sv_array(kind, name, values):
-    lines = [f"  {kind} {name} [CHAINS] = '{{"]
+def sv_array(kind, name, values, size="CHAINS"):
+    lines = [f"  {kind} {name} [{size}] = '{{"]
     lines += [f"    {value}," for value in values[:-1]] + [f"    {values[-1]}", "  };"]
     return lines
 
@@ -356,23 +410,32 @@ def main():
     parser = argparse.ArgumentParser(description="chain list of a routed netlist")
     parser.add_argument("--netlist", required=True, help="routed netlist of the level")
     parser.add_argument("--record", required=True, help="chain record of the level")
+    parser.add_argument("--order", required=True, help="stitching order of the level")
     parser.add_argument("--partition", help="routed netlist of the partition that the level holds")
     parser.add_argument("--partition-record", help="chain record of the partition")
+    parser.add_argument("--partition-order", help="stitching order of the partition")
+    parser.add_argument("--marks", type=int, default=0,
+                        help="flops per chain whose place the simulation checks, 0 for every flop")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--out", required=True, help="SystemVerilog include to write")
     args = parser.parse_args()
+    if args.marks < 0 or args.marks == 1:
+        fail("--marks takes 0 or at least 2")
 
     outputs = read_outputs(args.models)
     record = read_record(args.record)
+    order = read_order(args.order)
 
     # Partition chains
     partitions = {}
     partition_record = {}
+    partition_order = {}
     partition_levels = {}
     if args.partition:
-        if not args.partition_record:
-            fail("--partition needs --partition-record")
+        if not args.partition_record or not args.partition_order:
+            fail("--partition needs --partition-record and --partition-order")
         partition_record = read_record(args.partition_record)
+        partition_order = read_order(args.partition_order)
         for name, module in read_netlist(args.partition).items():
             outputs[name] = {port for port, (direction, _) in module.ports.items() if direction == "output"}
             level = Level(module, outputs)
@@ -389,9 +452,12 @@ def main():
         fail(f"{args.netlist}: no scan_out port")
     chains = level.module.ports["scan_out"][1][0] + 1
     traces = trace_level(level, range(chains), partitions)
+    for bit in order:
+        if bit not in record:
+            fail(f"{args.order}: chain {bit} is not in the record")
 
-    # Expected length and domain of each chain, with the trace's faults
-    lengths, domains, routes, faults = [], [], [], []
+    # Expected length, domain and order of each chain, with the trace's faults
+    lengths, domains, routes, faults, orders = [], [], [], [], []
     for bit in range(chains):
         found = traces[bit]
         notes = []
@@ -401,11 +467,15 @@ def main():
             notes.append(f"scan_out[{bit}] is reached from scan_in[{found['source']}]")
         if bit in record:
             entry = record[bit]
+            ordered = order.get(bit)
             if found["route"]:
                 notes.append(f"chain of the level runs through {found['route'][0][0]}")
         elif partition_record:
             entry = partition_record.get(bit % PARTITION_CHAINS)
-            expected = (f"u_port{bit // PARTITION_CHAINS}", bit % PARTITION_CHAINS)
+            instance = f"u_port{bit // PARTITION_CHAINS}"
+            inner = partition_order.get(bit % PARTITION_CHAINS)
+            ordered = [f"{instance}/{flop}" for flop in inner] if inner else None
+            expected = (instance, bit % PARTITION_CHAINS)
             if not found["fault"] and found["route"] != [expected]:
                 taken = ", ".join(f"{name} chain {index}" for name, index in found["route"]) or "no partition"
                 notes.append(f"runs through {taken}, not {expected[0]} chain {expected[1]}")
@@ -413,9 +483,12 @@ def main():
             entry = None
         if entry is None:
             fail(f"scan_out[{bit}] has no chain in the records")
+        if not ordered:
+            fail(f"scan_out[{bit}] has no chain in the stitching orders")
         lengths.append(entry["length"])
         domains.append(entry["domain"])
         routes.append(" ".join(f"{name}.{index}" for name, index in found["route"]) or "own")
+        orders.append(ordered)
 
         # Clock of every flop against the record's domain
         clocks = {}
@@ -436,6 +509,9 @@ def main():
             if (first, last) != (entry["first"], entry["last"]):
                 notes.append(f"trace ends on {first} and {last}, "
                              f"the record on {entry['first']} and {entry['last']}")
+
+        # Every flop against the stitching order
+        notes += order_faults(found["flops"], ordered, entry)
         faults.append("; ".join(notes))
 
     # Scan flops on no traced chain
@@ -451,9 +527,29 @@ def main():
         chained.update(found["flops"])
     unchained = [plain(flop) for flop in every if flop not in chained]
 
+    # Marked flops: the flop that the stitching order puts at each position,
+    # and the polarity of the bit that the traced links bring there
+    present = set(every)
+    marks = []
+    missing = 0
+    for bit in range(chains):
+        found = traces[bit]
+        for position in marked_positions(len(orders[bit]), args.marks):
+            flop = orders[bit][position]
+            if flop not in present:
+                missing += 1
+                continue
+            if found["source"] is not None and position < len(found["flops"]):
+                upstream = found["inverting"] - found["downstream"][position] - 1
+            else:
+                upstream = position
+            marks.append((bit, position, (upstream + 1) % 2, flop))
+    if missing:
+        fail(f"{missing} flops of the stitching orders are not in the netlist")
+
     recorded = sum(lengths)
     lines = [
-        "// Written by tests/scan/scan_chains.py from the routed netlist and its chain record",
+        "// Written by tests/scan/scan_chains.py from the routed netlist, its chain record and stitching order",
         f"  localparam string LEVEL      = {sv_string(level.module.name)};",
         f"  localparam int    CHAINS     = {chains};",
         f"  localparam int    SCAN_FLOPS = {len(every)};",
@@ -462,6 +558,7 @@ def main():
         f"  localparam int    NON_SCAN   = {other_flops};",
         f"  localparam int    UNCHAINED  = {len(unchained)};",
         f"  localparam int    LONGEST    = {max(lengths)};",
+        f"  localparam int    MARKS      = {len(marks)};",
         "",
     ]
     lines += sv_array("int", "chain_length", [str(length) for length in lengths])
@@ -475,12 +572,25 @@ def main():
     lines += ["", f"  string unchained [{max(1, len(unchained))}] = '{{"]
     shown = unchained or [""]
     lines += [f"    {sv_string(name)}," for name in shown[:-1]] + [f"    {sv_string(shown[-1])}", "  };"]
+
+    # Mark tables and the flop outputs behind them
+    lines += [""]
+    for kind, name, values in (("int", "mark_chain", [str(mark[0]) for mark in marks]),
+                               ("int", "mark_position", [str(mark[1]) for mark in marks]),
+                               ("bit", "mark_inverts", [f"1'b{mark[2]}" for mark in marks]),
+                               ("string", "mark_flop", [sv_string(plain(mark[3])) for mark in marks])):
+        lines += sv_array(kind, name, values, "MARKS")
+    lines += ["", "  wire mark_output [MARKS];"]
+    for index, (_, _, _, flop) in enumerate(marks):
+        inner, _, name = flop.rpartition("/")
+        path = f"dut.{inner + '.' if inner else ''}\\{name} .QN"
+        lines.append(f"  assign mark_output[{index}] = {path};")
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
     print(f"scan_chains: {level.module.name}, {chains} chains, {len(every)} scan flops, "
-          f"{recorded} recorded, {len(chained)} traced, {len(unchained)} on no chain")
+          f"{recorded} recorded, {len(chained)} traced, {len(unchained)} on no chain, {len(marks)} marked")
     for bit in range(chains):
         found = traces[bit]
         inverters = found["inverting"] - len(found["flops"])

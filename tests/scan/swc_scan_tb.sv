@@ -125,6 +125,7 @@ module swc_scan_tb;
   // ---------------------------------------------------------------------------
   bit   stimulus [CHAINS][SEQUENCE];
   logic response [CHAINS][SHIFTS];
+  logic [SHIFTS-1:0] mark_seen [MARKS];
 
   // The response after shift k is sampled before the next rising edge, so a
   // chain of n flops returns input bit j at shift j + n.
@@ -133,6 +134,8 @@ module swc_scan_tb;
       stimulus[chain][bit_index] = 1'($urandom_range(1));
     #1;
     for (int shift = 0; shift < SHIFTS; shift++) begin
+      foreach (mark_seen[mark])
+        mark_seen[mark][shift] = mark_output[mark];
       for (int chain = 0; chain < CHAINS; chain++) begin
         response[chain][shift] = scan_out[chain];
         scan_in[chain] = shift < SEQUENCE ? stimulus[chain][shift] : 1'b0;
@@ -204,23 +207,93 @@ module swc_scan_tb;
                           chain, first, unknown, SEQUENCE, diagnose(chain));
     else if (wrong != 0)
       verdict = $sformatf("%0d of %0d bits wrong, %s", wrong, SEQUENCE, diagnose(chain));
-    if (chain_fault[chain] != "")
-      verdict = verdict == "" ? {"netlist: ", chain_fault[chain]}
-                              : {verdict, "; netlist: ", chain_fault[chain]};
     return verdict;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Flop order checks
+  // ---------------------------------------------------------------------------
+  // The flop at position p (0 next to scan_in) holds, after k edges, the bit
+  // shifted in at k - 1 - p. Zeros follow the sequence.
+  function automatic bit shifted(int chain, int shift);
+    return shift < SEQUENCE ? stimulus[chain][shift] : 1'b0;
+  endfunction
+
+  // True when a marked flop holds the bits of scan_in[source] as the flop at
+  // position delay would, inverted if invert is set, over at least MATCH
+  // samples.
+  function automatic bit holds(int mark, int source, int delay, bit invert);
+    if (SHIFTS - delay - 1 < MATCH)
+      return 1'b0;
+    for (int shift = delay + 1; shift < SHIFTS; shift++)
+      if (mark_seen[mark][shift] !== (shifted(source, shift - 1 - delay) ^ invert))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Where a marked flop really sits, its own chain first.
+  function automatic string place(int mark);
+    int    chain    = mark_chain[mark];
+    int    position = mark_position[mark];
+    int    unknown  = 0;
+    string flop;
+    flop = $sformatf("the flop that the stitching order puts at position %0d (%s)", position, mark_flop[mark]);
+    for (int offset = 0; offset < CHAINS; offset++) begin
+      int source = (chain + offset) % CHAINS;
+      for (int delay = 0; delay < SHIFTS - MATCH; delay++)
+        for (int invert = 0; invert < 2; invert++)
+          if (holds(mark, source, delay, 1'(invert))) begin
+            if (source != chain)
+              return $sformatf("%s sits at position %0d of the chain of scan_in[%0d]", flop, delay, source);
+            if (delay != position)
+              return $sformatf("%s sits at position %0d", flop, delay);
+            return $sformatf("%s holds its bits %s, where the netlist gives %s", flop,
+                             polarity(1'(invert)), polarity(mark_inverts[mark]));
+          end
+    end
+    for (int shift = position + 1; shift < SHIFTS; shift++)
+      if ($isunknown(mark_seen[mark][shift]))
+        unknown++;
+    if (unknown != 0)
+      return $sformatf("%s is unknown in %0d of %0d samples", flop, unknown, SHIFTS - position - 1);
+    return $sformatf("%s holds no shifted sequence", flop);
+  endfunction
+
+  function automatic string check_marks(int chain, output int checked);
+    int wrong = 0;
+    int first = -1;
+    checked = 0;
+    for (int mark = 0; mark < MARKS; mark++) begin
+      if (mark_chain[mark] != chain)
+        continue;
+      checked++;
+      if (!holds(mark, chain, mark_position[mark], mark_inverts[mark])) begin
+        wrong++;
+        if (first < 0)
+          first = mark;
+      end
+    end
+    if (checked == 0)
+      return "no flop of the chain is marked";
+    if (wrong == 0)
+      return "";
+    return $sformatf("%0d of %0d marked flops off their stitched position, first %s", wrong, checked, place(first));
   endfunction
 
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   int failed = 0;
+  int marked = 0;
 
   // +flip_polarity=N expects the opposite polarity on chain N, which shows
   // that the polarity check can fail.
   initial begin
     string verdict;
+    string order;
     string flops;
     int    flipped;
+    int    checked;
 
     if ($value$plusargs("flip_polarity=%d", flipped))
       chain_inverts[flipped] = !chain_inverts[flipped];
@@ -230,10 +303,17 @@ module swc_scan_tb;
     // One line per chain
     for (int chain = 0; chain < CHAINS; chain++) begin
       verdict = check_chain(chain);
+      order   = check_marks(chain, checked);
+      if (order != "")
+        verdict = verdict == "" ? order : {verdict, "; ", order};
+      if (chain_fault[chain] != "")
+        verdict = verdict == "" ? {"netlist: ", chain_fault[chain]}
+                                : {verdict, "; netlist: ", chain_fault[chain]};
+      marked += checked;
       if (verdict == "")
-        $display("CHAIN PASS %0d %s %s: %0d flops and %0d inverters, %s, %0d bits returned", chain,
-                 chain_domain[chain], chain_route[chain], chain_length[chain], chain_inverters[chain],
-                 polarity(chain_inverts[chain]), SEQUENCE);
+        $display("CHAIN PASS %0d %s %s: %0d flops and %0d inverters, %s, %0d bits returned, %0d marked flops in order",
+                 chain, chain_domain[chain], chain_route[chain], chain_length[chain], chain_inverters[chain],
+                 polarity(chain_inverts[chain]), SEQUENCE, checked);
       else begin
         failed++;
         $display("CHAIN FAIL %0d %s %s: %s", chain, chain_domain[chain], chain_route[chain], verdict);
@@ -254,9 +334,11 @@ module swc_scan_tb;
 
     // Summary
     if (failed == 0 && RECORDED == SCAN_FLOPS && UNCHAINED == 0)
-      $display("SCAN PASS %s: %0d of %0d chains pass, %s", LEVEL, CHAINS, CHAINS, flops);
+      $display("SCAN PASS %s: %0d of %0d chains pass, %s, %0d marked flops checked in order",
+               LEVEL, CHAINS, CHAINS, flops, marked);
     else begin
-      $display("SCAN FAIL %s: %0d of %0d chains fail, %s", LEVEL, failed, CHAINS, flops);
+      $display("SCAN FAIL %s: %0d of %0d chains fail, %s, %0d marked flops checked",
+               LEVEL, failed, CHAINS, flops, marked);
       $error("scan shift failed");
     end
     $finish;

@@ -5,10 +5,14 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
-MODES = ["swap", "cut", "bypass", "exchange", "miscount", "cross"]
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scan"))
+from scan_chains import marked_positions, read_order  # noqa: E402
+
+MODES = ["swap", "cut", "bypass", "exchange", "miscount", "cross", "order"]
 
 
 def fail(message):
@@ -88,6 +92,8 @@ def main():
     parser.add_argument("--record", required=True, help="chain record of the partition")
     parser.add_argument("--chain", type=int, action="append", required=True, dest="chains")
     parser.add_argument("--instance", help="partition instance of the top, for cross")
+    parser.add_argument("--order", help="stitching order of the partition, for order")
+    parser.add_argument("--marks", type=int, default=0, help="marked flops per chain of the check, for order")
     parser.add_argument("--expect", required=True, help="file for the expected lines")
     parser.add_argument("source", help="netlist, or the record for miscount")
     parser.add_argument("out")
@@ -146,7 +152,12 @@ def main():
         change = f"{first} and {second} exchanged"
         for own, other in ((0, 1), (1, 0)):
             expected.append(f"^CHAIN FAIL {args.chains[own]} [^:]*: " + pattern(
-                f"netlist: 1 flop clocked from {chains[other]['domain']}, not {chains[own]['domain']}") + "$")
+                f"1 of {chains[own]['length']} marked flops off their stitched position, first the flop that "
+                "the stitching order puts at position 1 (") + "[^)]*" + pattern(
+                f") sits at position 1 of the chain of scan_in[{args.chains[other]}]"))
+            expected.append(f"^CHAIN FAIL {args.chains[own]} .*" + pattern(
+                f"netlist: 1 flop clocked from {chains[other]['domain']}, not {chains[own]['domain']}; "
+                f"1 of {chains[own]['length']} flops off the stitching order, first at position 1"))
 
     # Record with one flop too many on a chain
     elif args.mode == "miscount":
@@ -163,6 +174,32 @@ def main():
         expected.append("^SCAN FAIL [a-z_]+: " + pattern(
             f"1 of {len(record)} chains fail, {total} scan flops, {total + 1} on the recorded chains, "
             "0 on no chain"))
+
+    # Two flops of one chain exchanged in place, so that the chain keeps its
+    # length, ends and polarity and only its order changes
+    elif args.mode == "order":
+        if not args.order:
+            fail("order needs --order")
+        ordered = read_order(args.order).get(args.chains[0])
+        if not ordered or len(ordered) != chains[0]["length"]:
+            fail(f"chain {args.chains[0]} of {args.order} does not match the record")
+        every = marked_positions(len(ordered), args.marks)
+        marked = [position for position in every if 0 < position < len(ordered) - 1]
+        if len(marked) < 2:
+            fail(f"chain {args.chains[0]} has fewer than two marked flops inside it")
+        first = min(marked, key=lambda position: abs(position - len(ordered) // 3))
+        second = min((position for position in marked if position > first + 1),
+                     key=lambda position: abs(position - 2 * len(ordered) // 3))
+        names = [ordered[first], ordered[second]]
+        for pin in ("SI", "QN"):
+            text = swap_pins(text, names[0], names[1], pin)
+        change = f"{names[0]} (position {first}) and {names[1]} (position {second}) exchanged in place"
+        expected.append(f"^CHAIN FAIL {args.chains[0]} [^:]*: " + pattern(
+            f"2 of {len(every)} marked flops off their stitched position, first the flop that the stitching "
+            f"order puts at position {first} ({names[0]}) sits at position {second}; netlist: "))
+        expected.append(f"^CHAIN FAIL {args.chains[0]} .*" + pattern(
+            f"2 of {len(ordered)} flops off the stitching order, first at position {first}: "
+            f"{names[1]} where the order has {names[0]}") + "$")
 
     # Two chains of a partition crossed at its pins in the top netlist
     else:
