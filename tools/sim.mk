@@ -42,6 +42,9 @@ SCAN_SHIFT_PORT_NETLIST ?= $(BUILD_DIR)/swc_port/results/asap7/swc_port/base/6_f
 SCAN_SHIFT_PORT_RECORD  ?= $(BUILD_DIR)/swc_port/reports/asap7/swc_port/base/scan_chains.txt
 SCAN_SHIFT_TOP_NETLIST  ?= $(BUILD_DIR)/swc_top/results/asap7/swc_top/base/6_final.v
 SCAN_SHIFT_TOP_RECORD   ?= $(BUILD_DIR)/swc_top/reports/asap7/swc_top/base/scan_chains.txt
+SCAN_SHIFT_PORT_ORDER   ?= $(dir $(SCAN_SHIFT_PORT_RECORD))scan_order.txt
+SCAN_SHIFT_TOP_ORDER    ?= $(dir $(SCAN_SHIFT_TOP_RECORD))scan_order.txt
+SCAN_SHIFT_MARKS        ?= 0
 SCAN_SHIFT_THREADS      ?= 4
 SCAN_SHIFT_SEED         ?= 1
 
@@ -70,12 +73,17 @@ scan_shift_sim = cd $(PROJECT_ROOT) && start=$$(date +%s%N); \
   status=$$?; echo "wall time $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(1)/scan_shift.log; \
   test $$status -eq 0
 
-SCAN_SHIFT_PORT_TRACE = --netlist $(SCAN_SHIFT_PORT_NETLIST) --record $(SCAN_SHIFT_PORT_RECORD)
+SCAN_SHIFT_PORT_TRACE = --netlist $(SCAN_SHIFT_PORT_NETLIST) --record $(SCAN_SHIFT_PORT_RECORD) \
+  --order $(SCAN_SHIFT_PORT_ORDER) --marks $(SCAN_SHIFT_MARKS)
 SCAN_SHIFT_TOP_TRACE  = --netlist $(SCAN_SHIFT_TOP_NETLIST) --record $(SCAN_SHIFT_TOP_RECORD) \
-  --partition $(SCAN_SHIFT_PORT_NETLIST) --partition-record $(SCAN_SHIFT_PORT_RECORD)
+  --order $(SCAN_SHIFT_TOP_ORDER) --marks $(SCAN_SHIFT_MARKS) \
+  --partition $(SCAN_SHIFT_PORT_NETLIST) --partition-record $(SCAN_SHIFT_PORT_RECORD) \
+  --partition-order $(SCAN_SHIFT_PORT_ORDER)
 
 # A shifted sequence must return at every scan output after exactly the
-# recorded number of flops, with the polarity of the chain's links.
+# recorded number of flops, with the polarity of the chain's links, and each
+# marked flop (SCAN_SHIFT_MARKS a chain, 0 for all) must hold the bits of the
+# position that the stitching order gives it.
 .PHONY: scan-shift-port scan-shift-top scan-shift-case
 scan-shift-port:
 	$(call scan_shift_prepare,$(SCAN_SHIFT_BUILD)/port,$(SCAN_SHIFT_PORT_NETLIST),$(SCAN_SHIFT_PORT_TRACE))
@@ -90,10 +98,11 @@ scan-shift-top:
 	grep "^SCAN PASS" $(SCAN_SHIFT_BUILD)/top/scan_shift.log
 
 # Each broken netlist or record must fail with the lines that its generator
-# expects, and a missing netlist must stop the run. The exchanged flops shift
-# correctly under the one test clock, so only the clock trace can fail that
-# case.
+# expects, and a missing netlist or order must stop the run. The exchanged
+# flops shift correctly under the one test clock, so only the clock trace and
+# the order can fail that case. The cases mark every flop.
 SCAN_SHIFT_CASE = $(SCAN_SHIFT_BUILD)/case
+SCAN_SHIFT_CASE_ORDER = --order $(SCAN_SHIFT_PORT_ORDER) --marks 0
 
 # Arguments: folder, file of expected lines.
 scan_shift_expect = test -s $(2) && while read -r expected; do \
@@ -105,7 +114,7 @@ define scan_shift_port_case
 	$(SCAN_SHIFT_BREAK) $(2) --record $(SCAN_SHIFT_PORT_RECORD) --expect $(SCAN_SHIFT_CASE)/$(1).expected \
 	  $(SCAN_SHIFT_PORT_NETLIST) $(SCAN_SHIFT_CASE)/$(1).v
 	$(call scan_shift_prepare,$(SCAN_SHIFT_CASE)/$(1),$(SCAN_SHIFT_CASE)/$(1).v,\
-	  --netlist $(SCAN_SHIFT_CASE)/$(1).v --record $(SCAN_SHIFT_PORT_RECORD))
+	  --netlist $(SCAN_SHIFT_CASE)/$(1).v --record $(SCAN_SHIFT_PORT_RECORD) $(SCAN_SHIFT_CASE_ORDER))
 	! ( $(call scan_shift_sim,$(SCAN_SHIFT_CASE)/$(1),) )
 	$(call scan_shift_expect,$(SCAN_SHIFT_CASE)/$(1),$(SCAN_SHIFT_CASE)/$(1).expected)
 endef
@@ -116,12 +125,13 @@ scan-shift-case:
 	$(call scan_shift_port_case,cut,cut --chain 2)
 	$(call scan_shift_port_case,bypass,bypass --chain 4)
 	$(call scan_shift_port_case,exchange,exchange --chain 0 --chain 2)
+	$(call scan_shift_port_case,order,order --chain 3 $(SCAN_SHIFT_CASE_ORDER))
 
 	# Record one flop longer than chain 5
 	$(SCAN_SHIFT_BREAK) miscount --chain 5 --record $(SCAN_SHIFT_PORT_RECORD) \
 	  --expect $(SCAN_SHIFT_CASE)/miscount.expected $(SCAN_SHIFT_PORT_RECORD) $(SCAN_SHIFT_CASE)/miscount.txt
 	$(call scan_shift_prepare,$(SCAN_SHIFT_CASE)/miscount,$(SCAN_SHIFT_PORT_NETLIST),\
-	  --netlist $(SCAN_SHIFT_PORT_NETLIST) --record $(SCAN_SHIFT_CASE)/miscount.txt)
+	  --netlist $(SCAN_SHIFT_PORT_NETLIST) --record $(SCAN_SHIFT_CASE)/miscount.txt $(SCAN_SHIFT_CASE_ORDER))
 	! ( $(call scan_shift_sim,$(SCAN_SHIFT_CASE)/miscount,) )
 	$(call scan_shift_expect,$(SCAN_SHIFT_CASE)/miscount,$(SCAN_SHIFT_CASE)/miscount.expected)
 
@@ -129,17 +139,24 @@ scan-shift-case:
 	$(SCAN_SHIFT_BREAK) cross --instance u_port0 --chain 1 --chain 2 --record $(SCAN_SHIFT_PORT_RECORD) \
 	  --expect $(SCAN_SHIFT_CASE)/cross.expected $(SCAN_SHIFT_TOP_NETLIST) $(SCAN_SHIFT_CASE)/cross.v
 	$(call scan_shift_prepare,$(SCAN_SHIFT_CASE)/cross,$(SCAN_SHIFT_PORT_NETLIST) $(SCAN_SHIFT_CASE)/cross.v,\
-	  $(subst $(SCAN_SHIFT_TOP_NETLIST),$(SCAN_SHIFT_CASE)/cross.v,$(SCAN_SHIFT_TOP_TRACE)))
+	  $(subst --marks $(SCAN_SHIFT_MARKS),--marks 0,$(subst $(SCAN_SHIFT_TOP_NETLIST),$(SCAN_SHIFT_CASE)/cross.v,\
+	  $(SCAN_SHIFT_TOP_TRACE))))
 	! ( $(call scan_shift_sim,$(SCAN_SHIFT_CASE)/cross,+define+SCAN_TOP) )
 	$(call scan_shift_expect,$(SCAN_SHIFT_CASE)/cross,$(SCAN_SHIFT_CASE)/cross.expected)
 
 	# Opposite polarity expected on chain 3
-	$(call scan_shift_prepare,$(SCAN_SHIFT_CASE)/polarity,$(SCAN_SHIFT_PORT_NETLIST),$(SCAN_SHIFT_PORT_TRACE))
+	$(call scan_shift_prepare,$(SCAN_SHIFT_CASE)/polarity,$(SCAN_SHIFT_PORT_NETLIST),\
+	  --netlist $(SCAN_SHIFT_PORT_NETLIST) --record $(SCAN_SHIFT_PORT_RECORD) $(SCAN_SHIFT_CASE_ORDER))
 	! ( $(call scan_shift_sim,$(SCAN_SHIFT_CASE)/polarity,+flip_polarity=3) )
 	grep -E "^CHAIN FAIL 3 .*returns after [0-9]+ flops but [a-z-]+, where the netlist gives" \
 	  $(SCAN_SHIFT_CASE)/polarity/scan_shift.log
 
-	# Missing netlist
+	# Missing netlist and missing order
 	! $(SCAN_SHIFT_TRACER) --netlist $(SCAN_SHIFT_CASE)/absent.v --record $(SCAN_SHIFT_PORT_RECORD) \
-	  --models $(SCAN_SHIFT_MACROS) --out $(SCAN_SHIFT_CASE)/absent.svh 2> $(SCAN_SHIFT_CASE)/absent.log
+	  $(SCAN_SHIFT_CASE_ORDER) --models $(SCAN_SHIFT_MACROS) --out $(SCAN_SHIFT_CASE)/absent.svh \
+	  2> $(SCAN_SHIFT_CASE)/absent.log
 	grep "missing netlist" $(SCAN_SHIFT_CASE)/absent.log
+	! $(SCAN_SHIFT_TRACER) --netlist $(SCAN_SHIFT_PORT_NETLIST) --record $(SCAN_SHIFT_PORT_RECORD) \
+	  --order $(SCAN_SHIFT_CASE)/absent.txt --models $(SCAN_SHIFT_MACROS) --out $(SCAN_SHIFT_CASE)/unordered.svh \
+	  2> $(SCAN_SHIFT_CASE)/unordered.log
+	grep "missing chain order" $(SCAN_SHIFT_CASE)/unordered.log
