@@ -444,6 +444,27 @@ module swc_port_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Outputs before the first descriptor
+  // --------------------------------------------------------------------------
+  // Between reset and the first descriptor the request, return and
+  // scoreboard outputs hold their reset values, valid or not. core_data has
+  // no reset and is left out.
+  bit quiet_window = 1'b0;
+
+  always @(posedge clk_swc)
+    if (quiet_window) begin
+      if ({xb_req_valid, xb_req_bank, xb_req_addr, xb_req_tag} !== '0)
+        report_error($sformatf("request outputs valid %b bank %0d address %0d tag %0d before any descriptor",
+                               xb_req_valid, xb_req_bank, xb_req_addr, xb_req_tag));
+      if ({data_valid, data_last, data_error, area_ready} !== '0)
+        report_error($sformatf("return outputs valid %b last %b error %b area %b before any descriptor",
+                               data_valid, data_last, data_error, area_ready));
+      if ({sb_pos_valid, sb_pos_pic, sb_pos_tx, sb_pos_ty, sb_pos_toggle} !== '0)
+        report_error($sformatf("position outputs valid %b picture %0d tx %0d ty %0d toggle %b before any descriptor",
+                               sb_pos_valid, sb_pos_pic, sb_pos_tx, sb_pos_ty, sb_pos_toggle));
+    end
+
+  // --------------------------------------------------------------------------
   // Sequences
   // --------------------------------------------------------------------------
   task automatic swc_cycles(int count);
@@ -520,9 +541,11 @@ module swc_port_tb;
     void'($urandom(seed));
 
     #20.3;
-    rst_swc_n  = 1'b1;
-    rst_core_n = 1'b1;
+    rst_swc_n    = 1'b1;
+    rst_core_n   = 1'b1;
+    quiet_window = 1'b1;
     swc_cycles(20);
+    quiet_window = 1'b0;
 
     // A block before any position gets one error beat
     send_queue.push_back(block_descriptor(0, 0, 16, 4));
