@@ -288,39 +288,3 @@ $(TOP_BUILD)/reports/%.rpt: $(TOP_RESULTS)/%.def $(TOP_STAMPS)/report.stamp
 
 .PHONY: top-report
 top-report: $(TOP_BUILD)/reports/3_4_place_resized.rpt $(TOP_BUILD)/reports/3_place.rpt
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# The routed top's GDS (partitions merged), DEF, netlist, parasitics and
-# constraints, with an abstract LEF and timing views written one corner a
-# session from constraints without set_driving_cell, as for the partition.
-TOP_HANDOFF        ?= $(BUILD_DIR)/handoff
-TOP_ABSTRACT_WORK   = $(BUILD_DIR)/flow_top/top_abstract
-TOP_ABSTRACT_RESULTS = $(TOP_ABSTRACT_WORK)/results/asap7/swc_top/base
-TOP_TYPICAL_LIBS    = $$(TC_NLDM_LIB_FILES) $(MACRO_TYPICAL_LIBS) $(PORT_FINAL_VIEWS)/swc_port_typical.lib
-MACRO_TYPICAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-
-$(TOP_HANDOFF)/swc_top.lef: $(TOP_BUILD)/final/swc_top.gds
-	rm -rf $(TOP_ABSTRACT_WORK)
-	mkdir -p $(TOP_ABSTRACT_RESULTS) $(@D)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_ABSTRACT_RESULTS)/
-	grep -v '^ *set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_ABSTRACT_RESULTS)/6_final.sdc
-	for corner in slow fast typical; do \
-	  $(TOP_ROUTE_FLOW) WORK_HOME=$(TOP_ABSTRACT_WORK) TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' \
-	    ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract || exit 1; \
-	done
-	for corner in slow fast typical; do \
-	  sed "s/^\( *library *(\) *swc_top *)/\1swc_top_$$corner)/" \
-	    $(TOP_ABSTRACT_RESULTS)/swc_top_$$corner.lib > $(@D)/swc_top_$$corner.lib; \
-	  grep -q "library *( *swc_top_$$corner *)" $(@D)/swc_top_$$corner.lib || exit 1; \
-	done
-	cp $(TOP_BUILD)/final/swc_top.gds $(TOP_BUILD)/final/swc_top.def $(@D)/
-	cp $(TOP_RESULTS)/6_final.v $(@D)/swc_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(@D)/swc_top.spef
-	cp $(swc_top_SDC) $(@D)/swc_top_func.sdc
-	cp $(TOP_SHIFT_SDC) $(@D)/swc_top_shift.sdc
-	cp $(TOP_ABSTRACT_RESULTS)/swc_top.lef $@
-
-.PHONY: handoff
-handoff: $(TOP_HANDOFF)/swc_top.lef
