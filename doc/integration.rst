@@ -135,22 +135,109 @@ The reset synchronizers are not on the chains.
 6. Hand-off views
 =================
 
-The Makefile builds the hand-off views listed below.
+``make handoff`` writes the views of both levels into ``build/handoff``,
+one folder for each level (``swc_port`` and ``swc_top``). The files of one
+level are listed below.
 
-==================  ============================================================
-View                Content
-==================  ============================================================
-GDS                 ``swc_top`` with the partitions and macros merged
-LEF                 abstract of ``swc_top``: outline, pins, blockages, M7 supply
-Liberty             timing model of ``swc_top`` at SS, TT and FF
-Netlist             final Verilog netlists of ``swc_top`` and ``swc_port``
-SPEF                extracted parasitics of both levels
-SDC                 constraints of both levels, one file per mode (func, shift)
-Partition abstract  LEF and Liberty of ``swc_port`` as placed in the top
-==================  ============================================================
+==================  ===========================  ================================================
+View                File                         Content
+==================  ===========================  ================================================
+GDS                 ``LEVEL.gds``                the partition on its own; the top with the
+                                                 partitions and macros merged in
+DEF                 ``LEVEL.def``                the routed layout
+Netlist             ``LEVEL.v``                  the routed Verilog netlist
+SPEF                ``LEVEL_CORNER.spef``        sign-off's extraction for SS, TT and FF
+SDC                 ``LEVEL_MODE_CORNER.sdc``    plain constraints for func and shift at SS,
+                                                 TT and FF
+LEF                 ``LEVEL.lef``                abstract: outline, pins, blockages, supply pins
+Liberty             ``LEVEL_slow.lib``,          timing model at SS, TT and FF, library named
+                    ``LEVEL_typical.lib``,       by corner (``swc_top_fast``)
+                    ``LEVEL_fast.lib``
+==================  ===========================  ================================================
 
-The SRAM macros have only a typical timing view, so every Liberty figure on a
-path through a macro is an estimate.
+The partition's LEF and Liberty are the views that the top was laid out and
+signed off with. The top's are written from its routed database with
+sign-off's extraction. Every Liberty file is written in a session that
+loads one corner only, from the layout flow's constraints without their
+``set_driving_cell`` lines, because the timing model would otherwise count
+the driving cell of the clock port into every arc. ASAP7 has one set of
+extraction rules, so the three SPEF files of a level are identical.
+
+The SDC files are plain SDC. Every clock, budget and exception is written
+out, and they source no helper and read no variable. Times are in ps and
+capacitances in fF, the units of the ASAP7 cell libraries, and a reader
+whose first library uses other units must convert them. The port budgets
+count from the register whose clock arrival is nearest the mean at that
+corner (section 1), so each corner has its own file. The files keep the
+``set_driving_cell`` and ``set_load`` lines of the project's constraints.
+
+Every figure of the top's views on a path through an SRAM macro is an
+estimate, because the macros have only a typical timing view. This holds
+for the top's Liberty at all three corners and for the top's SDC timed at
+SS and FF. The partition holds no macro, so its views rest on the cell
+libraries alone.
+
+6.1 Checks against sign-off
+---------------------------
+
+``make handoff-check`` holds the views to the signed-off layouts with the
+checks listed below. ``make handoff-cases`` shows that each check fails on a
+bad input made from the real views.
+
+=========================  ======================================================================
+Check                      Rule
+=========================  ======================================================================
+``handoff-timing``         Each SDC, read alone in a clean timer session with the netlist, the
+                           libraries and the SPEF, holds only SDC commands, prints no warning or
+                           error and gives sign-off's worst slack for each class (setup, output
+                           setup, recovery, hold, output hold, removal) and each path group, within
+                           the rounding of sign-off's figure and 0.01 ps.
+``handoff-views``          The top timed on the partition's Liberty reads no register path through
+                           a partition pin more than 5 ps better than flat timing does.
+``handoff-pins``           The pins of each abstract LEF have the names, layers and rectangles of
+                           the level's DEF, and its size is the DEF's die.
+``handoff-gds``            The merged GDS has the single top cell ``swc_top``, eight copies of
+                           ``swc_port`` where the DEF places them, the partition's geometry and
+                           placements as in its own GDS, and only layers that the layer map or a
+                           source library holds.
+=========================  ======================================================================
+
+The 5 ps of ``handoff-views`` is the check's own margin, not a figure of the
+specification. On the reference layouts the views read at most 2.4 ps
+better than flat. Pulse width and minimum period are not compared, because
+sign-off computes them by its own method. The boundary comparison leaves out paths that start
+or end at a top-level port, because their budgets count from the mean
+register arrival, which includes the partitions' registers when the design
+is timed flat. The reset inputs of the partitions are reported without a
+limit. Their bound ignores clock latency, while the partition's Liberty
+arcs net the partition's own clock insertion against the data path.
+
+6.2 Manifest
+------------
+
+The views built from the reference runs are listed below. Each row gives
+the level, corner and mode of a view and the run it comes from.
+
+=======  ========================  ==========  ==============  =====================================
+Level    View                      Corner      Mode            Run
+=======  ========================  ==========  ==============  =====================================
+port     GDS, DEF, netlist         all         all             port_route_04
+port     SPEF                      SS, TT, FF  all             port_signoff_04 (extraction)
+port     SDC                       SS, TT, FF  func, shift     port_route_04 with port_signoff_04's
+                                                               extraction
+port     LEF, Liberty              SS, TT, FF  flow's SDC      port_route_04
+top      GDS (merged), DEF,        all         all             top_route_07
+         netlist
+top      SPEF                      SS, TT, FF  all             top_signoff_07 (extraction)
+top      SDC                       SS, TT, FF  func, shift     top_route_07 with top_signoff_07's
+                                                               extraction
+top      LEF, Liberty              SS, TT, FF  flow's SDC      top_route_07 with top_signoff_07's
+                                                               extraction
+=======  ========================  ==========  ==============  =====================================
+
+The flow's SDC is the layout role of the functional constraints, in which
+``scan_en`` is left free and timed as a late clk_swc input. The Liberty
+views therefore hold neither mode's case analysis.
 
 7. Pin sides
 ============
