@@ -19,19 +19,25 @@ endif
 ifeq ($(origin port_views_rule),undefined)
 include $(PROJECT_ROOT)/flow/top.mk
 endif
+ifeq ($(origin CLASSES_HOLD_PORT),undefined)
+include $(PROJECT_ROOT)/flow/classes.mk
+endif
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# The routed layouts, the partition views that the top was signed off with,
-# and the whole sign-off runs of both levels, whose extraction and timing
-# reports the views are held to.
+# The routed layouts of both levels, the partition views that the top was
+# signed off with, and the whole sign-off runs of both levels, whose
+# extraction and timing reports the views are held to. Each defaults to the
+# build folder's own results; a kept run is named by these variables.
 HANDOFF_PORT_RESULTS ?= $(PORT_SOURCE_RESULTS)
 HANDOFF_PORT_FINAL   ?= $(BUILD_DIR)/swc_port/final
 HANDOFF_PORT_VIEWS   ?= $(PORT_FINAL_VIEWS)
 HANDOFF_TOP_RESULTS  ?= $(TOP_RESULTS)
 HANDOFF_PORT_SIGNOFF ?= $(BUILD_DIR)/signoff/swc_port
 HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/signoff/swc_top
+HANDOFF_PORT_RUN     ?= swc_port_live
+HANDOFF_TOP_RUN      ?= swc_top_live
 
 HANDOFF_DIR      ?= $(BUILD_DIR)/handoff
 HANDOFF_PORT_DIR  = $(HANDOFF_DIR)/swc_port
@@ -39,6 +45,7 @@ HANDOFF_TOP_DIR   = $(HANDOFF_DIR)/swc_top
 HANDOFF_CHECKS   ?= $(HANDOFF_DIR)/checks
 HANDOFF_TCL       = $(PROJECT_ROOT)/flow/handoff
 HANDOFF_CHECK     = $(PYTHON) $(PROJECT_ROOT)/scripts/check_handoff.py
+HANDOFF_THREADS  ?= 1
 
 HANDOFF_LEVELS  = swc_port swc_top
 HANDOFF_MODES   = func shift
@@ -49,20 +56,23 @@ view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
 # Libraries of one level and corner, as sign-off reads them: the ICG copies
 # without the enable condition, the memories' typical view, and at the top
-# the partition's view of that corner.
+# the partition's hand-off view of that corner.
 handoff_libs = $(call flat_libs,$(2)) \
   $(if $(filter swc_top,$(1)),$(HANDOFF_PORT_DIR)/swc_port_$(call view_corner,$(2)).lib)
 
-handoff_netlist = $(HANDOFF_$(1)_DIR)/$(1).v
 HANDOFF_swc_port_DIR = $(HANDOFF_PORT_DIR)
 HANDOFF_swc_top_DIR  = $(HANDOFF_TOP_DIR)
+handoff_netlist      = $(HANDOFF_$(1)_DIR)/$(1).v
+
+HANDOFF_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HANDOFF_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+handoff_lefs = $(HANDOFF_CELL_LEFS) \
+  $(if $(filter swc_top,$(1)),$(HANDOFF_MACRO_LEFS) $(HANDOFF_PORT_DIR)/swc_port.lef)
 
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
-# The partition's GDS on its own, its routed netlist and DEF, sign-off's
-# extraction of each corner, and the abstract and timing views that the top
-# read in its sign-off.
 PORT_HANDOFF_FILES = $(HANDOFF_PORT_DIR)/swc_port.gds $(HANDOFF_PORT_DIR)/swc_port.def \
   $(HANDOFF_PORT_DIR)/swc_port.v $(HANDOFF_PORT_DIR)/swc_port.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT_DIR)/swc_port_$(corner).spef \
@@ -80,17 +90,42 @@ $(HANDOFF_PORT_DIR)/swc_port.v: $(HANDOFF_PORT_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_PORT_DIR)/swc_port.lef: $(HANDOFF_PORT_VIEWS)/swc_port.lef
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_PORT_DIR)/swc_port_%.lib: $(HANDOFF_PORT_VIEWS)/swc_port_%.lib
-	mkdir -p $(@D)
-	cp $< $@
-
 $(HANDOFF_PORT_DIR)/swc_port_%.spef: $(HANDOFF_PORT_SIGNOFF)/parasitics/%.spef
 	mkdir -p $(@D)
 	cp $< $@
+
+# The abstract and the timing views are written from the routed database as
+# the top's own views are (top.mk), one corner a session: with several
+# corners loaded, the fast view takes the slow delays and hides hold at the
+# top. The constraints lose set_driving_cell, which would otherwise be
+# counted into every arc. The fast and typical libraries are renamed by
+# corner, because a library name is read only once in a session.
+HANDOFF_PORT_WORK     = $(HANDOFF_DIR)/work/port_abstract
+HANDOFF_PORT_ABSTRACT = $(HANDOFF_PORT_WORK)/results/asap7/swc_port/base
+
+HANDOFF_PORT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/swc_port/config.mk FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(HANDOFF_PORT_WORK) NUM_CORES=$(HANDOFF_THREADS) ABSTRACT_SOURCE=6_final
+
+$(HANDOFF_PORT_DIR)/swc_port.lef: $(HANDOFF_PORT_RESULTS)/6_final.odb $(HANDOFF_PORT_RESULTS)/6_final.sdc \
+                                  $(HANDOFF_PORT_RESULTS)/6_final.spef
+	rm -rf $(HANDOFF_PORT_WORK)
+	mkdir -p $(HANDOFF_PORT_ABSTRACT) $(@D)
+	cp $(HANDOFF_PORT_RESULTS)/6_final.odb $(HANDOFF_PORT_RESULTS)/6_final.spef $(HANDOFF_PORT_ABSTRACT)/
+	grep -v '^ *set_driving_cell' $(HANDOFF_PORT_RESULTS)/6_final.sdc > $(HANDOFF_PORT_ABSTRACT)/6_final.sdc
+	for corner in slow typical fast; do \
+	  $(HANDOFF_PORT_FLOW) CORNERS=$$corner do-generate_abstract > $(HANDOFF_PORT_WORK)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_PORT_WORK)/abstract_$$corner.log; exit 1; }; \
+	done
+	cp $(HANDOFF_PORT_ABSTRACT)/swc_port_slow.lib $(@D)/swc_port_slow.lib
+	for corner in typical fast; do \
+	  sed "s/^\( *library *(\) *swc_port *)/\1swc_port_$$corner)/" \
+	    $(HANDOFF_PORT_ABSTRACT)/swc_port_$$corner.lib > $(@D)/swc_port_$$corner.lib; \
+	  grep -q "library *( *swc_port_$$corner *)" $(@D)/swc_port_$$corner.lib || exit 1; \
+	done
+	cp $(HANDOFF_PORT_ABSTRACT)/swc_port.lef $@
+
+$(foreach corner,slow typical fast,$(HANDOFF_PORT_DIR)/swc_port_$(corner).lib): $(HANDOFF_PORT_DIR)/swc_port.lef ;
 
 # ----------------------------------------------------------------------------
 # Top
@@ -99,11 +134,6 @@ TOP_HANDOFF_FILES = $(HANDOFF_TOP_DIR)/swc_top.gds $(HANDOFF_TOP_DIR)/swc_top.de
   $(HANDOFF_TOP_DIR)/swc_top.v $(HANDOFF_TOP_DIR)/swc_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_DIR)/swc_top_$(corner).spef \
     $(HANDOFF_TOP_DIR)/swc_top_$(call view_corner,$(corner)).lib)
-
-# The flow's final GDS is the one with the partitions and macros merged in.
-$(HANDOFF_TOP_DIR)/swc_top.gds: $(HANDOFF_TOP_RESULTS)/6_final.gds
-	mkdir -p $(@D)
-	cp $< $@
 
 $(HANDOFF_TOP_DIR)/swc_top.def: $(HANDOFF_TOP_RESULTS)/6_final.def
 	mkdir -p $(@D)
@@ -117,17 +147,30 @@ $(HANDOFF_TOP_DIR)/swc_top_%.spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-# The abstract and the timing views come from the routed database with
+# The merged GDS is streamed again from the routed DEF with the partition's
+# own GDS, as the flow's final step does, but without the DEF's regions,
+# which the kit's technology file puts on a layer outside its layer map.
+HANDOFF_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+HANDOFF_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(HANDOFF_TOP_DIR)/swc_top.gds: $(HANDOFF_TOP_DIR)/swc_top.def $(HANDOFF_PORT_DIR)/swc_port.gds \
+                                $(HANDOFF_PORT_DIR)/swc_port.lef $(HANDOFF_TCL)/merge_gds.py
+	mkdir -p $(@D)
+	$(PYTHON) $(HANDOFF_TCL)/merge_gds.py --def $< --design swc_top --tech $(HANDOFF_LAYER_MAP) \
+	  --lef $(call handoff_lefs,swc_top) --library $(HANDOFF_CELL_GDS) \
+	  --partition swc_port $(HANDOFF_PORT_DIR)/swc_port.gds --allow-empty fakeram fakeregfile \
+	  --out $(@D)/partial_$(@F) > $(@D)/merge_gds.log 2>&1 || { tail -5 $(@D)/merge_gds.log; exit 1; }
+	mv $(@D)/partial_$(@F) $@
+
+# The top's abstract and timing views come from its routed database with
 # sign-off's extraction, one corner a session, from the flow's constraints
-# without set_driving_cell. The top reads the partition's hand-off views.
-# Each Liberty library is renamed by corner, because a library name is read
-# only once in a session.
+# without set_driving_cell, and read the partition's hand-off views.
 HANDOFF_ABSTRACT_WORK    = $(HANDOFF_DIR)/work/top_abstract
 HANDOFF_ABSTRACT_RESULTS = $(HANDOFF_ABSTRACT_WORK)/results/asap7/swc_top/base
 
 HANDOFF_ABSTRACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/swc_top/config.mk DONT_USE_CELLS="$(TOP_DONT_USE)" \
-  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(HANDOFF_ABSTRACT_WORK) NUM_CORES=$(NUM_CORES) \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(HANDOFF_ABSTRACT_WORK) NUM_CORES=$(HANDOFF_THREADS) \
   TOP_NETLIST=$(HANDOFF_TOP_DIR)/swc_top.v TOP_SDC=$(swc_top_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
   TOP_PORT_LEF=$(HANDOFF_PORT_DIR)/swc_port.lef TOP_PORT_SLOW_LIB=$(HANDOFF_PORT_DIR)/swc_port_slow.lib \
   TOP_PORT_FAST_LIB=$(HANDOFF_PORT_DIR)/swc_port_fast.lib TOP_MACRO_FAST_LIBS="$(TOP_MACRO_FAST_LIBS)" \
@@ -159,17 +202,14 @@ $(foreach corner,slow typical fast,$(HANDOFF_TOP_DIR)/swc_top_$(corner).lib): $(
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The project's SDC is read in sign-off's role on the routed netlist with
+# The project's SDC is read in sign-off's role on the routed layout with
 # sign-off's extraction, and written back with every clock, budget and
 # exception resolved. The port budgets name the register whose clock arrival
 # is nearest the mean, which differs by corner, so each corner has its own
-# file. The writer is the open timer that sign-off runs, reading the DEF;
-# the check reads the files back in the other one, from the netlist.
+# file. The writer reads the DEF, as sign-off does; the timing check reads
+# the files back in the other timer, from the netlist.
 HANDOFF_WRITER ?= openroad -no_splash -no_init -threads 1 -exit
 HANDOFF_TIMER  ?= sta -no_splash -threads 1 -exit
-
-handoff_lefs = $(PORT_LEFS) $(if $(filter swc_top,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(HANDOFF_PORT_DIR)/swc_port.lef)
 
 # $(call handoff_sdc_rule,LEVEL,MODE,CORNER)
 define handoff_sdc_rule
@@ -192,10 +232,35 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_$(level)_DIR)/$(level)_$(mode)_$(corner).sdc)))
 
+# ----------------------------------------------------------------------------
+# Hold buffers by class
+# ----------------------------------------------------------------------------
+# classes.mk on the hand-off layouts, the top with the partition's hand-off
+# views; the tables are copied beside each level's views.
+HANDOFF_CLASSES_DIR = $(HANDOFF_DIR)/work/classes
+HANDOFF_CLASSES = $(MAKE) --no-print-directory CLASSES_DIR=$(HANDOFF_CLASSES_DIR) CLASSES_THREADS=$(HANDOFF_THREADS) \
+  CLASSES_PORT_RUN=$(HANDOFF_PORT_RUN) CLASSES_PORT_DEF=$(HANDOFF_PORT_RESULTS)/6_final.def \
+  CLASSES_PORT_NETLIST=$(HANDOFF_PORT_RESULTS)/6_final.v \
+  CLASSES_TOP_RUN=$(HANDOFF_TOP_RUN) CLASSES_TOP_DEF=$(HANDOFF_TOP_RESULTS)/6_final.def \
+  CLASSES_TOP_NETLIST=$(HANDOFF_TOP_RESULTS)/6_final.v CLASSES_PORT_VIEWS=$(HANDOFF_PORT_DIR)
+
+.PHONY: handoff-hold
+handoff-hold: $(HANDOFF_PORT_DIR)/swc_port.lef $(HANDOFF_PORT_DIR)/swc_port_fast.lib
+	@status=0; \
+	$(HANDOFF_CLASSES) hold-classes-port > $(HANDOFF_DIR)/hold_port.log 2>&1 || status=1; \
+	$(HANDOFF_CLASSES) hold-classes-top > $(HANDOFF_DIR)/hold_top.log 2>&1 || status=1; \
+	grep -h -E '^(PASS|FAIL)' $(HANDOFF_DIR)/hold_port.log $(HANDOFF_DIR)/hold_top.log; \
+	for level in port top; do \
+	  run=$$([ $$level = port ] && echo $(HANDOFF_PORT_RUN) || echo $(HANDOFF_TOP_RUN)); \
+	  cp $(HANDOFF_CLASSES_DIR)/$$run/hold_buffers.csv $(HANDOFF_DIR)/swc_$${level}/swc_$${level}_hold_classes.csv \
+	    || status=1; \
+	done; exit $$status
+
 .PHONY: handoff handoff-port handoff-top
 handoff-port: $(PORT_HANDOFF_FILES) $(filter $(HANDOFF_PORT_DIR)/%,$(HANDOFF_SDC))
 handoff-top: $(TOP_HANDOFF_FILES) $(filter $(HANDOFF_TOP_DIR)/%,$(HANDOFF_SDC))
 handoff: handoff-port handoff-top
+	@$(MAKE) --no-print-directory handoff-hold
 
 # ----------------------------------------------------------------------------
 # Timing of the hand-off constraints
@@ -212,11 +277,12 @@ HANDOFF_ALLOWED      ?=
 
 # $(call handoff_timing_rule,LEVEL,MODE,CORNER)
 define handoff_timing_rule
-$(HANDOFF_CHECKS)/$(1)/$(2)/$(3)/timing.rpt: $(HANDOFF_$(1)_DIR)/$(1)_$(2)_$(3).sdc $(HANDOFF_TCL)/time_sdc.tcl
+$(HANDOFF_CHECKS)/$(1)/$(2)/$(3)/timing.rpt: $(HANDOFF_$(1)_DIR)/$(1)_$(2)_$(3).sdc $(HANDOFF_TCL)/time_sdc.tcl \
+    $(HANDOFF_TCL)/clock_pairs.tcl $(HANDOFF_TCL)/boundary.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@echo "time $(1)_$(2)_$(3).sdc"
-	@LIB_FILES="$(call handoff_libs,$(1),$(3))" DESIGN=$(1) NETLIST=$(call handoff_netlist,$(1)) \
+	@env -u SWC_SDC_ROLE LIB_FILES="$(call handoff_libs,$(1),$(3))" DESIGN=$(1) NETLIST=$(call handoff_netlist,$(1)) \
 	  SPEF=$(HANDOFF_$(1)_DIR)/$(1)_$(3).spef SDC=$$< REPORT=$$@.tmp MODE=$(2) CORNER=$(3) \
 	  COPIES="$(if $(filter swc_top,$(1)),$(FLAT_COPIES))" \
 	  $(HANDOFF_TIMER) $(HANDOFF_TCL)/time_sdc.tcl > $$(@D)/timing.log 2>&1 \
@@ -247,14 +313,21 @@ handoff-timing: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/$(run)/timing.rp
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Partition views against flat timing
+# Partition views against the signed-off views and flat timing
 # ----------------------------------------------------------------------------
+# The partition's hand-off views must be those that the top was signed off
+# with, but for the writer's date line.
+.PHONY: handoff-same-views
+handoff-same-views: $(HANDOFF_PORT_DIR)/swc_port.lef $(foreach corner,slow typical fast,$(HANDOFF_PORT_DIR)/swc_port_$(corner).lib)
+	@$(HANDOFF_CHECK) same $(foreach file,swc_port.lef swc_port_slow.lib swc_port_typical.lib swc_port_fast.lib, \
+	  --pair $(HANDOFF_PORT_DIR)/$(file) $(HANDOFF_PORT_VIEWS)/$(file))
+
 # flat.mk times both routed netlists with sign-off's extraction, so that the
 # two sides differ only by the partition's Liberty. The register paths
 # through each copy's pins are then taken from the flat design by the same
 # query as from the top on views.
 HANDOFF_FLAT_DIR = $(HANDOFF_CHECKS)/flat
-HANDOFF_FLAT     = $(MAKE) --no-print-directory FLAT_DIR=$(HANDOFF_FLAT_DIR) FLAT_THREADS=$(NUM_CORES) \
+HANDOFF_FLAT     = $(MAKE) --no-print-directory FLAT_DIR=$(HANDOFF_FLAT_DIR) FLAT_THREADS=$(HANDOFF_THREADS) \
   FLAT_TOP_NETLIST=$(HANDOFF_TOP_DIR)/swc_top.v FLAT_TOP_SPEF=$(HANDOFF_TOP_DIR)/swc_top_SS.spef \
   FLAT_PORT_NETLIST=$(HANDOFF_PORT_DIR)/swc_port.v FLAT_PORT_SPEF=$(HANDOFF_PORT_DIR)/swc_port_SS.spef
 HANDOFF_FLAT_INPUTS = $(HANDOFF_TOP_DIR)/swc_top.v $(HANDOFF_PORT_DIR)/swc_port.v \
@@ -277,7 +350,7 @@ $(HANDOFF_FLAT_DIR)/$(1)/$(2)/boundary.rpt: $(HANDOFF_FLAT_INPUTS) $(HANDOFF_TCL
 	  TOP_NETLIST=$(HANDOFF_TOP_DIR)/swc_top.v TOP_SPEF=$(HANDOFF_TOP_DIR)/swc_top_SS.spef \
 	  PORT_NETLIST=$(HANDOFF_PORT_DIR)/swc_port.v PORT_SPEF=$(HANDOFF_PORT_DIR)/swc_port_SS.spef \
 	  PORT_COPIES="$(FLAT_COPIES)" SDC=$(PROJECT_ROOT)/constraints/swc_top/$(1).sdc MODE=$(1) CORNER=$(2) \
-	  REPORT=$$@.tmp $(LAYOUT_TOOL) -threads $(NUM_CORES) $(HANDOFF_TCL)/flat_boundary.tcl > $$(@D)/boundary.log 2>&1 \
+	  REPORT=$$@.tmp $(LAYOUT_TOOL) -threads $(HANDOFF_THREADS) $(HANDOFF_TCL)/flat_boundary.tcl > $$(@D)/boundary.log 2>&1 \
 	  || { tail -5 $$(@D)/boundary.log; echo "FAIL  flat boundary $(1) $(2): session stopped"; exit 1; }
 	mv $$@.tmp $$@
 endef
@@ -296,9 +369,29 @@ handoff-views: $(foreach run,$(FLAT_RUNS),$(HANDOFF_FLAT_DIR)/$(run)/timing.rpt 
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Clock skew at the block pins
+# ----------------------------------------------------------------------------
+# The clk_core to clk_swc margins of the partition's constraints, of the top
+# on the partition's views and of flat timing bound the skew that the block
+# can take at its own pins. The integration notes state a figure that must
+# stay within all three.
+HANDOFF_PIN_SKEW_PS ?= 5
+
+handoff_skew_check = $(HANDOFF_CHECK) skew \
+  $(foreach corner,$(HANDOFF_CORNERS),--partition $(corner)=$(HANDOFF_CHECKS)/swc_port/func/$(corner)/timing.rpt \
+    --top $(corner)=$(HANDOFF_CHECKS)/swc_top/func/$(corner)/timing.rpt \
+    --flat $(corner)=$(HANDOFF_FLAT_DIR)/func/$(corner)/timing.rpt) \
+  --stated $(1)
+
+.PHONY: handoff-skew
+handoff-skew: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/swc_port/func/$(corner)/timing.rpt \
+                $(HANDOFF_CHECKS)/swc_top/func/$(corner)/timing.rpt $(HANDOFF_FLAT_DIR)/func/$(corner)/timing.rpt)
+	@$(call handoff_skew_check,$(HANDOFF_PIN_SKEW_PS))
+
+# ----------------------------------------------------------------------------
 # Abstracts and GDS
 # ----------------------------------------------------------------------------
-HANDOFF_SOURCE_GDS = $(wildcard $(PLATFORM_DIR)/gds/*.gds)
+HANDOFF_SOURCE_GDS = $(HANDOFF_CELL_GDS)
 
 .PHONY: handoff-pins handoff-gds
 handoff-pins: $(HANDOFF_PORT_DIR)/swc_port.lef $(HANDOFF_PORT_DIR)/swc_port.def \
@@ -308,17 +401,21 @@ handoff-pins: $(HANDOFF_PORT_DIR)/swc_port.lef $(HANDOFF_PORT_DIR)/swc_port.def 
 	    --def $(HANDOFF_DIR)/$$level/$$level.def --macro $$level || status=1; \
 	done; exit $$status
 
+# $(call handoff_gds_check,TOP_GDS)
+handoff_gds_check = $(HANDOFF_CHECK) gds --gds $(1) --top swc_top \
+  --def $(HANDOFF_TOP_DIR)/swc_top.def --partition-gds $(HANDOFF_PORT_DIR)/swc_port.gds \
+  --partition-def $(HANDOFF_PORT_DIR)/swc_port.def --partition swc_port --copies "$(FLAT_COPIES)" \
+  --layer-map $(HANDOFF_LAYER_MAP) $(foreach gds,$(HANDOFF_SOURCE_GDS),--source $(gds)) \
+  --reference $(HANDOFF_TOP_RESULTS)/6_final.gds
+
 handoff-gds: $(HANDOFF_TOP_DIR)/swc_top.gds $(HANDOFF_PORT_DIR)/swc_port.gds \
              $(HANDOFF_TOP_DIR)/swc_top.def $(HANDOFF_PORT_DIR)/swc_port.def
-	@$(HANDOFF_CHECK) gds --gds $(HANDOFF_TOP_DIR)/swc_top.gds --top swc_top \
-	  --def $(HANDOFF_TOP_DIR)/swc_top.def --partition-gds $(HANDOFF_PORT_DIR)/swc_port.gds \
-	  --partition-def $(HANDOFF_PORT_DIR)/swc_port.def --partition swc_port --copies "$(FLAT_COPIES)" \
-	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach gds,$(HANDOFF_SOURCE_GDS),--source $(gds))
+	@$(call handoff_gds_check,$(HANDOFF_TOP_DIR)/swc_top.gds)
 
 .PHONY: handoff-check
 handoff-check:
 	@status=0; \
-	for step in handoff-timing handoff-views handoff-pins handoff-gds; do \
+	for step in handoff-timing handoff-same-views handoff-views handoff-skew handoff-pins handoff-gds; do \
 	  $(MAKE) --no-print-directory $$step || { echo "handoff-check: $$step failed"; status=1; }; \
 	done; exit $$status
 
@@ -327,9 +424,10 @@ handoff-check:
 # ----------------------------------------------------------------------------
 # Each is made from a real view at run time, so that it follows the layout:
 # a name that matches nothing, a Tcl variable, a dropped clock, a tightened
-# budget, a cut report, a missing sign-off run, a pin moved in the DEF, a
-# GDS without the partition copies and a boundary path that reads better
-# through the view than flat.
+# budget, a cut report, a missing sign-off run, a changed arc, a pin moved in
+# the DEF, a GDS without the partition copies, the flow's own GDS with its
+# region layer and doubled cells, a boundary path that reads better through
+# the view than flat, and a stated pin skew beyond the margins.
 HANDOFF_CASES    = $(HANDOFF_CHECKS)/cases
 HANDOFF_CASE_RUN = swc_port/func/SS
 HANDOFF_CASE_SDC = $(HANDOFF_PORT_DIR)/swc_port_func_SS.sdc
@@ -339,20 +437,20 @@ handoff_expect_failure = @! $(2) > $(HANDOFF_CASES)/$(1).out 2>&1 && grep -qF --
   && echo "PASS  case $(1)" || { echo "FAIL  case $(1)"; cat $(HANDOFF_CASES)/$(1).out; exit 1; }
 
 # $(call handoff_case_session,NAME): times $(HANDOFF_CASES)/NAME/swc_port_func_SS.sdc
-handoff_case_session = @LIB_FILES="$(call handoff_libs,swc_port,SS)" DESIGN=swc_port \
+handoff_case_session = @env -u SWC_SDC_ROLE LIB_FILES="$(call handoff_libs,swc_port,SS)" DESIGN=swc_port \
   NETLIST=$(HANDOFF_PORT_DIR)/swc_port.v SPEF=$(HANDOFF_PORT_DIR)/swc_port_SS.spef \
   SDC=$(HANDOFF_CASES)/$(1)/swc_port_func_SS.sdc REPORT=$(HANDOFF_CASES)/$(1)/timing.rpt MODE=func CORNER=SS \
   $(HANDOFF_TIMER) $(HANDOFF_TCL)/time_sdc.tcl > $(HANDOFF_CASES)/$(1)/timing.log 2>&1 || true
 
 .PHONY: handoff-cases
 handoff-cases: $(HANDOFF_CHECKS)/$(HANDOFF_CASE_RUN)/timing.rpt $(HANDOFF_PORT_DIR)/swc_port.def \
-               $(HANDOFF_PORT_DIR)/swc_port.lef $(HANDOFF_PORT_DIR)/swc_port.gds \
+               $(HANDOFF_PORT_DIR)/swc_port.lef $(HANDOFF_PORT_DIR)/swc_port.gds $(HANDOFF_PORT_DIR)/swc_port_fast.lib \
                $(HANDOFF_CHECKS)/swc_top/func/SS/timing.rpt $(HANDOFF_FLAT_DIR)/func/SS/timing.rpt \
-               $(HANDOFF_FLAT_DIR)/func/SS/boundary.rpt
+               $(HANDOFF_FLAT_DIR)/func/SS/boundary.rpt $(HANDOFF_TOP_DIR)/swc_top.def
 	@rm -rf $(HANDOFF_CASES)
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_cases.py --sdc $(HANDOFF_CASE_SDC) \
 	  --def $(HANDOFF_PORT_DIR)/swc_port.def --views $(HANDOFF_CHECKS)/swc_top/func/SS/timing.rpt \
-	  --limit $(HANDOFF_VIEW_LIMIT_PS) --out $(HANDOFF_CASES)
+	  --liberty $(HANDOFF_PORT_DIR)/swc_port_fast.lib --out $(HANDOFF_CASES)
 	$(call handoff_case_session,unmatched)
 	$(call handoff_case_session,clock)
 	$(call handoff_case_session,budget)
@@ -365,10 +463,11 @@ handoff-cases: $(HANDOFF_CHECKS)/$(HANDOFF_CASE_RUN)/timing.rpt $(HANDOFF_PORT_D
 	  --log $(HANDOFF_CHECKS)/$(HANDOFF_CASE_RUN)/timing.log --signoff $(HANDOFF_PORT_SIGNOFF) --mode func --corner SS,no end line)
 	$(call handoff_expect_failure,missing_signoff,$(HANDOFF_CHECK) timing --report $(HANDOFF_CHECKS)/$(HANDOFF_CASE_RUN)/timing.rpt \
 	  --log $(HANDOFF_CHECKS)/$(HANDOFF_CASE_RUN)/timing.log --signoff $(HANDOFF_CASES)/no_such --mode func --corner SS,No such file)
+	$(call handoff_expect_failure,changed_arc,$(HANDOFF_CHECK) same \
+	  --pair $(HANDOFF_CASES)/swc_port_fast.lib $(HANDOFF_PORT_DIR)/swc_port_fast.lib,differ at line)
 	$(call handoff_expect_failure,moved_pin,$(HANDOFF_CHECK) pins --lef $(HANDOFF_PORT_DIR)/swc_port.lef \
 	  --def $(HANDOFF_CASES)/moved_pin.def --macro swc_port,rectangles differ)
-	$(call handoff_expect_failure,no_partition,$(HANDOFF_CHECK) gds --gds $(HANDOFF_PORT_DIR)/swc_port.gds --top swc_top \
-	  --def $(HANDOFF_PORT_DIR)/swc_port.def --partition-gds $(HANDOFF_PORT_DIR)/swc_port.gds \
-	  --partition-def $(HANDOFF_PORT_DIR)/swc_port.def --partition swc_port --copies "$(FLAT_COPIES)" \
-	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt,top cell)
+	$(call handoff_expect_failure,no_partition,$(call handoff_gds_check,$(HANDOFF_PORT_DIR)/swc_port.gds),top cell)
+	$(call handoff_expect_failure,flow_gds,$(call handoff_gds_check,$(HANDOFF_TOP_RESULTS)/6_final.gds),layer 31/0 is neither)
 	$(call handoff_expect_failure,optimistic_view,$(call handoff_views_check,func/SS,$(HANDOFF_CASES)/optimistic_view.rpt),better than flat)
+	$(call handoff_expect_failure,wide_skew,$(call handoff_skew_check,200),over the margin)

@@ -47,7 +47,7 @@ def number(text, where):
 # ----------------------------------------------------------------------------
 # Session reports
 # ----------------------------------------------------------------------------
-REPORT_LINE = re.compile(r"^(run|section|class|group|ends|boundary|end)( |$)")
+REPORT_LINE = re.compile(r"^(run|section|class|group|ends|boundary|pair|end)( |$)")
 
 
 def read_session(path):
@@ -56,7 +56,7 @@ def read_session(path):
         raise CheckError(f"{path}: no run line")
     if lines[-1] != "end":
         raise CheckError(f"{path}: no end line, the report is cut short")
-    session = {"run": fields_of(lines[0]), "class": {}, "group": {}, "boundary": {}, "ends": {}}
+    session = {"run": fields_of(lines[0]), "class": {}, "group": {}, "boundary": {}, "ends": {}, "pair": {}}
     for number_, line in enumerate(lines[1:-1], start=2):
         if not REPORT_LINE.match(line):
             raise CheckError(f"{path}:{number_}: unparsed line: {line}")
@@ -70,6 +70,11 @@ def read_session(path):
         elif kind == "boundary":
             key = (fields["copy"], fields["direction"], fields["check"])
             session["boundary"][key] = None if fields.get("paths") == "0" else number(fields.get("slack"), where)
+        elif kind == "pair":
+            key = (fields["from"], fields["to"], fields["check"])
+            session["pair"][key] = None if fields.get("paths") == "0" else number(fields.get("slack"), where)
+    if "section pairs" not in lines:
+        raise CheckError(f"{path}: no section pairs")
     for side in ("max", "min"):
         if not session["ends"].get(side):
             raise CheckError(f"{path}: no {side} endpoints were timed")
@@ -531,9 +536,9 @@ def check_gds(args):
         print(f"PASS  {args.partition} as merged has the geometry and placements of its own GDS on "
               f"{len(own_counts)} layers")
     if doubled:
-        print(f"note  {args.partition} as merged holds more shapes than its own GDS on "
-              f"{len(doubled)} layers ({sum(merged_counts[layer] for layer in doubled)} against "
-              f"{sum(own_counts[layer] for layer in doubled)}): library cells of one name are joined")
+        failures.append(f"{args.gds}: {args.partition} as merged holds more shapes than its own GDS on "
+                        f"{len(doubled)} layers ({sum(merged_counts[layer] for layer in doubled)} against "
+                        f"{sum(own_counts[layer] for layer in doubled)}), so library cells hold their shapes twice")
 
     # Layers against the layer map and the source libraries
     before = len(failures)
@@ -545,6 +550,9 @@ def check_gds(args):
         known |= {(info.layer, info.datatype) for info in source.layer_infos()}
     used = {(info.layer, info.datatype) for info in merged.layer_infos()}
     unknown = sorted(used - known)
+    own_unknown = sorted(set(own_counts) - known)
+    if own_unknown:
+        failures.append(f"{args.partition_gds}: layers {own_unknown} are neither in the layer map nor in a source library")
     regions = def_regions(args.defn)
     for layer in unknown:
         boxes = set()
@@ -564,6 +572,179 @@ def check_gds(args):
     if len(failures) == before:
         print(f"PASS  {len(used)} layers, each in the layer map or a source library; "
               f"mapped: {' '.join(mapped)}")
+
+    if args.reference:
+        failures += compare_reference(merged, args.reference, known, kdb)
+    return failures
+
+
+def shape_layers(layout):
+    return {(layout.get_info(index).layer, layout.get_info(index).datatype): index
+            for index in layout.layer_indexes()}
+
+
+def compare_reference(merged, path, known, kdb):
+    """Cell by cell against the flow's own stream: equal geometry on every layer of the kit."""
+    if not os.path.isfile(path):
+        raise CheckError(f"{path}: No such file")
+    reference = kdb.Layout()
+    reference.read(path)
+    ours_layers, their_layers = shape_layers(merged), shape_layers(reference)
+    ours_cells = {cell.name for cell in merged.each_cell()}
+    their_cells = {cell.name for cell in reference.each_cell()}
+    failures = []
+    if ours_cells != their_cells:
+        failures.append(f"{path}: cells differ, only here {sorted(their_cells - ours_cells)[:3]}, "
+                        f"only in the hand-off {sorted(ours_cells - their_cells)[:3]}")
+    left_out = {}
+    for name in sorted(ours_cells & their_cells):
+        ours, theirs = merged.cell(name), reference.cell(name)
+        for layer in sorted(set(ours_layers) | set(their_layers)):
+            region_ours = kdb.Region(ours.shapes(ours_layers[layer])) if layer in ours_layers else kdb.Region()
+            region_theirs = kdb.Region(theirs.shapes(their_layers[layer])) if layer in their_layers else kdb.Region()
+            if (region_ours ^ region_theirs).is_empty():
+                continue
+            if layer not in known and region_ours.is_empty():
+                left_out[layer] = left_out.get(layer, 0) + region_theirs.count()
+                continue
+            failures.append(f"{path}: cell {name} differs on layer {layer[0]}/{layer[1]}")
+        placements_ours = sorted((inst.cell.name, str(inst.trans)) for inst in ours.each_inst())
+        placements_theirs = sorted((inst.cell.name, str(inst.trans)) for inst in theirs.each_inst())
+        if placements_ours != placements_theirs:
+            failures.append(f"{path}: cell {name} places other cells")
+    if not failures:
+        dropped = ", ".join(f"{layer[0]}/{layer[1]} ({count} shapes)" for layer, count in sorted(left_out.items()))
+        print(f"PASS  {len(ours_cells)} cells with the geometry and placements of {os.path.basename(path)} "
+              f"on every layer of the kit; left out: {dropped or 'nothing'}")
+    return failures
+
+
+# ----------------------------------------------------------------------------
+# Files that must equal the signed-off ones
+# ----------------------------------------------------------------------------
+WRITER_LINE = re.compile(r"^\s*(date|revision)\s*:")
+
+
+def check_same(args):
+    failures = []
+    for ours, theirs in args.pair:
+        left = [line for line in read_lines(ours) if not WRITER_LINE.match(line)]
+        right = [line for line in read_lines(theirs) if not WRITER_LINE.match(line)]
+        for index, (a, b) in enumerate(zip(left, right), start=1):
+            if a != b:
+                failures.append(f"{ours} and {theirs} differ at line {index}: '{a.strip()[:60]}' against '{b.strip()[:60]}'")
+                break
+        else:
+            if len(left) != len(right):
+                failures.append(f"{ours} has {len(left)} lines, {theirs} {len(right)}")
+            else:
+                print(f"PASS  {os.path.basename(ours)}: {len(left)} lines as in {theirs}")
+    return failures
+
+
+# ----------------------------------------------------------------------------
+# Clock skew at the block pins
+# ----------------------------------------------------------------------------
+# clk_coreN arriving late at the block pins costs clk_core to clk_swc setup
+# and clk_swc to clk_core hold; arriving early costs the other two.
+SKEW_SIDES = {"late": (("clk_core", "clk_swc", "setup"), ("clk_swc", "clk_core", "hold")),
+              "early": (("clk_core", "clk_swc", "hold"), ("clk_swc", "clk_core", "setup"))}
+
+
+def corner_files(items, what):
+    files = {}
+    for item in items:
+        if "=" not in item:
+            raise CheckError(f"{what} '{item}' is not CORNER=FILE")
+        corner, path = item.split("=", 1)
+        files[corner] = path
+    return files
+
+
+def partition_pairs(path):
+    session = read_session(path)
+    pairs = {}
+    for (start, end, check), slack in session["pair"].items():
+        if slack is None:
+            raise CheckError(f"{path}: no {check} path from {start} to {end}")
+        pairs[(start, end, check)] = slack
+    for key in (key for keys in SKEW_SIDES.values() for key in keys):
+        if key not in pairs:
+            raise CheckError(f"{path}: no pair line from {key[0]} to {key[1]} for {key[2]}")
+    return pairs
+
+
+def flat_pairs(path):
+    lines = read_lines(path)
+    if not lines or not lines[0].startswith("run ") or lines[-1] != "end":
+        raise CheckError(f"{path}: not a whole flat timing report")
+    if "section interclock" not in lines:
+        raise CheckError(f"{path}: no section interclock")
+    pairs = {}
+    for line in lines:
+        if not line.startswith("interclock "):
+            continue
+        fields = fields_of(line)
+        if fields.get("paths") == "0" or fields.get("rank") != "1":
+            continue
+        key = (fields["from"], fields["to"], fields["check"])
+        slack = number(fields.get("slack"), path)
+        if key not in pairs or slack < pairs[key][0]:
+            pairs[key] = (slack, fields["copy"])
+    for key in (key for keys in SKEW_SIDES.values() for key in keys):
+        if key not in pairs:
+            raise CheckError(f"{path}: no interclock path from {key[0]} to {key[1]} for {key[2]}")
+    return pairs
+
+
+def top_pairs(path):
+    """Paths between clk_swc and the clk_coreN at the partition pins, the copies taken together."""
+    session = read_session(path)
+    pairs = {}
+    for (start, end, check), slack in session["pair"].items():
+        key = (re.sub(r"^clk_core\d+$", "clk_core", start), re.sub(r"^clk_core\d+$", "clk_core", end), check)
+        if slack is not None and (key not in pairs or slack < pairs[key]):
+            pairs[key] = slack
+    if not session["pair"]:
+        raise CheckError(f"{path}: no pair line")
+    return pairs
+
+
+PAIR_ORDER = (("clk_core", "clk_swc", "setup"), ("clk_core", "clk_swc", "hold"),
+              ("clk_swc", "clk_core", "setup"), ("clk_swc", "clk_core", "hold"))
+
+
+def check_skew(args):
+    partitions = corner_files(args.partition, "--partition")
+    flats = corner_files(args.flat, "--flat")
+    tops = corner_files(args.top, "--top")
+    if not set(partitions) == set(flats) == set(tops):
+        raise CheckError("the partition, top and flat reports are not of the same corners")
+    allowed = {}
+    print("note  corner  source     core>swc setup  core>swc hold  swc>core setup  swc>core hold")
+    for corner in partitions:
+        ours = partition_pairs(partitions[corner])
+        flat = {key: value[0] for key, value in flat_pairs(flats[corner]).items()}
+        top = top_pairs(tops[corner])
+        for source, pairs in (("partition", ours), ("top", top), ("flat", flat)):
+            figures = [f"{pairs[key]:14.2f}" if key in pairs else f"{'none':>14}" for key in PAIR_ORDER]
+            print(f"note  {corner:6}  {source:9}  " + "  ".join(figures))
+            for side, keys in SKEW_SIDES.items():
+                present = [pairs[key] for key in keys if key in pairs]
+                if not present:
+                    continue
+                worst = min(present)
+                if side not in allowed or worst < allowed[side][0]:
+                    allowed[side] = (worst, f"{source} {corner}")
+    if set(allowed) != set(SKEW_SIDES):
+        raise CheckError("no crossing path bounds the skew on one side")
+    failures = []
+    for side, (worst, where) in sorted(allowed.items()):
+        line = f"clk_coreN {side} against clk_swc at the block pins: margin {worst:.2f} ps ({where})"
+        if worst < args.stated:
+            failures.append(f"{line}, stated {args.stated:g} ps is over the margin")
+        else:
+            print(f"PASS  {line}, stated {args.stated:g} ps")
     return failures
 
 
@@ -605,9 +786,20 @@ def main():
     gds.add_argument("--copies", required=True)
     gds.add_argument("--layer-map", required=True)
     gds.add_argument("--source", action="append", default=[])
+    gds.add_argument("--reference", default="")
+
+    same = commands.add_parser("same")
+    same.add_argument("--pair", nargs=2, action="append", required=True, metavar=("OURS", "THEIRS"))
+
+    skew = commands.add_parser("skew")
+    skew.add_argument("--partition", action="append", required=True, metavar="CORNER=REPORT")
+    skew.add_argument("--flat", action="append", required=True, metavar="CORNER=REPORT")
+    skew.add_argument("--top", action="append", required=True, metavar="CORNER=REPORT")
+    skew.add_argument("--stated", type=float, required=True)
 
     args = parser.parse_args()
-    check = {"timing": check_timing, "views": check_views, "pins": check_pins, "gds": check_gds}[args.command]
+    check = {"timing": check_timing, "views": check_views, "pins": check_pins, "gds": check_gds,
+             "same": check_same, "skew": check_skew}[args.command]
     try:
         failures = check(args)
     except CheckError as error:

@@ -36,7 +36,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--def", dest="defn", required=True)
     parser.add_argument("--views", required=True)
-    parser.add_argument("--limit", type=float, required=True)
+    parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     name = os.path.basename(args.sdc)
@@ -88,6 +88,15 @@ def main():
         sys.exit(f"handoff_cases: {args.views} has no boundary path")
     views[index] = re.sub(r"slack=(-?[0-9.]+)", lambda m: f"slack={float(m.group(1)) + 1000:.3f}", views[index])
     write(os.path.join(args.out, "optimistic_view.rpt"), views)
+    # One delay figure of the partition's timing view changed
+    with open(args.liberty) as handle:
+        liberty = handle.read()
+    match = re.search(r'values *\( *\\?\s*"(-?[0-9.]+)', liberty)
+    if not match:
+        sys.exit(f"handoff_cases: {args.liberty} has no values table")
+    changed = liberty[:match.start(1)] + f"{float(match.group(1)) + 0.001:.6f}" + liberty[match.end(1):]
+    with open(os.path.join(args.out, os.path.basename(args.liberty)), "w") as handle:
+        handle.write(changed)
     print(f"cases written to {args.out}")
 
 

@@ -72,8 +72,11 @@ foreach side {max min} {
 }
 
 # ----------------------------------------------------------------------------
-# Partition pins
+# Clock pairs and partition pins
 # ----------------------------------------------------------------------------
+source [file dirname [info script]]/clock_pairs.tcl
+clock_pairs $report
+
 if {[info exists ::env(COPIES)] && $::env(COPIES) ne ""} {
   source [file dirname [info script]]/boundary.tcl
   boundary_paths $report $::env(COPIES)
