@@ -13,16 +13,20 @@ proc clock_pairs {report} {
             ($to eq "clk_swc" && [string match clk_core* $from]))} continue
       set launch [all_registers -clock_pins -clock [get_clocks $from]]
       set capture [all_registers -data_pins -clock [get_clocks $to]]
+      set register_inputs [dict create]
+      foreach pin $capture {
+        dict set register_inputs [get_full_name $pin] 1
+      }
       foreach side {max min} {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
-        # A partition's view is one cell whose data pins relate to either
-        # clock, so each path is kept only where its capture clock is the one
-        # asked for.
+        # The search ends on the capture clock, because a partition's view
+        # is one cell whose data pins relate to either clock. Output ports
+        # timed on that clock are left out.
         set found {}
         if {[llength $launch] && [llength $capture]} {
-          foreach end [find_timing_paths -path_delay $side -from $launch -to $capture \
+          foreach end [find_timing_paths -path_delay $side -from $launch -to [get_clocks $to] \
                          -group_path_count 100000 -endpoint_path_count 1] {
-            if {[get_full_name [get_property $end endpoint_clock]] eq $to} {
+            if {[dict exists $register_inputs [get_full_name [get_property $end endpoint]]]} {
               lappend found $end
             }
           }
