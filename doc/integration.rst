@@ -30,39 +30,101 @@ hclk          200 MHz   fabric clock, asynchronous
 ============  ========  =====================================================
 
 Each clk_coreN must be delivered as a clock at the block pin, never as a
-data-derived phase. The block matches each clk_coreN to the clk_swc branch of
-its partition inside the top, and its inter-clock margins leave 5 ps for
-skew between clk_swc and clk_coreN at the block pins (*Cliffrose-SWC:
-Specification*, section 2.1). The SoC must deliver the two within 5 ps of
-each other at every corner, or give the block its figure so that the
-margins are recomputed. The port budgets are counted from the mean clock
+data-derived phase. The port budgets are counted from the mean clock
 arrival at the block's registers. The registers behind a core's pins stand
 inside its partition, which the top's own constraints see as a timing view.
 There the budgets count from the arrival at the partition's clk_core pin,
 which leaves out the partition's insertion (115 ps at FF to 230 ps at SS) and
 so only tightens hold. Timed flat, they count from the registers' mean.
 
+1.1 Skew between clk_coreN and clk_swc
+--------------------------------------
+
+The SoC must deliver each clk_coreN within 5 ps of clk_swc at the block pins,
+early or late, at SS, TT and FF. The block matches each clk_coreN to the
+clk_swc branch of its partition inside the top, and the partition's
+constraints carry 80 ps of setup and 60 ps of hold uncertainty between the
+two clocks (*Cliffrose-SWC: Specification*, section 2.1). Of these, 25 ps is
+the match at the partition pins that the top must hold, 20 ps the on-chip
+variation of the two unshared paths and 30 ps or 10 ps the uncertainty of
+the clock itself. The 5 ps that remains is the rounding term, and it is the
+only part that no source inside the block takes, so it is the skew that the
+SoC is given.
+
+The clocks arrive skewed at the block pins as a shift of every clk_coreN
+edge against clk_swc. A late clk_coreN costs clk_core to clk_swc setup and
+clk_swc to clk_core hold, and an early one costs the other two. The worst
+slacks of these paths in the signed-off runs are listed below in ps, in
+functional mode. The partition rows are the partition's own constraints
+(port_signoff_05), which still hold the full 80 ps and 60 ps. The top rows
+are the paths between the partition pins and the top's registers on the
+partition's views (top_signoff_08). The flat rows are the paths inside each
+copy timed flat across the hierarchy with the top's constraints and
+sign-off's extraction (top_route_08). Each figure is the worst over the
+eight partitions. Run handoff_03 gave them.
+
+======  =========  =============  ============  ==============  =============
+Corner  Source     clk_core to    clk_core to   clk_swc to      clk_swc to
+                   clk_swc setup  clk_swc hold  clk_core setup  clk_core hold
+======  =========  =============  ============  ==============  =============
+SS      partition  233.8          80.4          246.5           121.8
+SS      top        242.5          106.7         none            none
+SS      flat       208.2          109.4         244.9           119.4
+TT      partition  453.4          39.2          480.5           47.7
+TT      top        487.4          66.2          none            none
+TT      flat       444.4          74.0          485.0           51.7
+FF      partition  572.6          14.3          605.4           7.6
+FF      top        623.8          42.7          none            none
+FF      flat       574.5          51.1          612.0           16.5
+======  =========  =============  ============  ==============  =============
+
+The top has no path from its clk_swc registers into a clk_core input of a
+partition. The thinnest margin against a late clk_coreN is clk_swc to
+clk_core hold in the partition at FF, 7.6 ps, and against an early one
+clk_core to clk_swc hold in the partition at FF, 14.3 ps. With the top's
+match inside its 25 ps, the block could therefore take 7.6 ps late and
+14.3 ps early. Flat timing, which sees the real match of the built trees
+(5 to 16 ps late at the partition pins, clock report of top_route_08), has
+16.5 ps and 51.1 ps. The notes state 5 ps, within both. An SoC that needs
+more must give its figure, so that the margins are recomputed and the hold
+repair of the partition is redone.
+
 2. Resets
 =========
 
 Every reset is active low, asserted asynchronously and synchronized inside
 the block. Each must be held low for its minimum length with its clocks
-running: 8 ns for rst_coreN_n, rst_swc_n and rst_noc_n, and 20 ns for
-hresetn. At power-on all resets are asserted together for at least 20 ns and
-may be released in any order.
+running. The lengths below are derived in *Cliffrose-SWC: Specification*,
+section 13.
 
-The sequencing rules are these:
+==============  =======  ==================
+Reset           Minimum  Clocks reached
+==============  =======  ==================
+rst_coreN_n     8 ns     clk_coreN, clk_swc
+rst_swc_n       8 ns     clk_swc, clk_noc
+rst_noc_n       8 ns     clk_noc, clk_swc
+hresetn         20 ns    hclk, clk_swc
+==============  =======  ==================
 
-* While rst_noc_n and rst_swc_n are both asserted, the block clears its
-  count of outstanding AXI bursts. The AXI subordinate must then have no
-  burst of this master outstanding, so it must be reset with them or idle.
-  Either reset alone may be asserted at any time.
+At power-on all resets are asserted together for at least 20 ns and may be
+released in any order. Each input reaches its synchronizers within 1000 ps
+of the pin (the reset bound of the top's constraints). Timed flat, the
+thinnest of these paths is rst_swc_n to the back-half synchronizer of
+partition 3 with 48.1 ps to spare at SS (run handoff_03).
+
+rst_noc_n is the reset of the AXI read link at both ends. The SoC must
+assert the interconnect port's own reset (ARESETn) together with rst_noc_n,
+and hold it for at least as long, so that no burst outlives rst_noc_n.
+rst_swc_n alone leaves the link running. The other sequencing rules are
+these:
+
 * hresetn returns the registers to their defaults and disables refill.
   Software must program them again before the cores need new columns.
 * rst_swc_n ends every block in flight with an error beat, and the ports send
   their last positions again by themselves. Cores need not resend them.
 * rst_coreN_n resets port N, which then holds no position. Its core must
   send a position before its first block.
+* In shift mode every reset input is held high.
 
 3. Reference pictures in memory
 ===============================
@@ -128,40 +190,123 @@ Partition N         scan_in and scan_out bits 6N (clk_coreN) and 6N + 1 to
                     6N + 5 (clk_swc), beside core N's pins
 Top                 bit 48 on clk_noc, 49 to 54 on clk_swc, 55 on hclk
 Flop                ``SDFHx1``, QN output, so every flop inverts
+``scan_en``         one pin at the middle of the north edge, static in each mode
 ==================  ============================================================
 
-The reset synchronizers are not on the chains.
+``scan_en`` is constant in both modes, and no path from it is timed. The SoC
+must set it while the clocks are stopped and hold it until they stop again.
+Inside the block it drives its own buffer tree to every partition and every
+top register. The chains hold at most 639 flops (top_route_08), and the reset
+synchronizers are not on them.
 
-6. Hand-off views
+6. Supply and power grid
+========================
+
+The block has one supply, VDD, and its ground, VSS. The grid layers of both
+levels are listed below (*Cliffrose-SWC: Specification*, section 11).
+
+==========  =========================================================  =========
+Layer       Use                                                        Level
+==========  =========================================================  =========
+M1, M2      cell rails and follow pins                                 both
+M5, M6      straps at a pitch of 5.4 um                                both
+M6          the partition's supply pins, straps across its full width  swc_port
+M7          straps 0.544 um wide at a pitch of 10.752 um, the block's  swc_top
+            supply pins
+==========  =========================================================  =========
+
+The SoC grid must land on the M7 pins of the block. The 3% static IR drop
+of the specification is shared out as 1.0% inside a partition and 2.0% at
+the top up to the partition pins. The SoC grid's own drop to the block pins
+comes on top of these. The signed-off drops are listed below.
+
+==========  =======  ========  ========  ==============
+Level       Share    VDD       VSS       Run
+==========  =======  ========  ========  ==============
+swc_port    1.0%     0.17%     0.14%     port_signoff_05
+swc_top     2.0%     0.90%     1.76%     top_signoff_08
+==========  =======  ========  ========  ==============
+
+7. Pin sides and layers
+=======================
+
+The pins are placed on the die edges listed below. Each partition's core pins
+sit on the die edge in front of it. The layers are those of the abstract LEF
+of run handoff_03.
+
+============  ======  =====================================================
+Edge          Layer   Pins
+============  ======  =====================================================
+North         M5      ``c0_*`` to ``c3_*``, ``clk_core0`` to ``clk_core3``,
+                      ``rst_core0_n`` to ``rst_core3_n``, scan bits 0 to 23,
+                      ``scan_en`` at the middle between partitions 1 and 2
+                      (809 pins)
+South         M5      ``c4_*`` to ``c7_*``, ``clk_core4`` to ``clk_core7``,
+                      ``rst_core4_n`` to ``rst_core7_n``, scan bits 24 to 47
+                      (808 pins)
+West          M4      ``clk_swc`` and ``rst_swc_n`` at the middle,
+                      ``clk_noc``, ``rst_noc_n``, ``axi_*``, scan bits 48 to
+                      51 (211 pins)
+East          M4      ``hclk``, ``hresetn``, AHB-Lite ports, scan bits 52 to
+                      55 (96 pins)
+============  ======  =====================================================
+
+The partition's signal pins are on M5 on its north and south edges, and its
+supply pins on M6.
+
+8. Hand-off views
 =================
 
 ``make handoff`` writes the views of both levels into ``build/handoff``,
-one folder for each level (``swc_port`` and ``swc_top``). The files of one
-level are listed below.
+one folder for each level (``swc_port`` and ``swc_top``), from the layouts
+and sign-off runs that its make variables name. By default these are the
+build folder's own results. The files of one level are listed below.
 
-==================  ===========================  ================================================
-View                File                         Content
-==================  ===========================  ================================================
-GDS                 ``LEVEL.gds``                the partition on its own; the top with the
-                                                 partitions and macros merged in
-DEF                 ``LEVEL.def``                the routed layout
-Netlist             ``LEVEL.v``                  the routed Verilog netlist
-SPEF                ``LEVEL_CORNER.spef``        sign-off's extraction for SS, TT and FF
-SDC                 ``LEVEL_MODE_CORNER.sdc``    plain constraints for func and shift at SS,
-                                                 TT and FF
-LEF                 ``LEVEL.lef``                abstract: outline, pins, blockages, supply pins
-Liberty             ``LEVEL_slow.lib``,          timing model at SS, TT and FF, library named
-                    ``LEVEL_typical.lib``,       by corner (``swc_top_fast``)
-                    ``LEVEL_fast.lib``
-==================  ===========================  ================================================
+==================  ==============================  ================================================
+View                File                            Content
+==================  ==============================  ================================================
+GDS                 ``LEVEL.gds``                   the partition on its own; the top with the
+                                                    partitions merged in
+DEF                 ``LEVEL.def``                   the routed layout
+Netlist             ``LEVEL.v``                     the routed Verilog netlist
+SPEF                ``LEVEL_CORNER.spef``           sign-off's extraction for SS, TT and FF
+SDC                 ``LEVEL_MODE_CORNER.sdc``       plain constraints for func and shift at SS,
+                                                    TT and FF
+LEF                 ``LEVEL.lef``                   abstract: outline, pins, blockages, supply pins
+Liberty             ``LEVEL_slow.lib``,             timing model at SS, TT and FF, the typical and
+                    ``LEVEL_typical.lib``,          fast libraries named by corner
+                    ``LEVEL_fast.lib``              (``swc_top_fast``)
+Hold buffers        ``LEVEL_hold_classes.csv``      count, area and share of the hold buffers by
+                                                    class, against 8% in the partition and 10% at
+                                                    the top
+==================  ==============================  ================================================
 
-The partition's LEF and Liberty are the views that the top was laid out and
-signed off with. The top's are written from its routed database with
-sign-off's extraction. Every Liberty file is written in a session that
-loads one corner only, from the layout flow's constraints without their
-``set_driving_cell`` lines, because the timing model would otherwise count
-the driving cell of the clock port into every arc. ASAP7 has one set of
-extraction rules, so the three SPEF files of a level are identical.
+8.1 Corners and derates
+-----------------------
+
+The views are given at the three corners of the ASAP7 cell libraries, listed
+below. ASAP7 has one set of extraction rules, so the three SPEF files of a
+level are identical.
+
+======  ===============  ===========  ========================================
+Corner  Cell libraries   Conditions   Views
+======  ===============  ===========  ========================================
+SS      ``*_SS_nldm_*``  0.63 V, 100  ``*_slow.lib``, ``*_SS.spef``, ``*_SS.sdc``
+TT      ``*_TT_nldm_*``  0.70 V, 25   ``*_typical.lib``, ``*_TT.spef``, ``*_TT.sdc``
+FF      ``*_FF_nldm_*``  0.77 V, 0    ``*_fast.lib``, ``*_FF.spef``, ``*_FF.sdc``
+======  ===============  ===========  ========================================
+
+Temperatures are in degrees C. Both levels derate cell and net delays by 5%
+early and late, and the top derates the SRAM macros by 10%. The SDC files
+carry these derates, and the Liberty views were written with them. The SRAM
+macros have only a typical timing view, which every corner reads. Every
+figure on a path through a macro is therefore an estimate: the top's Liberty
+at all three corners, the top's SDC timed at SS and FF, and the macro class
+of the top's hold buffers. The partition holds no macro, so its views rest
+on the cell libraries alone.
+
+8.2 Content of the views
+------------------------
 
 The SDC files are plain SDC. Every clock, budget and exception is written
 out, and they source no helper and read no variable. Times are in ps and
@@ -171,13 +316,40 @@ count from the register whose clock arrival is nearest the mean at that
 corner (section 1), so each corner has its own file. The files keep the
 ``set_driving_cell`` and ``set_load`` lines of the project's constraints.
 
-Every figure of the top's views on a path through an SRAM macro is an
-estimate, because the macros have only a typical timing view. This holds
-for the top's Liberty at all three corners and for the top's SDC timed at
-SS and FF. The partition holds no macro, so its views rest on the cell
-libraries alone.
+Every Liberty file is written in a session that loads one corner only,
+because with several corners loaded the fast view takes the slow delays and
+hides hold at the top. They are written from the layout flow's constraints
+without their ``set_driving_cell`` lines, which would otherwise count the
+driving cell into every arc. The flow's constraints are the layout role of
+the functional constraints, in which ``scan_en`` is left free and timed as
+a late clk_swc input, so the Liberty views hold neither mode's case
+analysis. The partition's LEF and Liberty are those that the top was laid
+out and signed off with. The top's are written from its routed database
+with sign-off's extraction and the partition's views.
 
-6.1 Checks against sign-off
+The reset inputs of both Liberty views carry setup arcs against their clock
+pins that net the clock insertion behind the pin, as an arc referenced to a
+clock pin must. The block's constraints bound the reset inputs instead with
+``set_max_delay -ignore_clock_latency``, which no Liberty arc can express.
+Timed on the partition's views, the top therefore reads its reset paths into
+the partitions 87 ps (FF) to 163 ps (SS) better than flat timing does. At
+func SS the thinnest of them has 210.9 ps on the views against 48.1 ps flat
+(run handoff_03), so the top's sign-off on views overstates reset slack by
+that much, and flat timing holds the bound. An integrator who bounds the
+block's reset pins the same way on ``swc_top``'s Liberty gets the same
+credit and must take the flat figure of section 2 instead.
+
+The merged GDS is streamed again from the routed DEF with the partition's
+own GDS. The kit's technology file writes the DEF's placement regions on a
+layer named REGIONS that its layer map does not hold, which the stream
+writer numbered 31/0, so the hand-off stream leaves regions and placement
+blockages out. It also takes only the partition cell from the partition's
+GDS, so that the library cells used by both levels hold their shapes once.
+On every layer of the kit the result is the flow's GDS. The SRAM macros of
+the kit are abstracts without layout, so their cells in the GDS are empty,
+and the SoC must place the memories' own layout in them.
+
+8.3 Checks against sign-off
 ---------------------------
 
 ``make handoff-check`` holds the views to the signed-off layouts with the
@@ -192,71 +364,51 @@ Check                      Rule
                            error and gives sign-off's worst slack for each class (setup, output
                            setup, recovery, hold, output hold, removal) and each path group, within
                            the rounding of sign-off's figure and 0.01 ps.
+``handoff-same-views``     The partition's LEF and Liberty files equal, line by line, those that
+                           the top was signed off with.
 ``handoff-views``          The top timed on the partition's Liberty reads no register path through
                            a partition pin more than 5 ps better than flat timing does.
+``handoff-skew``           The skew stated in section 1.1 is within every clk_core to clk_swc
+                           margin of the partition, the top and flat timing at SS, TT and FF.
 ``handoff-pins``           The pins of each abstract LEF have the names, layers and rectangles of
                            the level's DEF, and its size is the DEF's die.
 ``handoff-gds``            The merged GDS has the single top cell ``swc_top``, eight copies of
-                           ``swc_port`` where the DEF places them, the partition's geometry and
-                           placements as in its own GDS, and only layers that the layer map or a
-                           source library holds.
+                           ``swc_port`` where the DEF places them, the partition's geometry,
+                           placements and shape count as in its own GDS, only layers that the
+                           layer map or a library GDS holds, and the flow's geometry on every
+                           such layer.
 =========================  ======================================================================
 
 The 5 ps of ``handoff-views`` is the check's own margin, not a figure of the
-specification. On the reference layouts the views read at most 2.4 ps
-better than flat. Pulse width and minimum period are not compared, because
-sign-off computes them by its own method. The boundary comparison leaves out paths that start
-or end at a top-level port, because their budgets count from the mean
-register arrival, which includes the partitions' registers when the design
-is timed flat. The reset inputs of the partitions are reported without a
-limit. Their bound ignores clock latency, while the partition's Liberty
-arcs net the partition's own clock insertion against the data path.
+specification. Pulse width and minimum period are not compared, because
+sign-off computes them by its own method. The boundary comparison leaves
+out paths that start or end at a top-level port, because their budgets
+count from the mean register arrival, which includes the partitions'
+registers when the design is timed flat. The reset inputs of the partitions
+are reported without a limit (section 8.2).
 
-6.2 Manifest
+8.4 Manifest
 ------------
 
-The views built from the reference runs are listed below. Each row gives
-the level, corner and mode of a view and the run it comes from.
+The views of run handoff_03 are listed below. Each row gives the level,
+corner and mode of a view and the run it comes from.
 
 =======  ========================  ==========  ==============  =====================================
 Level    View                      Corner      Mode            Run
 =======  ========================  ==========  ==============  =====================================
-port     GDS, DEF, netlist         all         all             port_route_04
-port     SPEF                      SS, TT, FF  all             port_signoff_04 (extraction)
-port     SDC                       SS, TT, FF  func, shift     port_route_04 with port_signoff_04's
+port     GDS, DEF, netlist         all         all             port_route_05
+port     SPEF                      SS, TT, FF  all             port_signoff_05 (extraction)
+port     SDC                       SS, TT, FF  func, shift     port_route_05 with port_signoff_05's
                                                                extraction
-port     LEF, Liberty              SS, TT, FF  flow's SDC      port_route_04
-top      GDS (merged), DEF,        all         all             top_route_07
-         netlist
-top      SPEF                      SS, TT, FF  all             top_signoff_07 (extraction)
-top      SDC                       SS, TT, FF  func, shift     top_route_07 with top_signoff_07's
+port     LEF, Liberty              SS, TT, FF  flow's SDC      port_route_05
+port     hold buffers              FF          func            port_route_05
+top      GDS (merged), DEF,        all         all             top_route_08, with port_route_05
+         netlist                                               merged
+top      SPEF                      SS, TT, FF  all             top_signoff_08 (extraction)
+top      SDC                       SS, TT, FF  func, shift     top_route_08 with top_signoff_08's
                                                                extraction
-top      LEF, Liberty              SS, TT, FF  flow's SDC      top_route_07 with top_signoff_07's
-                                                               extraction
+top      LEF, Liberty              SS, TT, FF  flow's SDC      top_route_08 with top_signoff_08's
+                                                               extraction and port_route_05's views
+top      hold buffers              FF          func, shift     top_route_08 with port_route_05's
+                                                               fast view
 =======  ========================  ==========  ==============  =====================================
-
-The flow's SDC is the layout role of the functional constraints, in which
-``scan_en`` is left free and timed as a late clk_swc input. The Liberty
-views therefore hold neither mode's case analysis.
-
-7. Pin sides
-============
-
-The pins are placed on the die edges listed below. Each partition's core pins
-sit on the die edge in front of it.
-
-============  =================================================================
-Edge          Pins
-============  =================================================================
-North         ``c0_*`` to ``c3_*``, ``clk_core0`` to ``clk_core3``,
-              ``rst_core0_n`` to ``rst_core3_n``, scan bits 0 to 23,
-              ``scan_en`` at the middle between partitions 1 and 2
-South         ``c4_*`` to ``c7_*``, ``clk_core4`` to ``clk_core7``,
-              ``rst_core4_n`` to ``rst_core7_n``, scan bits 24 to 47
-West          ``clk_swc`` and ``rst_swc_n`` at the middle, ``clk_noc``,
-              ``rst_noc_n``, ``axi_*``, scan bits 48 to 51
-East          ``hclk``, ``hresetn``, AHB-Lite ports, scan bits 52 to 55
-============  =================================================================
-
-The SoC supply grid lands on the block's M7 supply pins, straps 0.544 um
-wide at a pitch of 10.752 um.
