@@ -45,3 +45,4 @@ top_route_08,2026-12-24,swc_top,6_final,0.050,,0.0062,0,0,5843,48879,around the 
 top_signoff_08,2026-12-24,swc_top,signoff,0.0485,,0.0061,,0,5843,48879,whole sign-off with --record on top_route_08 with the die-area goal: SIGNOFF PASS; IR 1.76%; 3 mutants survive
 top_clean_03,2026-12-24,both,signoff,0.0485,,0.0061,0,0,5843,48879,make signoff in a clean clone at f9581b8: both levels SIGNOFF PASS with the outline goals and every own check passes in 38 min; both DEFs identical to port_route_05 and top_route_08
 handoff_02,2026-12-24,both,handoff,0.045,,0.0053,,,,,views of port_route_04 and top_route_07: 12 plain SDC files match sign-off by class and group; partition views within 2.4 ps of flat on register paths; merged GDS fails on layer 31/0 (placement regions)
+handoff_03,2026-12-24,both,handoff,0.0485,,0.0061,,,,,make handoff on port_route_05 and top_route_08: 12 plain SDC files equal sign-off by class and group; partition views equal the signed-off ones and within 4.5 ps of flat on register paths (reset pins 87 to 163 ps better); merged GDS streamed without the 31/0 regions layer; pin skew margin 7.6 ps late and 14.3 ps early; hold buffers 4.15% and 8.16%
