@@ -92,6 +92,16 @@ lines (excerpts).
    PASS  287 cells with the geometry and placements of 6_final.gds on every layer of the kit;
          left out: 31/0 (8 shapes)
 
+Each SDC file was read alone in a clean OpenSTA session with the routed
+netlist, the libraries of its corner and its SPEF, and all twelve session
+logs are empty. A name that matches nothing prints a warning there, which
+the check fails on, as the unmatched_name case shows:
+
+.. code-block:: text
+
+   FAIL  .../cases/unmatched/timing.log:1: Warning 366: swc_port_func_SS.sdc line 36,
+         port 'core_data_redy' not found.
+
 The results per view and check are listed below.
 
 =====================  =========================================================  ========
