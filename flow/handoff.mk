@@ -29,7 +29,7 @@ endif
 # The routed layouts of both levels, the partition views that the top was
 # signed off with, and the whole sign-off runs of both levels, whose
 # extraction and timing reports the views are held to. Each defaults to the
-# build folder's own results; a kept run is named by these variables.
+# build folder's own results, and a kept run is named by these variables.
 HANDOFF_PORT_RESULTS ?= $(PORT_SOURCE_RESULTS)
 HANDOFF_PORT_FINAL   ?= $(BUILD_DIR)/swc_port/final
 HANDOFF_PORT_VIEWS   ?= $(PORT_FINAL_VIEWS)
@@ -206,8 +206,8 @@ $(foreach corner,slow typical fast,$(HANDOFF_TOP_DIR)/swc_top_$(corner).lib): $(
 # sign-off's extraction, and written back with every clock, budget and
 # exception resolved. The port budgets name the register whose clock arrival
 # is nearest the mean, which differs by corner, so each corner has its own
-# file. The writer reads the DEF, as sign-off does; the timing check reads
-# the files back in the other timer, from the netlist.
+# file. The writer reads the DEF, as sign-off does, and the timing check
+# reads the files back in the other timer, from the netlist.
 HANDOFF_WRITER ?= openroad -no_splash -no_init -threads 1 -exit
 HANDOFF_TIMER  ?= sta -no_splash -threads 1 -exit
 
@@ -236,7 +236,7 @@ HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),
 # Hold buffers by class
 # ----------------------------------------------------------------------------
 # classes.mk on the hand-off layouts, the top with the partition's hand-off
-# views; the tables are copied beside each level's views.
+# views. The tables are copied beside each level's views.
 HANDOFF_CLASSES_DIR = $(HANDOFF_DIR)/work/classes
 HANDOFF_CLASSES = $(MAKE) --no-print-directory CLASSES_DIR=$(HANDOFF_CLASSES_DIR) CLASSES_THREADS=$(HANDOFF_THREADS) \
   CLASSES_PORT_RUN=$(HANDOFF_PORT_RUN) CLASSES_PORT_DEF=$(HANDOFF_PORT_RESULTS)/6_final.def \

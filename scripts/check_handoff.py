@@ -509,9 +509,9 @@ def check_gds(args):
         print(f"PASS  {args.gds}: top cell {args.top}, {len(boxes)} copies of {args.partition} "
               f"({width} x {height} um) where the DEF places them")
 
-    # The partition as merged against its own GDS. The merge joins cells of
-    # one name, so a library cell used at both levels holds its shapes twice;
-    # the geometry is compared, and the doubled shapes are counted.
+    # The partition as merged against its own GDS. A merge that reads the
+    # partition's GDS whole joins library cells of one name, which then hold
+    # their shapes twice, so the shape count must match as well.
     alone = kdb.Layout()
     alone.read(args.partition_gds)
     own = alone.cell(args.partition)
@@ -645,8 +645,8 @@ def check_same(args):
 # ----------------------------------------------------------------------------
 # Clock skew at the block pins
 # ----------------------------------------------------------------------------
-# clk_coreN arriving late at the block pins costs clk_core to clk_swc setup
-# and clk_swc to clk_core hold; arriving early costs the other two.
+# A late clk_coreN at the block pins costs clk_core to clk_swc setup and
+# clk_swc to clk_core hold, and an early one the other two.
 SKEW_SIDES = {"late": (("clk_core", "clk_swc", "setup"), ("clk_swc", "clk_core", "hold")),
               "early": (("clk_core", "clk_swc", "hold"), ("clk_swc", "clk_core", "setup"))}
 
