@@ -427,8 +427,9 @@ handoff-check:
 # budget, a cut report, a missing sign-off run, a changed arc, a pin moved in
 # the DEF, a GDS without the partition copies, the flow's own GDS with its
 # region layer and doubled cells, a boundary path that reads better through
-# the view than flat, a stated pin skew beyond the margins, and the
-# partition's hold buffers against a limit below their share.
+# the view than flat, a stated pin skew beyond the margins, a merge that may
+# not leave the SRAM cells empty, and the partition's hold buffers against a
+# limit below their share.
 HANDOFF_CASES    = $(HANDOFF_CHECKS)/cases
 HANDOFF_CASE_RUN = swc_port/func/SS
 HANDOFF_CASE_SDC = $(HANDOFF_PORT_DIR)/swc_port_func_SS.sdc
@@ -472,6 +473,9 @@ handoff-cases: $(HANDOFF_CHECKS)/$(HANDOFF_CASE_RUN)/timing.rpt $(HANDOFF_PORT_D
 	$(call handoff_expect_failure,flow_gds,$(call handoff_gds_check,$(HANDOFF_TOP_RESULTS)/6_final.gds),layer 31/0 is neither)
 	$(call handoff_expect_failure,optimistic_view,$(call handoff_views_check,func/SS,$(HANDOFF_CASES)/optimistic_view.rpt),better than flat)
 	$(call handoff_expect_failure,wide_skew,$(call handoff_skew_check,200),over the margin)
+	$(call handoff_expect_failure,empty_macros,$(PYTHON) $(HANDOFF_TCL)/merge_gds.py --def $(HANDOFF_TOP_DIR)/swc_top.def \
+	  --design swc_top --tech $(HANDOFF_LAYER_MAP) --lef $(call handoff_lefs,swc_top) --library $(HANDOFF_CELL_GDS) \
+	  --partition swc_port $(HANDOFF_PORT_DIR)/swc_port.gds --out $(HANDOFF_CASES)/empty_macros.gds,cells without GDS)
 	$(call handoff_expect_failure,tight_hold,$(PYTHON) $(PROJECT_ROOT)/scripts/layout_hold.py \
 	  --def $(HANDOFF_PORT_RESULTS)/6_final.def --lef $(METRICS_CELL_LEFS) $(HANDOFF_PORT_DIR)/swc_port.lef \
 	  --paths func=$(HANDOFF_CLASSES_DIR)/$(HANDOFF_PORT_RUN)/hold_paths_func.tsv --stage routed:func:- \

@@ -27,7 +27,9 @@ folder, from an empty ``build/handoff``:
    make -j2 handoff-check $REF HANDOFF_THREADS=1
    make -j2 handoff-cases $REF HANDOFF_THREADS=1
 
-Each command exited 0. ``make classes-case`` was run apart and passed every
+Each command exited 0. ``make handoff-cases`` was run once more after the
+case of a merge that leaves the SRAM cells empty was added, and all 14
+cases failed as expected. ``make classes-case`` was run apart and passed every
 case, among them the kept 33.04% share that must fail against 8%.
 
 Cause and fix
@@ -120,7 +122,7 @@ GDS, top               top cell, 8 copies where the DEF places them, partition  
                        geometry and shape count as in its own GDS, kit layers
                        only, the flow's geometry on each
 Hold buffers           4.15% of 8% in the partition, 8.16% of 10% at the top      pass
-Bad cases, 13          each check fails on its case with its own message          pass
+Bad cases, 14          each check fails on its case with its own message          pass
 =====================  =========================================================  ========
 
 The worst setup and hold of the top on the partition's views against flat
@@ -173,7 +175,7 @@ Step                  Time      Note
 ``handoff``           263 s     12 SDC sessions, 6 abstract sessions, GDS, hold classes
 ``handoff-check``     707 s     12 clean timing sessions, 6 flat timing and 6 flat
                                 boundary sessions, pins, GDS
-``handoff-cases``     104 s     3 case sessions of the partition, 13 cases
+``handoff-cases``     104 s     3 case sessions of the partition, 13 cases at the time
 ====================  ========  ==========================================================
 
 Unchecked and open
