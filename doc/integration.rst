@@ -12,7 +12,8 @@ The cache is delivered as one hardened block, ``swc_top``, of
 partitions inside it. Its ports,
 registers and protocols are given in *Cliffrose-SWC: Ports, Registers and
 Timing*, and its design in *Cliffrose-SWC: Specification*. These notes give
-what the SoC must provide and how software drives the block.
+what the SoC must provide, how software drives the block and the views that
+the block is delivered with.
 
 1. Clocks
 =========
@@ -55,13 +56,14 @@ The clocks arrive skewed at the block pins as a shift of every clk_coreN
 edge against clk_swc. A late clk_coreN costs clk_core to clk_swc setup and
 clk_swc to clk_core hold, and an early one costs the other two. The worst
 slacks of these paths in the signed-off runs are listed below in ps, in
-functional mode. The partition rows are the partition's own constraints
-(port_signoff_05), which still hold the full 80 ps and 60 ps. The top rows
-are the paths between the partition pins and the top's registers on the
-partition's views (top_signoff_08). The flat rows are the paths inside each
-copy timed flat across the hierarchy with the top's constraints and
-sign-off's extraction (top_route_08). Each figure is the worst over the
-eight partitions. Run handoff_03 gave them.
+functional mode, all from run handoff_03. The partition rows are timed on
+the partition's own constraints, which still hold the full 80 ps and 60 ps,
+with the extraction of port_signoff_05. The top rows are the paths between
+the partition pins and the top's registers, timed on the partition's views
+with the extraction of top_signoff_08. The flat rows are the paths inside
+each copy, timed flat across the hierarchy on port_route_05 and
+top_route_08 with the top's constraints and the same extraction. Each
+figure is the worst over the eight partitions.
 
 ======  =========  =============  ============  ==============  =============
 Corner  Source     clk_core to    clk_core to   clk_swc to      clk_swc to
@@ -114,9 +116,8 @@ partition 3 with 48.1 ps to spare at SS (run handoff_03).
 
 rst_noc_n is the reset of the AXI read link at both ends. The SoC must
 assert the interconnect port's own reset (ARESETn) together with rst_noc_n,
-and hold it for at least as long, so that no burst outlives rst_noc_n.
-rst_swc_n alone leaves the link running. The other sequencing rules are
-these:
+so that no burst outlives rst_noc_n. rst_swc_n alone leaves the link
+running. The other sequencing rules are these:
 
 * hresetn returns the registers to their defaults and disables refill.
   Software must program them again before the cores need new columns.
