@@ -221,23 +221,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_PORT_GDS) $(TOP_STA
 
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.gds ;
 
-# The files that sign-off reads. The flow's merged GDS holds the DEF regions
-# on a layer outside the kit's map (31/0) and each library cell twice, once
-# from the partition's GDS, so the GDS is streamed again from the routed DEF
-# without regions and with only the partition cell taken from its GDS.
-TOP_MERGE_GDS  = $(PROJECT_ROOT)/flow/handoff/merge_gds.py
-TOP_CELL_GDS   = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TOP_MERGE_LEFS = $(filter-out $(TOP_PORT_LEF),$(TOP_LEFS)) $(PORT_FINAL_VIEWS)/swc_port.lef
-
-$(TOP_BUILD)/final/swc_top.gds: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_PORT_GDS) \
-                                $(TOP_MERGE_GDS)
+# The files that sign-off reads.
+$(TOP_BUILD)/final/swc_top.gds: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/swc_top.def
-	python3 $(TOP_MERGE_GDS) --def $(TOP_RESULTS)/6_final.def --design swc_top \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_MERGE_LEFS) --library $(TOP_CELL_GDS) \
-	  --partition swc_port $(TOP_PORT_GDS) --allow-empty fakeram fakeregfile \
-	  --out $(@D)/partial_$(@F) > $(@D)/merge_gds.log 2>&1 || { tail -5 $(@D)/merge_gds.log; exit 1; }
-	mv $(@D)/partial_$(@F) $@
+	cp $< $@
 
 TOP_ROUTE_STAGES = 5_1_grt 5_2_route 5_3_fillcell
 
