@@ -54,8 +54,8 @@ module swc_axi_rd
   // --------------------------------------------------------------------------
   // Read data register
   // --------------------------------------------------------------------------
-  // Cleared only at power-on, so a last beat taken just before a reset still
-  // counts its burst down.
+  // Cleared with the burst counts, so a last beat taken just before rst_swc_n
+  // still counts its burst down.
   logic                 rready_q;
   logic                 beat_valid;
   logic [BEAT_BITS-1:0] beat_data;
@@ -63,11 +63,14 @@ module swc_axi_rd
   logic [1:0]           beat_resp;
   logic                 beat_last;
 
-  // Read data is refused while either side of the refill path is in reset.
-  assign axi_rready = rready_q && refill_rst_n;
+  // Only rst_noc_n, which resets the interconnect port too, withdraws rready.
+  // Under rst_swc_n alone the interconnect keeps running, and a ready that
+  // fell asynchronously there could lose a last beat to the counts, so beats
+  // are still taken, counted down and dropped.
+  assign axi_rready = rready_q && rst_n;
 
   always_ff @(posedge clk) begin
-    if (!refill_rst_n) begin
+    if (!rst_n) begin
       rready_q <= 1'b0;
     end else begin
       rready_q <= 1'b1;
@@ -94,9 +97,11 @@ module swc_axi_rd
   // --------------------------------------------------------------------------
   // Epochs
   // --------------------------------------------------------------------------
-  // Outstanding bursts are counted per epoch and survive a reset of either
-  // side. After such a reset the epoch moves on to a value with no burst in
-  // flight, and beats of every other epoch are taken and dropped.
+  // Outstanding bursts are counted per epoch and survive rst_swc_n alone.
+  // After it the epoch moves on to a value with no burst in flight, and beats
+  // of every other epoch are taken and dropped. rst_noc_n clears the counts
+  // and the epoch, because the interconnect is reset with it and never
+  // returns the bursts that were outstanding.
   logic             arvalid_q;
   logic             address_accept;
   logic [3:0][2:0]  outstanding;

@@ -150,8 +150,9 @@ module swc_top
   // Resets
   // --------------------------------------------------------------------------
   // One synchronizer per domain and one per copy that another domain needs.
-  // A reset of either side of the refill path resets both sides; the epoch
-  // counters of the AXI master clear only when both resets are asserted.
+  // A reset of either side of the refill path resets both sides. The AXI
+  // master's epoch and burst counts clear on rst_noc_n alone, which the SoC
+  // asserts together with the interconnect port's own reset.
   logic swc_hreset_sync_n;
   logic swc_noc_reset_sync_n;
   logic noc_rst_sync_n;
@@ -207,7 +208,7 @@ module swc_top
 
   assign refill_swc_rst_n = swc_rst_n && swc_noc_reset_sync_n;
   assign refill_noc_rst_n = noc_rst_sync_n && noc_swc_reset_sync_n;
-  assign epoch_rst_n      = noc_rst_sync_n || noc_swc_reset_sync_n;
+  assign epoch_rst_n      = noc_rst_sync_n;
 
   // --------------------------------------------------------------------------
   // Partitions
