@@ -39,14 +39,14 @@ module swc_ahb_regs (
   // --------------------------------------------------------------------------
   // Address decode
   // --------------------------------------------------------------------------
-  // Mapped words: 0x000-0x014, PIC_BASE at 0x020-0x03C, POSITION at 0x080-0x09C
+  // Mapped words: 0x000-0x01C, PIC_BASE at 0x020-0x03C, POSITION at 0x080-0x09C
   logic [9:0] index;
   logic       mapped;
   logic       accept;
   logic       refuse;
 
   assign index  = haddr[11:2];
-  assign mapped = (index <= 10'd5)
+  assign mapped = (index <= 10'd7)
                || (index >= 10'd8 && index <= 10'd15)
                || (index >= 10'd32 && index <= 10'd39);
   assign accept = hsel && htrans[1] && hready;

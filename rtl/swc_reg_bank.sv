@@ -30,6 +30,9 @@ module swc_reg_bank
   input  logic [8:0]                column_strip,
   input  logic [6:0]                column_ty,
 
+  // Bank reads granted in the cycle
+  input  logic [3:0]                granted_reads,
+
   // Port positions
   input  logic [NUM_PORTS-1:0]      position_held,
   input  logic [NUM_PORTS-1:0][1:0] position_pic,
@@ -46,6 +49,8 @@ module swc_reg_bank
   localparam logic [9:0] INDEX_ERR_COLUMN   = 10'd3;
   localparam logic [9:0] INDEX_STRIP_PITCH  = 10'd4;
   localparam logic [9:0] INDEX_REFILL_COUNT = 10'd5;
+  localparam logic [9:0] INDEX_READ_COUNT   = 10'd6;
+  localparam logic [9:0] INDEX_READ_PEAK    = 10'd7;
   localparam logic [9:0] INDEX_PIC_BASE     = 10'd8;
   localparam logic [9:0] INDEX_POSITION     = 10'd32;
 
@@ -176,6 +181,44 @@ module swc_reg_bank
     end
   end
 
+  // Granted reads and their peak
+  // The peak is taken over aligned windows of 32 cycles, phased from the
+  // release of rst_swc_n. A window counts once it is complete, so the one in
+  // progress never shows.
+  logic [31:0] read_count;
+  logic [4:0]  window_phase;
+  logic [8:0]  window_sum;
+  logic [8:0]  window_total;
+  logic [8:0]  read_peak;
+
+  assign window_total = window_sum + 9'(granted_reads);
+
+  always_ff @(posedge clk) begin
+    if (!swc_rst_n) begin
+      window_phase <= '0;
+    end else begin
+      window_phase <= window_phase + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      read_count <= '0;
+      window_sum <= '0;
+      read_peak  <= '0;
+    end else begin
+      read_count <= read_count + 32'(granted_reads);
+      if (window_phase == 5'd31) begin
+        window_sum <= '0;
+        if (window_total > read_peak) begin
+          read_peak <= window_total;
+        end
+      end else begin
+        window_sum <= window_total;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
@@ -190,6 +233,8 @@ module swc_reg_bank
       INDEX_ERR_COLUMN:   read_value = {err_valid, 10'd0, err_column};
       INDEX_STRIP_PITCH:  read_value = {8'd0, strip_pitch, 8'd0};
       INDEX_REFILL_COUNT: read_value = refill_count;
+      INDEX_READ_COUNT:   read_value = read_count;
+      INDEX_READ_PEAK:    read_value = {23'd0, read_peak};
       default: begin
         for (int p = 0; p < 4; p++) begin
           if (index == INDEX_PIC_BASE + 10'(2 * p)) begin

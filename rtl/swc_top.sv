@@ -544,6 +544,7 @@ module swc_top
   logic [7:0]                            write_addr_odd;
   logic [WORD_BITS-1:0]                  write_data_even;
   logic [WORD_BITS-1:0]                  write_data_odd;
+  logic [3:0]                            granted_reads;
 
   swc_xbar u_xbar (
     .clk            (clk_swc),
@@ -561,7 +562,8 @@ module swc_top
     .request_bank   (request_bank),
     .request_addr   (request_addr),
     .bank_grant     (bank_grant),
-    .bank_data      (bank_data)
+    .bank_data      (bank_data),
+    .granted_reads  (granted_reads)
   );
 
   swc_bank #(.BANK_INDEX(0)) u_bank0 (
@@ -995,6 +997,7 @@ module swc_top
     .column_pic     (column_pic),
     .column_strip   (column_strip),
     .column_ty      (column_ty),
+    .granted_reads  (granted_reads),
     .position_held  (position_held),
     .position_pic   (position_pic),
     .position_tx    (position_tx),

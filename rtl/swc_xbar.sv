@@ -25,7 +25,10 @@ module swc_xbar
   output logic [NUM_PORTS-1:0][BANK_BITS-1:0]  request_bank,
   output logic [NUM_PORTS-1:0][LOCAL_BITS-1:0] request_addr,
   input  logic [NUM_BANKS-1:0][NUM_PORTS-1:0]  bank_grant,
-  input  logic [NUM_BANKS-1:0][WORD_BITS-1:0]  bank_data
+  input  logic [NUM_BANKS-1:0][WORD_BITS-1:0]  bank_data,
+
+  // Bank reads granted in one cycle, for the read counters
+  output logic [3:0]                           granted_reads
 );
 
   // --------------------------------------------------------------------------
@@ -133,6 +136,26 @@ module swc_xbar
   always_ff @(posedge clk) begin
     port_rsp_tag  <= select_tag;
     port_rsp_data <= select_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Granted reads
+  // --------------------------------------------------------------------------
+  logic [3:0] grant_count;
+
+  always_comb begin
+    grant_count = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      grant_count = grant_count + 4'(select_grant[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted_reads <= '0;
+    end else begin
+      granted_reads <= grant_count;
+    end
   end
 
 endmodule
