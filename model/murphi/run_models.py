@@ -20,8 +20,11 @@ HERE = pathlib.Path(__file__).resolve().parent
 RUNS = [
     ("wavefront_alias",   "swc_messages", {"SCENARIO": "1", "NOC_RESETS": "0"}, "pass"),
     ("position_queued",   "swc_messages", {"SCENARIO": "2", "NOC_RESETS": "0"}, "pass"),
-    ("noc_reset_counted", "swc_messages", {"SCENARIO": "3"}, "pass"),
-    ("noc_reset_one_bit", "swc_messages", {"SCENARIO": "3", "ONE_BIT_EPOCH": "true"}, "fail"),
+    ("noc_reset_cleared", "swc_messages", {"SCENARIO": "3"}, "pass"),
+    ("noc_reset_kept",    "swc_messages", {"SCENARIO": "3", "KEEP_COUNTS": "true"}, "fail"),
+    ("swc_reset_counted", "swc_messages", {"SCENARIO": "3", "NOC_RESETS": "0", "SWC_RESETS": "2"}, "pass"),
+    ("swc_reset_one_bit", "swc_messages", {"SCENARIO": "3", "NOC_RESETS": "0", "SWC_RESETS": "2",
+                                           "ONE_BIT_EPOCH": "true"}, "fail"),
     ("swc_reset",         "swc_messages", {"SCENARIO": "4", "NOC_RESETS": "0", "SWC_RESETS": "1"}, "pass"),
     ("position_ack",      "swc_messages", {"SCENARIO": "5", "NOC_RESETS": "0"}, "pass"),
     ("position_no_ack",   "swc_messages", {"SCENARIO": "5", "NOC_RESETS": "0", "WAIT_FOR_ACK": "false"}, "fail"),
@@ -29,9 +32,12 @@ RUNS = [
     ("pipeline_stage6",   "swc_pipeline", {"EXTRA_STAGE_BANK1": "true", "DRAIN_CHECK": "false"}, "fail"),
 ]
 
-# Error a failing run must report; any other error is a wrong result
+# Errors of which a failing run must report one; any other is a wrong result
 EXPECTED_ERROR = {
-    "pipeline_stage6": "two responses in one cycle",
+    "noc_reset_kept":    ('liveness property "every accepted descriptor is answered" violated',),
+    "swc_reset_one_bit": ("beat of the current epoch with no fetch",
+                          "beat of a burst from before the reset stored"),
+    "pipeline_stage6":   ("two responses in one cycle",),
 }
 
 
@@ -51,6 +57,7 @@ def main():
     parser.add_argument("--time-limit", type=int, default=300)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--expected", choices=["pass", "fail"], default=None)
     args = parser.parse_args()
 
     if shutil.which(args.rumur) is None or shutil.which(args.cc) is None:
@@ -63,6 +70,8 @@ def main():
     print(f"{'run':20} {'expected':8} {'result':8} {'states':>10} {'seconds':>8}")
     for name, model, overrides, expected in RUNS:
         if args.only and name not in args.only:
+            continue
+        if args.expected and expected != args.expected:
             continue
         source = build / f"{name}.m"
         source.write_text(with_constants((HERE / f"{model}.m").read_text(), overrides))
@@ -90,7 +99,8 @@ def main():
         elif code == 0 and "No error found" in text:
             result = "pass"
         elif code == 1 and "error(s) found" in text:
-            result = "fail" if EXPECTED_ERROR.get(name, "") in text else "other"
+            wanted = EXPECTED_ERROR.get(name, ("",))
+            result = "fail" if any(error in text for error in wanted) else "other"
         else:
             result = f"crash {code}"
         if result != expected:

@@ -19,6 +19,7 @@ const
   SCENARIO      : 3;
   ONE_BIT_EPOCH : false;
   WAIT_FOR_ACK  : true;
+  KEEP_COUNTS   : false;
 
   -- Descriptor codes of the core programs
   B0 : 0;
@@ -141,8 +142,8 @@ begin
 end;
 
 -- Core programs: 1 wavefront with aliased rows, 2 position change with
--- reads queued, 3 rst_noc_n twice with a burst outstanding, 4 rst_swc_n
--- in mid-refill and mid-block, 5 positions back to back
+-- reads queued, 3 two resets of the refill path with a burst outstanding,
+-- 4 rst_swc_n in mid-refill and mid-block, 5 positions back to back
 function program(p : port_t; i : sent_t) : code_t;
 var code : array [0..MAX_DESCS-1] of code_t;
 begin
@@ -500,13 +501,28 @@ end;
 -- ----------------------------------------------------------------------------
 -- Resets, each as a pulse of at least the minimum length
 -- ----------------------------------------------------------------------------
+-- The interconnect port is reset with rst_noc_n and drops every burst, so
+-- the master clears its counts and its epoch. The variant that keeps the
+-- counts leaks one for every burst dropped.
 rule "rst_noc_n pulse"
   noc_resets < NOC_RESETS
 ==>
 begin
   noc_resets := noc_resets + 1;
   abort_fetch();
-  move_epoch();
+  for i := 0 to MAX_BURSTS - 1 do
+    undefine bursts[i];
+  end;
+  burst_count := 0;
+  if KEEP_COUNTS then
+    move_epoch();
+  else
+    for e : epoch_t do
+      outstanding[e] := 0;
+    end;
+    epoch := 0;
+    epoch_ready := true;
+  end;
 end;
 
 rule "rst_swc_n pulse"
