@@ -110,6 +110,7 @@ class Registers:
         self.strip_pitch = 0
         self.pic_base = [0] * 4
         self.refill_count = 0
+        self.read_count = 0
 
 
 # ----------------------------------------------------------------------------
@@ -148,6 +149,12 @@ class Cache:
             return OKAY, regs.strip_pitch << 8
         if address == 0x014:
             return OKAY, regs.refill_count & 0xFFFFFFFF
+        if address == 0x018:
+            return OKAY, regs.read_count & 0xFFFFFFFF
+        # READ_PEAK depends on the cycle of every grant, which this model does
+        # not have, so it reads None; the rate model gives the figure.
+        if address == 0x01C:
+            return OKAY, None
         if 0x020 <= address < 0x040:
             pic, high = (address - 0x020) // 8, (address >> 2) & 1
             base = regs.pic_base[pic]
@@ -180,7 +187,7 @@ class Cache:
             else:
                 base = (base & ~0xFFFFFFFF) | (value & 0xFFFFFF00)
             regs.pic_base[pic] = base
-        elif address in (0x000, 0x00C, 0x014) or 0x080 <= address < 0x0A0:
+        elif address in (0x000, 0x00C, 0x014, 0x018, 0x01C) or 0x080 <= address < 0x0A0:
             pass
         else:
             return ERROR
@@ -330,6 +337,7 @@ class Cache:
         per_row = max(1, width // 16)
         for row in range(height):
             words = ((ax % 8) + width + 7) // 8
+            self.registers.read_count += words
             samples = []
             for j in range(words):
                 aw = ax // 8 + j
@@ -371,6 +379,7 @@ class Cache:
             self.storage[port].clear()
         self.fetch = None
         self.registers.refill_count = 0
+        self.registers.read_count = 0
         return flushed
 
     def release_swc(self):
@@ -491,8 +500,16 @@ def self_test(fault=None):
     # Registers
     assert cache.ahb_read(0x000) == (OKAY, ID_VALUE)
     assert cache.ahb_read(0x002)[0] == ERROR and cache.ahb_read(0x000, size=1)[0] == ERROR
-    assert cache.ahb_read(0x100)[0] == ERROR and cache.ahb_write(0x018, 1) == ERROR
+    assert cache.ahb_read(0x100)[0] == ERROR and cache.ahb_write(0x040, 1) == ERROR
     assert cache.ahb_read(0x080) == (OKAY, (1 << 31) | (0 << 14) | (1 << 7) | 2)
+    assert cache.ahb_write(0x018, 1) == OKAY and cache.ahb_read(0x01C) == (OKAY, None)
+
+    # READ_COUNT grows by the words read, three a row at ax mod 8 = 3
+    before = cache.ahb_read(0x018)[1]
+    check_block(cache, 0, 0, 2, 1, 3, 0, 16, 16, picture)
+    grown = cache.ahb_read(0x018)[1] - before
+    want = 16 if fault == "count" else 48
+    assert grown == want, f"READ_COUNT grew by {grown}, expected {want}"
 
     # Second picture on another port, aliasing rows
     cache.send(2, position_descriptor(1, 2, 1))
@@ -523,6 +540,7 @@ def self_test(fault=None):
     cache.swc_in_reset = False
     cache.release_swc()
     assert cache.ahb_read(0x004) == (OKAY, 1), "registers keep their values"
+    assert cache.ahb_read(0x018) == (OKAY, 0), "READ_COUNT after rst_swc_n"
     cache.serve(0)
     assert cache.position[0] == (0, 3, 1) and cache.area_ready(0) == 0
     cache.refill_all()
@@ -555,7 +573,7 @@ def self_test(fault=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--self-test", action="store_true")
-    parser.add_argument("--fault", choices=["pitch", "bound"], default=None)
+    parser.add_argument("--fault", choices=["pitch", "bound", "count"], default=None)
     args = parser.parse_args()
     if not args.self_test:
         parser.print_usage()

@@ -247,7 +247,7 @@ class RateModel:
         self.bank_denies = [0] * NUM_BANKS
         self.bank_refill_denies = [0] * NUM_BANKS
         self.contenders = [0] * (NUM_PORTS + 1)
-        self.reads_per_cycle = [0] * cycles
+        self.grants_per_cycle = [0] * cycles
 
     # ------------------------------------------------------------------------
     # Scoreboard
@@ -410,7 +410,9 @@ class RateModel:
                     self.pointer[bank] = (winner[0].index + 1) % NUM_PORTS
                 for g in group:
                     granted = g is winner
-                    if not granted:
+                    if granted:
+                        self.grants_per_cycle[now] += 1
+                    else:
                         self.bank_denies[bank] += 1
                         g[0].denied += 1
                         if g not in eligible:
@@ -470,7 +472,6 @@ class RateModel:
             port.state[(port.retire_ptr + i) % port.depth] = FREE
         port.retire_ptr = (port.retire_ptr + words) % port.depth
         port.used -= words
-        self.reads_per_cycle[now] += words
         port.row_done += 1
         if port.row_done == height:
             port.row_done = 0
@@ -480,17 +481,17 @@ class RateModel:
             port.queue.popleft()
             port.queue_taken -= 1
 
+    # Both figures count granted bank reads, as READ_COUNT and READ_PEAK do.
+    # The peak is the best aligned window of 32 cycles since cycle 0, the
+    # release of rst_swc_n, warm-up included.
     def figures(self):
         start = self.window_start
         if start is None:
             raise RuntimeError("areas never became valid")
-        window = self.reads_per_cycle[start:]
-        total = sum(window)
-        best = running = sum(window[:32])
-        for i in range(32, len(window)):
-            running += window[i] - window[i - 32]
-            best = max(best, running)
-        cycles = len(window)
+        grants = self.grants_per_cycle
+        total = sum(grants[start:])
+        best = max(sum(grants[i:i + 32]) for i in range(0, len(grants) - 31, 32))
+        cycles = len(grants) - start
         issued = sum(p.issued for p in self.ports)
         return {
             "mapping": self.mapping_name,
@@ -553,8 +554,8 @@ def main():
         figure = chosen[0]
         print(f"FIGURE port_reads_per_kcycle {figure['port_reads_per_kcycle']}")
         print(f"FIGURE peak_port_reads {figure['peak_port_reads']}")
-        if figure["port_reads_per_kcycle"] < 7000 or figure["peak_port_reads"] < 8:
-            print("rate: below the goal of 7000 and 8")
+        if figure["port_reads_per_kcycle"] < 7000 or figure["peak_port_reads"] != 8:
+            print("rate: sustained below 7000 or peak other than 8")
             return 1
     return 0
 
