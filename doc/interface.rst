@@ -245,21 +245,24 @@ model and the testbench both run:
 3.2 Figures
 -----------
 
-The sustained workload reports the two figures listed below.
+Both figures count bank reads granted to the eight ports, as the registers
+``READ_COUNT`` and ``READ_PEAK`` hold them (section 9.2). The testbench reads
+``READ_COUNT`` at the start and at the end of the measurement window and
+``READ_PEAK`` at its end. The figures are listed below.
 
 ============================  =================================================  ======
 Figure                        Definition                                         Goal
 ============================  =================================================  ======
-``port_reads_per_kcycle``     reads that the delivered rows needed, counted      >= 7000
-                              when a row's last beat is taken, summed over the
-                              eight ports, per 1,000 clk_swc cycles of the
-                              window
-``peak_port_reads``           the highest such count in any window of 32         >= 8
-                              clk_swc cycles, divided by 32, rounded to the
-                              nearest integer
+``port_reads_per_kcycle``     the difference of the two ``READ_COUNT`` values    >= 7000
+                              x 1000 / the window's clk_swc cycles
+``peak_port_reads``           ``READ_PEAK`` / 32, rounded to the nearest         8
+                              integer
 ============================  =================================================  ======
 
-The testbench prints them as ``FIGURE port_reads_per_kcycle N`` and
+Eight ports can be granted at most eight reads a cycle, so the testbench
+fails a peak above 8. ``READ_PEAK`` covers every complete window since the
+last reset, the fill before the measurement included. The testbench prints
+the figures as ``FIGURE port_reads_per_kcycle N`` and
 ``FIGURE peak_port_reads N``.
 
 4. Returns
@@ -370,22 +373,26 @@ before any burst of the next column. ``axi_arcache`` is 4'b0011 and
 8.2 Epochs and outstanding bursts
 ---------------------------------
 
-``axi_arid`` carries a 2-bit refill epoch. Every reset of the refill path
-(rst_swc_n or rst_noc_n) moves the master to an epoch with no burst
-outstanding, and the master waits if there is none. Beats whose
-``axi_rid`` is not the current epoch are accepted and discarded. The count
-of outstanding bursts of each epoch falls at ``axi_rlast``, and these counts
-survive rst_noc_n and rst_swc_n alone. They are cleared only while both
-rst_noc_n and rst_swc_n are asserted, so no burst of this master may be
-outstanding at the subordinate then (it must be reset with them or idle).
+``axi_arid`` carries a 2-bit refill epoch. The master counts the
+outstanding bursts of each epoch, and a count falls at the beat with
+``axi_rlast``. Beats whose ``axi_rid`` is not the current epoch are accepted
+and discarded.
+
+rst_noc_n is the reset of the AXI read link at both ends. The SoC must
+assert the reset of the interconnect port that serves this master (its
+ARESETn) together with rst_noc_n, so that no burst outstanding at the
+assertion ever returns. rst_noc_n clears the counts and sets the epoch to 0.
+rst_swc_n alone keeps the counts, because the interconnect keeps running and
+returns the bursts already issued. After it the master moves to an epoch with
+no burst outstanding, and waits if there is none.
 
 At most four bursts of the current epoch are outstanding. Bursts of older
-epochs that are still returning count apart, so up to sixteen can be
-outstanding in all after repeated resets. The master reserves space for a
-whole burst when it issues it, so ``axi_rready`` is 1 whenever neither
-reset of the refill path is in effect (section 10). Read data of different
-IDs may be interleaved. Every burst must return exactly 16 beats with
-``axi_rlast`` on the sixteenth.
+epochs that are still returning after rst_swc_n count apart, so up to
+sixteen can be outstanding in all after repeated resets. The master reserves
+space for a whole burst when it issues it, so ``axi_rready`` is 1 whenever
+rst_noc_n is not in effect, during rst_swc_n included (section 10). Read data
+of different IDs may be interleaved. Every burst must return exactly 16
+beats with ``axi_rlast`` on the sixteenth.
 
 8.3 Error responses
 -------------------
@@ -439,6 +446,8 @@ Offset           Name                Access  Reset         Fields
                                                            [20:18] port, [31] valid
 0x010            STRIP_PITCH         RW      0x0000_0000   [23:8] pitch bits 23:8, [7:0] read 0
 0x014            REFILL_COUNT        RO      0x0000_0000   [31:0] columns fetched, wraps
+0x018            READ_COUNT          RO      0x0000_0000   [31:0] bank reads granted, wraps
+0x01C            READ_PEAK           RO      0x0000_0000   [8:0] most reads granted in 32 cycles
 0x020 + 8p       PIC_BASE_LO[p]      RW      0x0000_0000   [31:8] address bits 31:8, [7:0] read 0
 0x024 + 8p       PIC_BASE_HI[p]      RW      0x0000_0000   [7:0] address bits 39:32
 0x080 + 4N       POSITION[N]         RO      0x0000_0000   [6:0] tx, [13:7] ty, [15:14] pic, [31] held
@@ -456,6 +465,14 @@ p runs from 0 to 3 and N from 0 to 7. The fields behave as follows:
 * REFILL_COUNT counts columns whose fetch ended, VALID or FAILED. A fetch
   stopped by rst_noc_n is not counted. It is cleared by rst_swc_n and by
   hresetn.
+* READ_COUNT counts the bank reads granted to the eight ports, at most one
+  per port each clk_swc cycle. A read denied under a refill write counts
+  when it is issued again and granted. It is cleared by rst_swc_n and by
+  hresetn.
+* READ_PEAK holds the highest number of bank reads granted in any aligned
+  window of 32 clk_swc cycles since it was cleared, at most 256. The windows
+  are counted from the release of rst_swc_n, and a window counts once it is
+  complete. It is cleared by rst_swc_n and by hresetn.
 * POSITION[N] shows the position that port N holds at the scoreboard, with
   bit 31 at 1. It reads 0 while port N holds no position, from rst_coreN_n
   or rst_swc_n until the port sends a position. The scoreboard keeps the
@@ -474,9 +491,11 @@ edge of that domain's clock after the input rises. The handshake outputs
 (``cN_desc_ready``, ``cN_data_valid``, ``axi_arvalid``, ``axi_rready``) fall
 as soon as the reset behind them is asserted, so no transfer completes on the
 edge where a reset is asserted, and none is accepted while the logic behind
-the port is in reset. The one exception is ``axi_arvalid`` under
-rst_swc_n alone: an address already presented stays presented until
-``axi_arready``, as AXI requires, and its burst belongs to the old epoch.
+the port is in reset. The reset behind ``axi_arvalid`` and ``axi_rready``
+is rst_noc_n alone, which resets the interconnect port too (section 8.2).
+Under rst_swc_n alone the master starts no burst but still takes read beats
+and discards them, and an address already presented stays presented until
+``axi_arready``, as AXI requires. Its burst belongs to the old epoch.
 Every clock that a reset reaches must run for the whole of its minimum
 length. Resets may be asserted together in any
 combination and order.
@@ -506,15 +525,16 @@ Reset               Minimum  Effect
                              been taken. It then sends again the most recent position
                              descriptor accepted on its channel, even one that was still
                              queued and discarded, and the columns are fetched again.
-                             ``axi_rready`` is 0 and no new burst starts. An address
-                             already presented stays until accepted, and the beats of its
-                             burst, of the old epoch, are discarded after release. The
-                             registers keep their values, apart from REFILL_COUNT and
-                             POSITION[N].
-``rst_noc_n``       8 ns     The AXI master, the FIFO and the refill read side reset.
-                             ``axi_arvalid`` and ``axi_rready`` are 0. The column being
-                             fetched returns to QUEUED and is fetched again in a new epoch.
-                             Ports see only the delay.
+                             No new burst starts. ``axi_rready`` stays 1, and beats that
+                             arrive are taken and discarded. An address already presented
+                             stays until accepted, and the beats of its burst, of the old
+                             epoch, are discarded. The registers keep their values, apart
+                             from REFILL_COUNT, READ_COUNT, READ_PEAK and POSITION[N].
+``rst_noc_n``       8 ns     The AXI master, the FIFO and the refill read side reset, and
+                             the master's burst counts and epoch clear. The interconnect
+                             port is reset with it. ``axi_arvalid`` and ``axi_rready`` are
+                             0. The column being fetched returns to QUEUED and is fetched
+                             again. Ports see only the delay.
 ``hresetn``         20 ns    The registers return to their reset values, so refill is
                              disabled. A column fetch in progress finishes and no new one
                              starts. ``hreadyout`` is 1 and ``hresp`` 0 during the reset.
@@ -531,8 +551,7 @@ The first transfers after a reset are fixed as follows:
   phase is in progress when rst_swc_n falls either completes normally or ends
   with ERROR, and a write in it may or may not take effect. Either outcome
   is correct.
-* ``axi_rready`` is 1 within four clk_noc cycles after the last of rst_noc_n
-  and rst_swc_n to rise has been released.
+* ``axi_rready`` is 1 within four clk_noc cycles after rst_noc_n rises.
 * A descriptor offered in the first cycle that ``cN_desc_ready`` is 1 is
   accepted and served like any other.
 

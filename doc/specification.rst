@@ -44,7 +44,7 @@ Read rate           one 64-bit read per port per clk_swc cycle, 8 at peak,
 Request to data     5 clk_swc cycles at the partition boundary without conflict,
                     the specification's limit is 6
 Reorder depth       ``REORDER_DEPTH`` = 28 in ``swc_pkg``, accepted 16 to 28
-Synthesized size    8,938 cells per partition, 20,500 to 21,400 at the top,
+Synthesized size    8,938 cells per partition, 20,500 to 21,700 at the top,
                     about 92,000 in all
 Estimated size      22,000 cells per partition, 17,000 at the top, 193,000 in all
 Planned cells       44,000 per partition and 34,000 at the top, twice the
@@ -109,11 +109,12 @@ reset, because no ASAP7 scan flop has an asynchronous reset. The handshake
 outputs are gated by the asynchronously asserted synchronizer output, so no
 transfer completes on the edge where its reset is asserted. ``hreadyout`` is
 an exception, because AHB-Lite requires it to be high in reset, and address
-phases are ignored instead. ``axi_arvalid`` under rst_swc_n alone is the
-other, because an address already presented must stay until it is
-accepted. The effect of each reset alone is given
-in *Cliffrose-SWC: Ports, Registers and Timing*, section 10, and the
-minimum lengths are derived in section 13 below.
+phases are ignored instead. The AXI handshake outputs fall only with
+rst_noc_n, which resets the interconnect port too, so under rst_swc_n alone
+an address already presented stays until it is accepted and read beats are
+still taken. The effect of each reset alone is given in *Cliffrose-SWC:
+Ports, Registers and Timing*, section 10, and the minimum lengths are
+derived in section 13 below.
 
 2.3 Modes
 ---------
@@ -182,21 +183,28 @@ replayed at its port's next matching turn. Issue is therefore out of
 allocation order, while allocation and retirement stay in order.
 
 The rates that the rate model measures on the sustained workload
-(``make rate``) are listed below in reads per 1,000 clk_swc cycles. They
-are taken from *Protocol and rate models*, section 2, which also gives the
-mappings that were measured against this one.
+(``make rate``) are listed below in granted bank reads per 1,000 clk_swc
+cycles, with the peak of the same count over aligned windows of 32 cycles.
+They are taken from *Protocol and rate models*, section 2, which also gives
+the mappings that were measured against this one.
 
-=====  =====  ============
+=====  =====  ====
 Depth  Reads  Peak
-=====  =====  ============
+=====  =====  ====
 16     7355   8
-24     7961   9
-28     7972   not reported
-=====  =====  ============
+24     7961   8
+28     7972   8
+=====  =====  ====
 
-The specification's goals are 7000 and 8. The testbench's workload run
-(``+test=workload``, seed 1) measured 7939 reads per 1,000 cycles and a
-peak of 9 on the RTL at a depth of 24, before the depth was set to 28.
+The specification's goals are 7000 and 8, and eight ports cannot be granted
+more than 8 reads a cycle. An earlier count credited a row's reads to the
+cycle in which its last beat was taken, so a row of three words counted
+1.5 reads a cycle for one port. The rate model then read a peak of 9 at a
+depth of 24, and the testbench's workload run (``+test=workload``, seed 1)
+7939 reads per 1,000 cycles and a peak of 9 on the RTL. Both figures now
+come from the registers READ_COUNT and READ_PEAK (*Cliffrose-SWC: Ports,
+Registers and Timing*, section 3.2), and the testbench's runs on them are
+pending.
 
 4. Partition ``swc_port``
 =========================
@@ -274,7 +282,7 @@ Unit                Clock               Function
 swc_bank (16)       clk_swc             arbiter over 8 ports and the refill write, address
                                         select, two ``swc_sram_256x64``, output register
 swc_xbar            clk_swc             8 x 16:1 read crossbar of 64 bits with the grant and
-                                        deny pipeline, turn counters
+                                        deny pipeline, turn counters, granted-read count
 swc_scoreboard      clk_swc             column tags and states, positions, area status,
                                         refill queue
 swc_refill          clk_swc, clk_noc    column to AXI bursts, FIFO drain into the banks
@@ -302,8 +310,10 @@ read to grant.
 The scoreboard sits in the west column. Its link to each port has at most
 two register stages in each direction, which the models include as delays.
 
-The top synthesizes to 20,500 to 21,400 cells flat, against the estimate
-of 17,000. Synthesized with the hierarchy kept, its units have the cell
+The top synthesizes to 20,500 to 21,400 cells flat without the read
+counters of READ_COUNT and READ_PEAK, and to 21,643 cells with them, of
+which 59 more are registers, against the estimate of 17,000. Synthesized
+with the hierarchy kept, before the read counters, its units have the cell
 counts listed below.
 
 ==================  ======
@@ -343,17 +353,31 @@ beats outstanding and about 100 ns of memory latency the master moves about
 
 The FIFO holds 64 beats in two 64 x 64 two-clock macros side by side. The
 master reserves space for a burst when it issues it, so four bursts fill the
-FIFO exactly and ``axi_rready`` never needs to fall outside reset.
+FIFO exactly and ``axi_rready`` never needs to fall outside rst_noc_n.
+
+rst_noc_n is the reset of the AXI read link at both ends. The SoC asserts
+the interconnect port's own reset with it, so no burst outstanding at the
+assertion returns, and the master's burst counts and epoch clear with it.
+Counts kept through rst_noc_n would each hold a burst that never returns,
+and after four such resets with bursts outstanding no epoch would be free
+and refill would stop. rst_noc_n withdraws ``axi_arvalid`` and
+``axi_rready`` asynchronously, which AXI permits while the interconnect
+port is in reset too.
 
 ``axi_arid`` carries a 2-bit epoch. The clk_noc side counts the outstanding
-bursts of each epoch value in counters that rst_noc_n or rst_swc_n alone
-does not clear, because old bursts can still return after either of them.
-The counters clear only while both resets are asserted. Every reset of the
-refill path moves the current epoch to a value whose count is zero, and the
-master waits if there is none. Beats of any other epoch are taken and
-discarded, and their count falls at ``axi_rlast``. A one-bit epoch would
-repeat after two rst_noc_n pulses and store old beats as valid. Two bits
+bursts of each epoch value in counters that rst_swc_n alone does not clear,
+because the interconnect keeps running and old bursts still return after
+it. After rst_swc_n the current epoch moves to a value whose count is zero,
+and the master waits if there is none. Beats of any other epoch are taken
+and discarded, and their count falls at ``axi_rlast``. A one-bit epoch would
+repeat after two rst_swc_n pulses and store old beats as valid. Two bits
 with counts cannot repeat while a burst of that value is outstanding.
+
+Under rst_swc_n alone ``axi_rready`` stays 1, and the master takes every
+beat, counts it down and drops it, because the column fetch is in reset. A
+ready that fell with the clk_noc copy of rst_swc_n could miss a handshake
+that the interconnect saw near a clk_noc edge, and the burst's last beat
+would then be lost to its count.
 
 A beat with an error response marks its column FAILED, and the rest of its
 bursts are still taken. The column address is computed when its fetch
@@ -785,8 +809,9 @@ The self-checking top-level testbench is written from
 ===================  ================================================================
 Run                  Content
 ===================  ================================================================
-+test=workload       sustained workload, prints the two figures, gives the activity
-                     for power
++test=workload       sustained workload, prints the two figures from READ_COUNT and
+                     READ_PEAK and fails a peak above 8, gives the activity for
+                     power
 +test=random         random blocks, positions and back pressure, blocks outside the
                      area and of reserved kind
 +test=conflicts      all ports on few banks, rows of three words on alternating
@@ -798,13 +823,17 @@ Run                  Content
                      to back, picture changes, aliased rows
 +test=reset_core     rst_coreN_n alone in mid-traffic, and an access in the first
                      cycle after it
-+test=reset_swc      rst_swc_n alone mid-block and during a refill
-+test=reset_noc      rst_noc_n alone with bursts held, two pulses in a row with
-                     the old bursts' beats returned after them
++test=reset_swc      rst_swc_n alone mid-block and during a refill, repeated
+                     pulses with bursts outstanding and beats arriving during
+                     the reset
++test=reset_noc      rst_noc_n alone in repeated pulses with bursts outstanding,
+                     which the AXI model drops because the interconnect port is
+                     reset with it
 +test=reset_ahb      hresetn alone during accesses and a fetch
 +test=reset_all      all resets together from a random start state
 +test=reset_phase    each reset at its minimum length in each cycle of a transfer
-                     between clocks
+                     between clocks, with the AXI model's protocol assertions off
+                     only while rst_noc_n is asserted
 ===================  ================================================================
 
 The figures that the workload prints, with their goals, are given in
@@ -841,4 +870,6 @@ given in *Cliffrose-SWC: Design Review*, section 2.
 The RTL is frozen at commit 7dfcbec. The routed layouts, their sign-off,
 flat timing and the other checks called for no RTL change. A later RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit.
+its commit. The findings T1, T3 and T4 of *Cliffrose-SWC: Design Review*
+changed the AXI master, the crossbar, the register bank and its front end
+after the freeze. The partition's RTL is unchanged.
