@@ -9,7 +9,9 @@ The cache has three executable models under ``model/``. The rate model is a cycl
 eight ports, the transaction-level model is the executable form of the block read, refill, register and reset rules,
 and two Murphi models check the messages between ports, scoreboard and refill and the issue pipeline of two ports.
 ``make rate`` runs the rate model and ``make model`` runs the self-test of the transaction-level model and every Murphi
-run. Both targets stay outside CI. Outputs go to ``build/model/``.
+run. ``make model-self-test`` runs the self-test and the Murphi runs that must fail, so that the models' checks are
+seen to fail on a faulty design. ``make rate`` and ``make model-self-test`` run in CI, and ``make model`` stays outside
+it. Outputs go to ``build/model/``.
 
 The models are listed below.
 
@@ -40,19 +42,22 @@ Each port therefore issues in turns. The mapping and the rule are as follows.
   refill writes. A wrong turn value costs rate only, because grant, deny and replay are unchanged.
 
 The rates are listed below (run of make rate on this tree, 200,000 clk_swc cycles, seed 1, window from cycle 12,871
-when every area is valid; figures as the testbench defines them).
+when every area is valid). Both figures count granted bank reads, as READ_COUNT and READ_PEAK do. The peak is the best
+aligned window of 32 cycles from cycle 0, warm-up included.
 
 =================================== ========= ====== ====== ====== ====== ============ ===========
 Mapping                             Issue     16     20     24     28     Peak at 24   Deny at 24
 =================================== ========= ====== ====== ====== ====== ============ ===========
-First mapping, 160c + 2r + h        oldest    5998   6257   6381   6414   9            19.2 %
-3r + 2c + h (slot instead of strip) oldest    6237   6383   6467   6481   10           18.3 %
-3r + 2c + h (slot instead of strip) turn      7138   7709   7826   7944   9            0.25 %
-3r + 2s + h (chosen)                turn      7355   7830   7961   7972   9            0.26 %
+First mapping, 160c + 2r + h        oldest    5998   6257   6381   6414   8            19.2 %
+3r + 2c + h (slot instead of strip) oldest    6237   6383   6467   6481   8            18.3 %
+3r + 2c + h (slot instead of strip) turn      7138   7709   7826   7944   8            0.25 %
+3r + 2s + h (chosen)                turn      7355   7830   7961   7972   8            0.26 %
 =================================== ========= ====== ====== ====== ====== ============ ===========
 
 The rows with the slot in place of the strip come from ``--mapping skew3`` runs of the same script. A second seed gave
-7356 for the chosen mapping at 16 and 6376 for the first mapping at 24. The peak at a depth of 16 is 8.
+7356 for the chosen mapping at 16 and 6376 for the first mapping at 24. The chosen mapping peaks at 8 at every depth.
+The earlier count, at the retirement of each row, gave the same sustained rates and peaks of 9 and 10 at a depth of
+24, because it credited a row of three words to one cycle.
 
 The rate model assumes the following. Allocation in cycle a reaches the request register in cycle a + 2. A deny
 captured in cycle 5 is replayed in cycle 7 at the earliest, since the capture register does not bypass into the issue
@@ -69,12 +74,15 @@ whole run, warm-up included.
 padding), the registers, each port's position, each slot's tag and state, and the port storage addressed through the
 package mapping. A block read returns the beats, last and error flags of the specification. A refill writes a column
 through the mapping, and the read takes the words back through it, so a fault in either the layout, the pitch or the
-mapping shows as a wrong sample. The resets act at transaction level.
+mapping shows as a wrong sample. The resets act at transaction level. READ_COUNT grows by the words that each block
+reads. READ_PEAK depends on the cycle of every grant, which the model does not have, so it reads as None there and the
+rate model gives the figure.
 
 The self-test (``python3 -m model.swc_model --self-test``) compares every beat with samples computed from the picture
 directly. It was seen to fail on two wrong inputs: ``--fault pitch`` programs STRIP_PITCH one 256-byte unit too large
-before a refill (``beat 0 sample 0: 127 != 103``), and ``--fault bound`` places a 64-wide block exactly at the area's
-edge and expects an error beat (``outside block 32,0``).
+before a refill (``beat 0 sample 0: 127 != 103``), ``--fault bound`` places a 64-wide block exactly at the area's
+edge and expects an error beat (``outside block 32,0``), and ``--fault count`` expects READ_COUNT to grow by a block's
+beats rather than its reads (``READ_COUNT grew by 48, expected 16``).
 
 4 Murphi models
 ===============
@@ -84,7 +92,9 @@ edge and expects an error beat (``outside block 32,0``).
 
 ``swc_messages.m`` has two ports, two slots per port (area of two columns, slot = strip mod 2, so a move keeps one
 column and refills the other), two pictures, one refill engine, one-beat columns, at most two bursts outstanding in the
-AXI return queue and a two-value epoch with outstanding-burst counts. Each core runs a fixed program of up to four
+AXI return queue and a two-value epoch with outstanding-burst counts. rst_noc_n resets the return queue with the
+master, so it drops every burst and clears the counts and the epoch. rst_swc_n alone keeps the queue and the counts
+and moves the epoch on. Each core runs a fixed program of up to four
 descriptors. The scoreboard status reaches the port as one register whose copy may lag by any number of steps. The
 port sends a position only after every read has returned and, in the chosen design, after the previous position's
 acknowledge has been seen. A beat of the current epoch when no fetch waits for it is an error. The invariants check
@@ -93,25 +103,34 @@ the tile named by its tag and the area the core last gave, that no column is wri
 in flight, that no beat from before a reset is stored and that a VALID column holds its tile. Deadlock detection
 (stuck) and the liveness property (every accepted descriptor is answered) cover progress.
 
-The runs are listed below (run of make model on this tree).
+The runs are listed below (run of make model on this tree, 2 threads).
 
 ==================== ============================================================ ======== ======== ===========
 Run                  Scenario                                                     Expected States   Result
 ==================== ============================================================ ======== ======== ===========
 wavefront_alias      both ports on the same tiles, both move tx 0 to 1            pass     115,740  pass
 position_queued      block, move to another picture and tx, block (case R8)       pass     49,252   pass
-noc_reset_counted    rst_noc_n twice with a burst outstanding, counted epoch      pass     180,006  pass
-noc_reset_one_bit    the same with a one-bit toggled epoch                        fail     479      fail
+noc_reset_cleared    rst_noc_n twice with a burst outstanding, which it drops     pass     69,090   pass
+noc_reset_kept       the same with the counts kept through rst_noc_n (case T1)    fail     150,174  fail
+swc_reset_counted    rst_swc_n twice with a burst outstanding, counted epoch      pass     169,405  pass
+swc_reset_one_bit    the same with a one-bit toggled epoch (case S3)              fail     1,373    fail
 swc_reset            rst_swc_n at any point of refill and reads (cases R6, R7)    pass     67,944   pass
 position_ack         positions back to back, port waits for the acknowledge       pass     52,775   pass
 position_no_ack      the same without the wait                                    fail     1,486    fail
 ==================== ============================================================ ======== ======== ===========
 
-For the failing runs the state count is the number searched before the first error, which varies with the order of
-the four search threads.
+For the failing runs other than noc_reset_kept the state count is the number searched before the first error, which
+varies with the order of the search threads. noc_reset_kept fails on the liveness property, which is decided only
+after the whole search.
+
+The kept-count counterexample is as follows. The refill starts a column and issues its burst with epoch 0, and
+rst_noc_n drops it while its count stays 1, so the master moves to epoch 1. The column is started again, its burst
+with epoch 1 is dropped by the second rst_noc_n, and both counts now stay at 1. No epoch is free, the master waits
+for one without end, and the port's block is never answered. With the counts cleared by rst_noc_n the column is
+fetched in epoch 0 again.
 
 The one-bit counterexample is as follows. Port 1 sends a position, the refill starts its column and issues a burst
-with epoch 0, rst_noc_n is pulsed twice (epoch 1, then 0 again), and the old burst's beat then returns with epoch 0,
+with epoch 0, rst_swc_n is pulsed twice (epoch 1, then 0 again), and the old burst's beat then returns with epoch 0,
 which the master takes as current although no fetch waits for it. With the counts the second reset finds epoch 0
 still outstanding and stays on epoch 1, so the beat is discarded.
 
@@ -187,8 +206,9 @@ The models required the following decisions. The specification can refer to them
    The turn values of the eight ports are distinct in every cycle.
 2. A port sends a position descriptor to the scoreboard only when every read of earlier blocks has returned and the
    acknowledge toggle of its previous position has been seen (``sb_ack_toggle`` equal to its own toggle).
-3. On any reset of the refill path the master moves to an epoch value with no outstanding burst, and waits if none
-   is free. A two-value field with counts is enough for correctness; the two-bit field only shortens waits.
+3. On rst_swc_n alone the master moves to an epoch value with no outstanding burst, and waits if none is free. A
+   two-value field with counts is enough for correctness, and the two-bit field only shortens waits. rst_noc_n
+   resets the interconnect port with the master, which drops every burst, so it clears the counts and the epoch.
 4. A block starts when no column that it touches is QUEUED or FILLING. It is answered with one error beat if any of
    them is FAILED.
 5. A position descriptor whose area holds a FAILED column with the same tag queues that column again, so a core can
@@ -207,10 +227,13 @@ Each counterexample becomes a testbench case. The stimulus is given at the top's
 =============================== ===========================================================================================
 Case                            Stimulus and check
 =============================== ===========================================================================================
-noc reset twice                 Enable refill, give core 1 a position, hold ``axi_rvalid`` low after the first ``axi_arvalid``
-                                handshake, pulse ``rst_noc_n`` twice (minimum length each, bursts still open), then return
-                                the old bursts' beats. Check that ``axi_rid`` of new bursts differs from the old one, that
-                                the old beats are taken and discarded, and that every later block returns the picture data.
+noc reset with bursts dropped   Enable refill, give core 1 a position, hold ``axi_rvalid`` low after the first ``axi_arvalid``
+                                handshake and pulse ``rst_noc_n`` (minimum length), with the AXI model dropping every burst
+                                at the pulse. Repeat four times or more. Check that the column is fetched after every pulse
+                                and that every later block returns the picture data.
+swc reset twice                 The same with ``rst_swc_n`` pulsed twice and the AXI model keeping the bursts, whose beats
+                                are then returned. Check that ``axi_rid`` of new bursts differs from the old ones, that the
+                                old beats are taken and discarded, and that every later block returns the picture data.
 position back to back           On core 0 give positions (0, tx), (0, tx+1), (0, tx) on consecutive core cycles, then a
                                 block in column 5. Check that the block returns the data of (0, tx) and never stale data.
 stage-6 loop                    On one port issue reads alternating between two banks in consecutive cycles (a 16 x 1 block
@@ -221,7 +244,9 @@ stage-6 loop                    On one port issue reads alternating between two 
 ======================
 
 The message model uses one-beat columns, two slots per port and fixed core programs, and it has no rst_coreN_n, no
-hresetn and no FIFO pointers, so the Gray-code part of case R6 is left to the testbench. Its status register may lag
+hresetn and no FIFO pointers, so the Gray-code part of case R6 is left to the testbench. Its resets act at once, so
+the handshakes of the AXI link on the edge where a reset is asserted (cases T2 and T4) are left to the testbench too.
+Its status register may lag
 without bound, which is more than the hardware allows. The pipeline model has a depth of 2, no round-robin pointer,
 lets refill take only bank 0 and retire one entry per core edge, and its drain check shows that draining is possible
 without refill writes, not that it is certain under them. The rate model does not model clock-domain phase effects of
