@@ -11,9 +11,12 @@ The plan of the cache had two reviews, each made from the requirements and
 the plan alone. Each review reported only faults that it could show with a
 failing case. The first review of the plan gave R1 to
 R16. The second review of the plan, made on the plan as the first review had
-fixed it, gave S1 to S5. Where a second-review fix replaced a first-review
-fix, the earlier row says so. The design as *Cliffrose-SWC: Specification*
-describes it includes every fix.
+fixed it, gave S1 to S5. A third review, made by reading the changed
+architecture, gave T1 to T3, and T4 was found by reading the RTL after it.
+Their fixes set the reset contract of the AXI link and add two registers,
+and they are the reason for the RTL changes after the freeze. Where a later
+fix replaced an earlier one, the earlier row says so. The design as
+*Cliffrose-SWC: Specification* describes it includes every fix.
 
 1. Findings
 ===========
@@ -52,10 +55,12 @@ R5     A clk_coreN match of buffers alone        minor      Match built as a rep
        RC set.
 
 R6     rst_swc_n alone during a refill: the      serious    A reset of either side resets both sides  message model (swc_reset);
-       read pointer's Gray code jumps two bits,             of the refill path. The master holds      +test=reset_swc; +test=reset_phase
-       stale beats are written after release,               rready at 0, starts no burst and
-       and rready takes beats while the logic               discards old epochs, and the read side
-       behind it is in reset.                               waits for both pointers at zero.
+       read pointer's Gray code jumps two bits,             of the refill path. The master starts no  +test=reset_swc; +test=reset_phase
+       stale beats are written after release,               burst and discards old epochs, and the
+       and rready takes beats while the logic               read side waits for both pointers at
+       behind it is in reset.                               zero. Since T4 rready stays 1 under
+                                                            rst_swc_n alone, and the beats are
+                                                            dropped.
 
 R7     rst_swc_n alone splits a port: the        serious    Reorder buffer in one reset domain. The   +test=reset_swc
        allocation pointer clears, the                       front half ends every accepted block
@@ -79,11 +84,10 @@ R10    A macro clock lead of 40 to 60 ps at FF   serious    No lead. Macros hang
        reaches 125 ps against 100 ps.                       arbitration logic and broadcast wires     (macros)
                                                             that cover the 50 ps hold.
 
-R11    rst_noc_n alone with a burst half         serious    Epoch bit in axi_arid. Now two bits with  message model (noc_reset_counted);
-                                                                                                      +test=reset_noc; +test=refill
-       returned: old beats arrive after release             per-epoch outstanding counts (S3).
-       and are written as the new fetch's first
-       beats.
+R11    rst_noc_n alone with a burst half         serious    Epoch bit in axi_arid. Now two bits with  message model (noc_reset_cleared);
+       returned: old beats arrive after release             per-epoch outstanding counts (S3), and    +test=reset_noc (no burst held
+       and are written as the new fetch's first             since T1 the interconnect port is reset   across rst_noc_n); +test=refill
+       beats.                                               with rst_noc_n, so no old beat arrives.
 
 R12    With synchronous reset, rst_coreN_n       serious    Handshake outputs gated by the            +test=reset_core, +test=reset_swc,
        falls at 0.5 ns but cN_desc_ready stays              asynchronously asserted synchronizer      +test=reset_noc, +test=reset_ahb
@@ -121,10 +125,10 @@ S2     Slots 2(ty mod 8) + (tx mod 2) clash at   serious    Storage owned by eac
        17.4 ms against 16.7 ms a picture. Tags
        named no picture.
 
-S3     A one-bit refill epoch repeats after two  serious    Two-bit epoch with per-epoch outstanding  message model (noc_reset_one_bit
-       rst_noc_n pulses, so old beats are                   counts that rst_noc_n alone does not      fails as it must); +test=reset_noc
-       stored as valid.                                     clear.                                    (two pulses with bursts held);
-                                                                                                      +test=reset_phase
+S3     A one-bit refill epoch repeats after two  serious    Two-bit epoch with per-epoch outstanding  message model (swc_reset_one_bit
+       rst_noc_n pulses, so old beats are                   counts that rst_noc_n alone does not      fails as it must); +test=reset_swc
+       stored as valid.                                     clear. Since T1 rst_noc_n clears them,    (rst_swc_n pulses with bursts
+                                                            and rst_swc_n alone keeps them.           outstanding); +test=reset_phase
 
 S4     The partition's clk_core to clk_swc       serious    Inter-clock uncertainty of 80 ps setup    flat timing script; sign-off setup
        margins omitted top-level clock error                and 60 ps hold in the partition           and hold slack
@@ -135,27 +139,71 @@ S4     The partition's clk_core to clk_swc       serious    Inter-clock uncertai
 S5     The plan contradicted itself on cutting   minor      The rule stands that these paths are      sign-off hold slack in shift at
        shift-mode paths between clock trees.                timed on scan_clk and repaired, and none  FF; sign-off exceptions;
                                                             is cut.                                   hold-buffer report (crossings)
+
+T1     rst_noc_n alone with bursts outstanding.  serious    rst_noc_n is the reset of the AXI link    message model (noc_reset_cleared;
+       The interconnect, reset with it, never               at both ends, and the SoC asserts the     noc_reset_kept fails as it must);
+       returns them, but their counts clear                 interconnect port's ARESETn with it. The  +test=reset_noc (repeated pulses
+       only while rst_swc_n is asserted too.                counts and the epoch clear on rst_noc_n   with bursts outstanding)
+       Each such reset leaks a count, and after             alone.
+       four every epoch is taken and the master
+       hunts forever.
+
+T2     rst_noc_n withdraws axi_arvalid and       serious    The interconnect port is reset with       +test=reset_phase (AXI protocol
+       axi_rready asynchronously while the                  rst_noc_n (T1), so both ends drop every   assertions off only while
+       interconnect may still run, so the two               transfer together, and AXI permits every  rst_noc_n is asserted)
+       ends can disagree on a handshake on the              VALID to fall while ARESETn is asserted.
+       edge where the reset is asserted.                    No RTL change.
+
+T3     The workload's peak counts a row's reads  minor      Both figures count granted bank reads,    +test=workload (fails a peak above
+       when its last beat is taken, so a row of             read from the new registers READ_COUNT    8); make rate
+       three words counts 1.5 reads a clk_swc               (0x018) and READ_PEAK (0x01C).
+       cycle per port, and the measured 9
+       exceeds the 8 that eight ports can
+       issue.
+
+T4     axi_rready falls asynchronously with the  serious    Only rst_noc_n withdraws axi_rready.      +test=reset_swc (beats during
+       clk_noc copy of rst_swc_n while the                  Under rst_swc_n alone beats are taken,    rst_swc_n)
+       interconnect runs. Near a clk_noc edge               counted down and dropped.
+       the two ends can disagree on a beat, a
+       last beat is lost to its count, and its
+       epoch leaks.
 =====  ========================================  =========  ========================================  ==================================
 
 2. Status of the covering runs
 ==============================
 
 The status of the covering tests and runs at the time of writing is listed
-below.
+below. The runs named "this change" were made on the RTL with the fixes of
+T1, T3 and T4. The layouts, their sign-off and the project's layout scripts
+were run on the RTL before those fixes and have not been run again.
 
 ======================================  ================================================
 Test or run                             Status
 ======================================  ================================================
-message model and pipeline model        run, pass (``make model``), every failing
-                                        variant fails as expected
-rate model                              run, pass (``make rate``)
-testbench, twelve runs                  run, pass, in CI
-four-state check after reset            run, pass, in CI
-partition sign-off                      whole run, SIGNOFF PASS (port_signoff_03,
-                                        and port_signoff_04 with its own bench)
-top sign-off                            whole run, SIGNOFF PASS (top_signoff_07 on
-                                        top_route_07), recorded in
-                                        ``runs/signoff.csv``
+message model and pipeline model        run, pass (``make model``, this change), every
+                                        failing variant fails as expected;
+                                        ``make model-self-test`` runs the four failing
+                                        variants, and each fails as expected
+transaction-level model                 run, pass (``make model-self-test``, this
+                                        change), and its three faults fail as expected
+rate model                              run, pass (``make rate``, this change), 7961
+                                        granted reads per kcycle and a peak of 8 at a
+                                        depth of 24
+testbench, twelve runs                  run on this change with the testbench as it
+                                        stood before the new contract: 8 runs pass, and
+                                        ahb, reset_swc, reset_noc and reset_phase fail
+                                        on checks of the old contract and register map;
+                                        pending the testbench's new runs for T1 to T4
+                                        and S3
+four-state check after reset            run, pass (``make xcheck``, this change), and
+                                        the case without reset fails as it must
+partition sign-off                      whole run, SIGNOFF PASS (port_signoff_05); the
+                                        partition's RTL is unchanged
+top sign-off                            whole run, SIGNOFF PASS (top_signoff_08) before
+                                        the fixes; on this change the design group
+                                        passes and the bench group fails as above, and
+                                        mutants, coverage and the later groups are not
+                                        run
 flat timing script                      run, pass at SS, FF and TT in both modes
                                         (top_route_07)
 clock skew and slew script              run, pass at every corner and mode, the
