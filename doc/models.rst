@@ -79,10 +79,10 @@ reads. READ_PEAK depends on the cycle of every grant, which the model does not h
 rate model gives the figure.
 
 The self-test (``python3 -m model.swc_model --self-test``) compares every beat with samples computed from the picture
-directly. It was seen to fail on two wrong inputs: ``--fault pitch`` programs STRIP_PITCH one 256-byte unit too large
-before a refill (``beat 0 sample 0: 127 != 103``), ``--fault bound`` places a 64-wide block exactly at the area's
-edge and expects an error beat (``outside block 32,0``), and ``--fault count`` expects READ_COUNT to grow by a block's
-beats rather than its reads (``READ_COUNT grew by 48, expected 16``).
+directly. It was seen to fail on three wrong inputs: ``--fault pitch`` programs STRIP_PITCH one 256-byte unit too large
+before a refill (``beat 0 sample 0: 127 != 103``), ``--fault bound`` places a 64-wide block exactly at the area's edge
+and expects an error beat (``outside block 32,0``), and ``--fault count`` expects READ_COUNT to grow by a block's beats
+rather than its reads (``READ_COUNT grew by 48, expected 16``).
 
 4 Murphi models
 ===============
