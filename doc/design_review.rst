@@ -201,9 +201,12 @@ partition sign-off                      whole run, SIGNOFF PASS (port_signoff_05
                                         partition's RTL is unchanged
 top sign-off                            whole run, SIGNOFF PASS (top_signoff_08) before
                                         the fixes; on this change the design group
-                                        passes and the bench group fails as above, and
-                                        mutants, coverage and the later groups are not
-                                        run
+                                        passes, the bench group fails as above, the
+                                        coverage group stops on the failing ahb run,
+                                        the early run on the synthesized netlist
+                                        passes its sdc, constrained and exceptions
+                                        groups, and mutants and the later groups are
+                                        not run
 flat timing script                      run, pass at SS, FF and TT in both modes
                                         (top_route_07)
 clock skew and slew script              run, pass at every corner and mode, the
