@@ -310,11 +310,11 @@ read to grant.
 The scoreboard sits in the west column. Its link to each port has at most
 two register stages in each direction, which the models include as delays.
 
-The top synthesizes to 20,500 to 21,400 cells flat without the read
-counters of READ_COUNT and READ_PEAK, and to 21,643 cells with them, of
-which 59 more are registers, against the estimate of 17,000. Synthesized
-with the hierarchy kept, before the read counters, its units have the cell
-counts listed below.
+The top synthesizes to 20,500 to 21,400 cells flat without the read counters
+of READ_COUNT and READ_PEAK, and to 21,643 cells with them (synthesis of the
+top alone on this RTL, not yet placed), of which 59 more are registers,
+against the estimate of 17,000. Synthesized with the hierarchy kept, before
+the read counters, its units have the cell counts listed below.
 
 ==================  ======
 Unit                Cells
