@@ -150,8 +150,9 @@ module swc_top
   // Resets
   // --------------------------------------------------------------------------
   // One synchronizer per domain and one per copy that another domain needs.
-  // A reset of either side of the refill path resets both sides; the epoch
-  // counters of the AXI master clear only when both resets are asserted.
+  // A reset of either side of the refill path resets both sides. The AXI
+  // master's epoch and burst counts clear on rst_noc_n alone, which the SoC
+  // asserts together with the interconnect port's own reset.
   logic swc_hreset_sync_n;
   logic swc_noc_reset_sync_n;
   logic noc_rst_sync_n;
@@ -207,7 +208,7 @@ module swc_top
 
   assign refill_swc_rst_n = swc_rst_n && swc_noc_reset_sync_n;
   assign refill_noc_rst_n = noc_rst_sync_n && noc_swc_reset_sync_n;
-  assign epoch_rst_n      = noc_rst_sync_n || noc_swc_reset_sync_n;
+  assign epoch_rst_n      = noc_rst_sync_n;
 
   // --------------------------------------------------------------------------
   // Partitions
@@ -543,6 +544,7 @@ module swc_top
   logic [7:0]                            write_addr_odd;
   logic [WORD_BITS-1:0]                  write_data_even;
   logic [WORD_BITS-1:0]                  write_data_odd;
+  logic [3:0]                            granted_reads;
 
   swc_xbar u_xbar (
     .clk            (clk_swc),
@@ -560,7 +562,8 @@ module swc_top
     .request_bank   (request_bank),
     .request_addr   (request_addr),
     .bank_grant     (bank_grant),
-    .bank_data      (bank_data)
+    .bank_data      (bank_data),
+    .granted_reads  (granted_reads)
   );
 
   swc_bank #(.BANK_INDEX(0)) u_bank0 (
@@ -994,6 +997,7 @@ module swc_top
     .column_pic     (column_pic),
     .column_strip   (column_strip),
     .column_ty      (column_ty),
+    .granted_reads  (granted_reads),
     .position_held  (position_held),
     .position_pic   (position_pic),
     .position_tx    (position_tx),
