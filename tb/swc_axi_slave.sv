@@ -61,6 +61,13 @@ module swc_axi_slave
 
   bit          ar_stalled = 0;
   logic [61:0] ar_held    = '0;
+  logic [61:0] ar_last    = '0;
+
+  // Protocol monitor: bursts accepted and beats returned per ID
+  int          monitor_bursts [4] = '{default: 0};
+  int          monitor_beats  [4] = '{default: 0};
+  bit          r_stalled = 0;
+  logic [132:0] r_held   = '0;
 
   initial begin
     arready = 1'b0;
@@ -72,22 +79,38 @@ module swc_axi_slave
   end
 
   // --------------------------------------------------------------------------
-  // Reset of the refill path
+  // Resets
   // --------------------------------------------------------------------------
-  // Beats still owed when either side of the refill path resets belong to a
-  // fetch that the design must abandon. They are delivered inverted, so any
-  // beat that the design keeps shows as a data mismatch at a core port.
+  // The interconnect port is reset together with rst_noc_n, so the model
+  // drops every burst at once and returns nothing issued before it.
+  always @(negedge rst_noc_n) begin
+    axi_dropped_bursts += bursts.size();
+    axi_noc_resets++;
+    bursts.delete();
+    current           = -1;
+    arready           = 1'b0;
+    rvalid            = 1'b0;
+    rlast             = 1'b0;
+    column_bursts     = 0;
+    presented_at_fall = 0;
+    ar_stalled        = 0;
+    r_stalled         = 0;
+    foreach (monitor_bursts[i]) begin
+      monitor_bursts[i] = 0;
+      monitor_beats[i]  = 0;
+    end
+    update_counts();
+  end
+
+  // Beats still owed when rst_swc_n falls belong to a fetch that the design
+  // must abandon. They are delivered inverted, so any beat that the design
+  // keeps shows as a data mismatch at a core port.
   function automatic void mark_stale();
     foreach (bursts[i]) begin
       bursts[i].stale    = 1;
       bursts[i].poisoned = 1;
     end
   endfunction
-
-  always @(negedge rst_noc_n) begin
-    mark_stale();
-    column_bursts = 0;
-  end
 
   // Under rst_swc_n alone an address already presented stays until taken
   always @(negedge rst_swc_n) begin
@@ -96,6 +119,11 @@ module swc_axi_slave
     presented_at_fall = (arvalid === 1'b1);
     presented_address = araddr;
   end
+
+  // axi_rready may fall only with rst_noc_n
+  always @(negedge rready)
+    if (checks_armed && rst_noc_n === 1'b1)
+      report_error($sformatf("AXI: axi_rready fell while rst_noc_n is high (rst_swc_n %b)", rst_swc_n));
 
   function automatic void update_counts();
     axi_outstanding = bursts.size();
@@ -237,53 +265,77 @@ module swc_axi_slave
   bit r_taken;
 
   task automatic sample_edge();
+    logic [61:0] ar_payload;
+
     cycle++;
     armed_edges = (checks_armed && rst_noc_n && rst_swc_n) ? armed_edges + 1 : armed_edges;
-    ar_taken = (arvalid === 1'b1) && arready;
-    r_taken  = rvalid && (rready === 1'b1);
-    running_edges = (rst_noc_n && rst_swc_n) ? running_edges + 1 : 0;
+    ar_taken   = (arvalid === 1'b1) && arready;
+    r_taken    = rvalid && (rready === 1'b1);
+    ar_payload = {araddr, arid, arlen, arsize, arburst, arcache, arprot};
+    running_edges = rst_noc_n ? running_edges + 1 : 0;
 
-    // Interconnect reset together with both sides of the refill path
-    if (!rst_noc_n && !rst_swc_n) begin
-      bursts.delete();
-      current    = -1;
-      r_taken    = 0;
-      ar_taken   = 0;
-      ar_stalled = 0;
-      update_counts();
+    // Nothing is checked or taken while the interconnect port is in reset
+    if (!rst_noc_n) begin
+      ar_last = ar_payload;
       return;
     end
 
-    if (!checks_armed)
+    if (!checks_armed) begin
+      ar_last = ar_payload;
       return;
+    end
 
     if (armed_edges > 8 && ($isunknown(arvalid) || $isunknown(rready)))
       report_error("AXI: axi_arvalid or axi_rready unknown after reset");
 
-    if (r_taken && (!rst_noc_n || !rst_swc_n))
-      report_error($sformatf("AXI: read beat taken while rst_noc_n %0b rst_swc_n %0b", rst_noc_n, rst_swc_n));
-
-    // axi_rready is 1 whenever the master is out of reset
+    // axi_rready is 1 whenever rst_noc_n has been released, rst_swc_n or not
     if (running_edges > 4 && rready !== 1'b1)
-      report_error($sformatf("AXI: axi_rready is %b %0d clk_noc cycles after reset, %0d bursts outstanding (%0d older epochs)",
-                             rready, running_edges - 1, bursts.size(), axi_stale));
+      report_error($sformatf("AXI: axi_rready is %b %0d clk_noc cycles after rst_noc_n, rst_swc_n %b, %0d bursts outstanding (%0d older epochs)",
+                             rready, running_edges - 1, rst_swc_n, bursts.size(), axi_stale));
 
     // No new address while rst_swc_n is asserted
-    if (!rst_swc_n && rst_noc_n && arvalid === 1'b1 && !presented_at_fall && !ar_taken)
+    if (!rst_swc_n && arvalid === 1'b1 && !presented_at_fall && !ar_taken)
       report_error($sformatf("AXI: address %h presented while rst_swc_n is asserted", araddr));
     if (arvalid !== 1'b1)
       presented_at_fall = 0;
 
     // Address held until accepted, also under rst_swc_n alone
-    if (ar_stalled && rst_noc_n) begin
+    if (ar_stalled) begin
       if (arvalid !== 1'b1)
         report_error("AXI: axi_arvalid fell before axi_arready");
-      else if ({araddr, arid, arlen, arsize, arburst, arcache, arprot} !== ar_held)
+      else if (ar_payload !== ar_held)
         report_error($sformatf("AXI: address channel changed while stalled, araddr %h arid %0d to %h %0d",
                                ar_held[61:22], ar_held[21:20], araddr, arid));
     end
-    ar_stalled = (arvalid === 1'b1) && !arready && rst_noc_n;
-    ar_held    = {araddr, arid, arlen, arsize, arburst, arcache, arprot};
+    ar_stalled = (arvalid === 1'b1) && !arready;
+    ar_held    = ar_payload;
+
+    // Between addresses the address channel holds the last one presented
+    if (arvalid !== 1'b1 && ar_payload !== ar_last)
+      report_error($sformatf("AXI: address channel changed with axi_arvalid low, araddr %h arid %0d to %h %0d",
+                             ar_last[61:22], ar_last[21:20], araddr, arid));
+    ar_last = ar_payload;
+
+    // Read data held until taken, in burst order per ID
+    if (r_stalled && (rvalid !== 1'b1 || {rdata, rid, rresp, rlast} !== r_held))
+      report_error("AXI: model changed a read beat before axi_rready");
+    r_stalled = rvalid && (rready !== 1'b1);
+    r_held    = {rdata, rid, rresp, rlast};
+    if (ar_taken)
+      monitor_bursts[arid]++;
+    if (r_taken) begin
+      if (monitor_bursts[rid] == 0)
+        report_error($sformatf("AXI: read beat of ID %0d with no burst of it outstanding", rid));
+      monitor_beats[rid]++;
+      if (rlast !== (monitor_beats[rid] == 16))
+        report_error($sformatf("AXI: rlast %b on beat %0d of a burst of ID %0d", rlast, monitor_beats[rid], rid));
+      if (rlast) begin
+        monitor_bursts[rid] = (monitor_bursts[rid] > 0) ? monitor_bursts[rid] - 1 : 0;
+        monitor_beats[rid]  = 0;
+      end
+      if (!rst_swc_n)
+        axi_beats_in_swc_reset++;
+    end
 
     if (ar_taken)
       take_address();
@@ -317,6 +369,12 @@ module swc_axi_slave
   endtask
 
   task automatic drive_edge();
+    if (!rst_noc_n) begin
+      arready = 1'b0;
+      rvalid  = 1'b0;
+      rlast   = 1'b0;
+      return;
+    end
     arready = random_percent(axi_arready_percent);
 
     if (rvalid && !r_taken && current >= 0) begin

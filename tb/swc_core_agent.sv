@@ -349,6 +349,7 @@ module swc_core_agent
   // --------------------------------------------------------------------------
   bit          data_stalled = 0;
   logic [129:0] data_held   = '0;
+  logic [129:0] data_previous = '0;
   int          armed_edges  = 0;
 
   initial begin
@@ -397,6 +398,12 @@ module swc_core_agent
     end
     data_stalled = rst_core_n && (data_valid === 1'b1) && !data_ready;
     data_held    = {data_last, data_error, data};
+
+    // Between beats the return channel holds the last beat presented
+    if (armed_edges > 4 && data_valid !== 1'b1 && {data_last, data_error, data} !== data_previous)
+      report_error($sformatf("%s: return channel changed with cN_data_valid low, data %h to %h",
+                             name, data_previous[127:0], data));
+    data_previous = {data_last, data_error, data};
 
     // Ready after rst_coreN_n, and area bits that fall only where allowed
     flush_edges = rst_swc_n ? flush_edges + 1 : 0;

@@ -16,6 +16,14 @@ package swc_tb_pkg;
   localparam int QUEUE_LIMIT  = 4;
   localparam int BURST_LIMIT  = 4;
 
+  // Reads granted but not yet delivered as a row, per port: the reorder
+  // buffer's 28 entries and a row of at most three words
+  localparam int READS_IN_FLIGHT = 28 + 3;
+
+  // Highest READ_PEAK: eight reads a cycle over a window of 32 cycles
+  localparam int PEAK_WINDOW = 32;
+  localparam int PEAK_LIMIT  = 8 * PEAK_WINDOW;
+
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
@@ -25,6 +33,8 @@ package swc_tb_pkg;
   localparam logic [11:0] REG_ERR_COLUMN   = 12'h00C;
   localparam logic [11:0] REG_STRIP_PITCH  = 12'h010;
   localparam logic [11:0] REG_REFILL_COUNT = 12'h014;
+  localparam logic [11:0] REG_READ_COUNT   = 12'h018;
+  localparam logic [11:0] REG_READ_PEAK    = 12'h01C;
   localparam logic [11:0] REG_PIC_BASE_LO  = 12'h020;
   localparam logic [11:0] REG_PIC_BASE_HI  = 12'h024;
   localparam logic [11:0] REG_POSITION     = 12'h080;
@@ -35,6 +45,7 @@ package swc_tb_pkg;
   localparam logic [31:0] MASK_STRIP_PITCH = 32'h00FF_FF00;
   localparam logic [31:0] MASK_BASE_LO     = 32'hFFFF_FF00;
   localparam logic [31:0] MASK_BASE_HI     = 32'h0000_00FF;
+  localparam logic [31:0] MASK_READ_PEAK   = 32'h0000_01FF;
 
   localparam logic [31:0] STATUS_AXI_ERROR   = 32'h0000_0001;
   localparam logic [31:0] STATUS_REFILL_BUSY = 32'h0000_0002;
@@ -192,6 +203,9 @@ package swc_tb_pkg;
   int          axi_current_beat    = 0;
   int unsigned axi_errors_injected = 0;
   int unsigned axi_poisoned_beats  = 0;
+  int unsigned axi_dropped_bursts  = 0;
+  int unsigned axi_noc_resets      = 0;
+  int unsigned axi_beats_in_swc_reset = 0;
 
   // Bursts of the current epoch returned in full, by address
   bit          axi_returned_bursts [longint];

@@ -287,36 +287,12 @@ module swc_top_tb;
   );
 
   // --------------------------------------------------------------------------
-  // Figures
+  // Cycle count
   // --------------------------------------------------------------------------
-  bit              window_open   = 0;
-  longint unsigned window_reads  = 0;
-  int              window_cycles = 0;
-  int              recent [32];
-  int              recent_sum    = 0;
-  int              recent_index  = 0;
-  int              peak_sum      = 0;
-  longint unsigned last_total    = 0;
+  longint unsigned swc_cycle_count = 0;
 
-  initial
-    foreach (recent[i])
-      recent[i] = 0;
-
-  // Sampled between edges, after every agent has counted the beats of the edge
-  always @(negedge clk_swc) begin
-    int delta;
-    delta      = int'(port_reads_total - last_total);
-    last_total = port_reads_total;
-    if (window_open) begin
-      window_reads += longint'(delta);
-      window_cycles++;
-      recent_sum  += delta - recent[recent_index];
-      recent[recent_index] = delta;
-      recent_index = (recent_index + 1) % 32;
-      if (window_cycles >= 32 && recent_sum > peak_sum)
-        peak_sum = recent_sum;
-    end
-  end
+  always @(posedge clk_swc)
+    swc_cycle_count++;
 
   // --------------------------------------------------------------------------
   // Waits
@@ -436,6 +412,21 @@ module swc_top_tb;
     end
   endtask
 
+  // Waits until bursts of the current epoch are outstanding at the AXI model
+  task automatic wait_fresh_bursts(int count, int limit, string what);
+    int cycles;
+    cycles = 0;
+    while (axi_outstanding - axi_stale < count) begin
+      if (cycles >= limit) begin
+        report_error($sformatf("%s: %0d bursts of the current epoch outstanding, expected %0d within %0d cycles",
+                               what, axi_outstanding - axi_stale, count, limit));
+        return;
+      end
+      @(posedge clk_noc);
+      cycles++;
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Descriptors
   // --------------------------------------------------------------------------
@@ -454,6 +445,9 @@ module swc_top_tb;
     send(p, block_descriptor(0,  64, 64, 16));
     send(p, block_descriptor(64, 64, 32, 16));
   endtask
+
+  // Bank reads of read_area: rows of 8 and 4 words, 80 rows each
+  localparam int AREA_READS = 80 * (8 + 4);
 
   task automatic start_traffic(logic [7:0] ports, int blocks);
     for (int p = 0; p < 8; p++)
@@ -619,6 +613,21 @@ module swc_top_tb;
     end
   endtask
 
+  // READ_COUNT once every read has returned, and a READ_PEAK within what
+  // the reading ports can issue at one read a cycle each
+  task automatic expect_read_count(int reads, int ports, string what);
+    logic [31:0] peak;
+    ahb_expect(REG_READ_COUNT, 32'(reads), what);
+    ahb_read(REG_READ_PEAK, peak);
+    if (peak == 0 || peak > ports * PEAK_WINDOW)
+      report_error($sformatf("%s: READ_PEAK %0d after %0d reads by %0d ports", what, peak, reads, ports));
+  endtask
+
+  task automatic expect_read_counters_clear(string what);
+    ahb_expect(REG_READ_COUNT, 32'd0, what);
+    ahb_expect(REG_READ_PEAK, 32'd0, what);
+  endtask
+
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
@@ -726,7 +735,35 @@ module swc_top_tb;
       fetched[port]++;
     end
   endtask
+
+  // One read of READ_COUNT, with the delivered-row count and the cycle on
+  // either side of it, since the register samples somewhere in between
+  typedef struct {
+    logic [31:0]     count;
+    longint unsigned rows_before;
+    longint unsigned rows_after;
+    longint unsigned cycle;
+  } count_sample_t;
+
+  task automatic sample_read_count(output count_sample_t sample);
+    sample.rows_before = port_reads_total;
+    ahb_read(REG_READ_COUNT, sample.count);
+    sample.rows_after  = port_reads_total;
+    sample.cycle       = swc_cycle_count;
+  endtask
+
   task automatic test_workload();
+    count_sample_t   first;
+    count_sample_t   last;
+    logic [31:0]     peak;
+    logic [31:0]     total;
+    longint          reads;
+    longint          cycles;
+    longint          rows_low;
+    longint          rows_high;
+    longint          rate;
+    longint          slack;
+
     set_layout(0);
     program_registers(1);
     axi_latency_min = 50;
@@ -738,18 +775,51 @@ module swc_top_tb;
     wait_all_areas(30000, "workload fill");
     check_refill_order();
 
-    window_open = 1;
+    // Measurement window, bounded by two reads of READ_COUNT
+    sample_read_count(first);
     swc_cycles(12000);
-    window_open = 0;
+    sample_read_count(last);
+    ahb_read(REG_READ_PEAK, peak);
 
-    $display("FIGURE port_reads_per_kcycle %0d", (window_reads * 1000 + window_cycles / 2) / window_cycles);
-    $display("FIGURE peak_port_reads %0d", (peak_sum + 16) / 32);
-    $display("workload: %0d reads in %0d clk_swc cycles, %0d bursts", window_reads, window_cycles,
-             axi_bursts_issued);
+    reads  = longint'(last.count - first.count);
+    cycles = longint'(last.cycle - first.cycle);
+    rate   = (reads * 1000 + cycles / 2) / cycles;
+    $display("FIGURE port_reads_per_kcycle %0d", rate);
+    $display("FIGURE peak_port_reads %0d", (peak + PEAK_WINDOW / 2) / PEAK_WINDOW);
+    $display("workload: READ_COUNT rose by %0d in %0d clk_swc cycles, READ_PEAK %0d, %0d bursts",
+             reads, cycles, peak, axi_bursts_issued);
+
+    if (peak > PEAK_LIMIT)
+      report_error($sformatf("workload: READ_PEAK %0d, at most %0d reads fit in %0d cycles", peak, PEAK_LIMIT,
+                             PEAK_WINDOW));
+    if (rate > 8000)
+      report_error($sformatf("workload: %0d reads per 1000 cycles, eight ports issue at most 8000", rate));
+
+    // The busiest aligned window holds at least the mean of the whole ones
+    if (longint'(peak) * cycles < (reads - 2 * PEAK_LIMIT) * PEAK_WINDOW)
+      report_error($sformatf("workload: READ_PEAK %0d below the mean of %0d reads in %0d cycles", peak, reads,
+                             cycles));
+
+    // Cross-check against the reads that the delivered rows needed, which
+    // trail the grants by the reads in flight at either edge of the window
+    rows_low  = longint'(last.rows_before - first.rows_after);
+    rows_high = longint'(last.rows_after - first.rows_before);
+    slack     = 2 * NUM_PORTS * READS_IN_FLIGHT;
+    $display("workload: delivered rows needed %0d to %0d reads in the window (cross-check)", rows_low, rows_high);
+    if (reads + slack < rows_low || reads > rows_high + slack)
+      report_error($sformatf("workload: READ_COUNT rose by %0d, delivered rows needed %0d to %0d reads", reads,
+                             rows_low, rows_high));
 
     for (int p = 0; p < 8; p++)
       generator_mode[p] = MODE_QUEUE;
     wait_idle(8'hFF, 4000, "workload drain");
+
+    // With nothing in flight the register counts exactly the rows' reads
+    swc_cycles(20);
+    ahb_read(REG_READ_COUNT, total);
+    if (total !== 32'(port_reads_total))
+      report_error($sformatf("workload: READ_COUNT %0d after the drain, delivered rows needed %0d", total,
+                             port_reads_total));
   endtask
 
   // ==========================================================================
@@ -1121,6 +1191,8 @@ module swc_top_tb;
     expect_defaults("ahb: reset value");
     ahb_expect(REG_STATUS, 32'd0, "ahb: reset value");
     ahb_expect(REG_REFILL_COUNT, 32'd0, "ahb: reset value");
+    ahb_expect(REG_READ_COUNT, 32'd0, "ahb: reset value");
+    ahb_expect(REG_READ_PEAK, 32'd0, "ahb: reset value");
     for (int n = 0; n < 8; n++)
       ahb_expect(REG_POSITION + 12'(4 * n), 32'd0, "ahb: reset value");
 
@@ -1145,16 +1217,20 @@ module swc_top_tb;
     ahb_write(REG_ID, 32'h0);
     ahb_write(REG_ERR_COLUMN, 32'hFFFF_FFFF);
     ahb_write(REG_REFILL_COUNT, 32'hFFFF_FFFF);
+    ahb_write(REG_READ_COUNT, 32'hFFFF_FFFF);
+    ahb_write(REG_READ_PEAK, 32'hFFFF_FFFF);
     ahb_write(REG_POSITION + 12'd4, 32'hFFFF_FFFF);
     ahb_write(REG_STATUS, STATUS_REFILL_BUSY);
     ahb_expect(REG_STATUS, 32'd0, "ahb: STATUS after a write to REFILL_BUSY");
     ahb_expect(REG_ID, ID_VALUE, "ahb: ID after a write");
     ahb_expect(REG_ERR_COLUMN, 32'd0, "ahb: ERR_COLUMN after a write");
     ahb_expect(REG_REFILL_COUNT, 32'd0, "ahb: REFILL_COUNT after a write");
+    ahb_expect(REG_READ_COUNT, 32'd0, "ahb: READ_COUNT after a write");
+    ahb_expect(REG_READ_PEAK, 32'd0, "ahb: READ_PEAK after a write");
     ahb_expect(REG_POSITION + 12'd4, 32'd0, "ahb: POSITION[1] after a write");
 
     // Unmapped offsets and wrong sizes end with ERROR
-    unmapped = '{12'h018, 12'h01C, 12'h040, 12'h07C, 12'h0A0, 12'h100, 12'h800, 12'hFFC};
+    unmapped = '{12'h040, 12'h044, 12'h060, 12'h07C, 12'h0A0, 12'h100, 12'h800, 12'hFFC};
     foreach (unmapped[i]) begin
       ahb_read(unmapped[i], value, 1);
       ahb_write(unmapped[i], 32'hFFFF_FFFF, 1);
@@ -1210,6 +1286,7 @@ module swc_top_tb;
     wait_idle(8'h01, 8000, "ahb: reads of port 0");
     swc_cycles(50);
     ahb_expect(REG_REFILL_COUNT, 32'd6, "ahb: REFILL_COUNT after one area");
+    expect_read_count(AREA_READS, 1, "ahb: one area read");
     ahb_expect(REG_STATUS, 32'd0, "ahb: STATUS after the fill");
     ahb_expect(REG_POSITION, position_value(0, 9, 3), "ahb: POSITION[0]");
 
@@ -1218,6 +1295,7 @@ module swc_top_tb;
     read_area(1);
     wait_idle(8'h02, 8000, "ahb: reads of port 1");
     ahb_expect(REG_REFILL_COUNT, 32'd12, "ahb: REFILL_COUNT after two areas");
+    expect_read_count(2 * AREA_READS, 1, "ahb: two areas read");
     ahb_expect(REG_POSITION + 12'd4, position_value(1, 20, 7), "ahb: POSITION[1]");
     for (int n = 2; n < 8; n++)
       ahb_expect(REG_POSITION + 12'(4 * n), 32'd0, "ahb: POSITION of a port with none");
@@ -1332,6 +1410,8 @@ module swc_top_tb;
   // ==========================================================================
   task automatic test_reset_swc();
     int unsigned   errors_before [8];
+    int unsigned   swc_beats;
+    int unsigned   issued;
     ahb_response_t response;
     ahb_response_t responses [$];
 
@@ -1367,18 +1447,45 @@ module swc_top_tb;
     wait_idle(8'hFF, 20000, "area reads after rst_swc_n");
     ahb_expect(REG_REFILL_COUNT, 32'd48, "reset_swc: REFILL_COUNT after the fetch again");
 
-    // During a refill with bursts outstanding
+    // Four pulses during refills, each with beats returning. axi_rready
+    // stays 1, and the beats are taken and dropped while rst_swc_n is low.
     axi_latency_min = 30;
     axi_latency_max = 60;
+    swc_beats = axi_beats_in_swc_reset;
     send_position(1, 1, 12, 2);
-    wait_burst_beat(8, 2, 4000, "reset_swc: refill");
-    pulse_swc_reset();
-    if (axi_stale == 0)
-      report_error("reset_swc: no burst was outstanding at rst_swc_n");
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      wait_burst_beat(8, 2, 4000, "reset_swc: refill");
+      pulse_swc_reset();
+      if (axi_stale == 0)
+        report_error($sformatf("reset_swc: no burst outstanding at rst_swc_n pulse %0d", pulse + 1));
+    end
+    if (axi_beats_in_swc_reset == swc_beats)
+      report_error("reset_swc: no read beat taken while rst_swc_n was asserted");
+
+    // Bursts held across three pulses leave only one free epoch, and
+    // across a fourth none, so the master must wait until they return
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      wait_fresh_bursts(2, 4000, "reset_swc: bursts of a new epoch");
+      axi_hold_request = 1;
+      @(posedge clk_noc);
+      @(posedge clk_noc);
+      pulse_swc_reset();
+    end
+    swc_cycles(20);
+    expect_read_counters_clear("reset_swc: read counters after rst_swc_n");
+    issued = axi_bursts_issued;
+    swc_cycles(400);
+    if (axi_bursts_issued != issued)
+      report_error($sformatf("reset_swc: %0d bursts issued while every epoch had a burst held",
+                             axi_bursts_issued - issued));
+    if (axi_held < 4)
+      report_error($sformatf("reset_swc: %0d bursts held, expected one or more in each of four epochs", axi_held));
+    axi_release_request = 1;
     for (int p = 0; p < 8; p++)
       read_area(p);
-    wait_idle(8'hFF, 30000, "area reads after rst_swc_n during a refill");
-    ahb_expect(REG_REFILL_COUNT, 32'd48, "reset_swc: REFILL_COUNT after a reset during a refill");
+    wait_idle(8'hFF, 30000, "area reads after rst_swc_n pulses during refills");
+    ahb_expect(REG_REFILL_COUNT, 32'd48, "reset_swc: REFILL_COUNT after pulses during refills");
+    expect_read_count(NUM_PORTS * AREA_READS, NUM_PORTS, "reset_swc: area reads after rst_swc_n");
 
     // Long reset: accesses end with ERROR and change nothing. The address
     // phase on the second hclk edge after release still ends with ERROR.
@@ -1414,71 +1521,67 @@ module swc_top_tb;
   // ==========================================================================
   // clk_noc reset alone
   // ==========================================================================
-  task automatic test_reset_noc();
-    int unsigned stale_before;
-    int unsigned issued;
+  // Asserts rst_noc_n, then rst_swc_n, and releases them in the given order
+  task automatic overlap_noc_swc_reset(bit noc_first);
+    #(RESET_SKEW_NS);
+    rst_noc_n = 1'b0;
+    #3.0;
+    rst_swc_n = 1'b0;
+    #(RESET_SWC_NS);
+    if (noc_first) begin
+      rst_noc_n = 1'b1;
+      #3.0;
+      rst_swc_n = 1'b1;
+    end
+    else begin
+      rst_swc_n = 1'b1;
+      #3.0;
+      rst_noc_n = 1'b1;
+    end
+  endtask
 
-    // Two pulses with the first burst held open, then its beats returned
-    set_layout(0);
-    program_registers(1);
-    axi_hold_new = 1;
-    send_position(1, 0, 9, 2);
-    read_area(1);
-    wait_bursts(1, 4000, "reset_noc: first burst");
-    swc_cycles(5);
-    pulse_noc_reset();
-    swc_cycles(40);
-    issued = axi_bursts_issued;
-    pulse_noc_reset();
-    wait_bursts(issued + 1, 4000, "reset_noc: burst after two pulses");
-    axi_hold_new        = 0;
-    axi_release_request = 1;
-    wait_idle(8'h02, 20000, "reset_noc: reads after two pulses with a burst held");
-    if (axi_poisoned_beats == 0)
-      report_error("reset_noc: the held burst's beats were never returned");
-    ahb_expect(REG_REFILL_COUNT, 32'd6, "reset_noc: REFILL_COUNT leaves out fetches stopped by rst_noc_n");
+  task automatic test_reset_noc();
+    int unsigned dropped;
 
     standard_start(0, 8'h0F);
     area_traffic_only();
     start_traffic(8'h0D, 40);
-
-    // Burst half returned, old beats delivered after release among new ones
-    axi_latency_min = 30;
-    axi_latency_max = 50;
+    axi_latency_min        = 30;
+    axi_latency_max        = 50;
     axi_interleave_percent = 50;
-    send_position(1, 1, 12, 2);
-    read_area(1);
-    wait_burst_beat(8, 2, 4000, "reset_noc: refill");
-    pulse_noc_reset();
-    if (axi_stale == 0)
-      report_error("reset_noc: no burst was outstanding at rst_noc_n");
-    wait_idle(8'h0F, 30000, "reads after rst_noc_n");
-    if (axi_poisoned_beats == 0)
-      report_error("reset_noc: no old beat was delivered after rst_noc_n");
 
-    // Pulsed twice with an old burst held outstanding
-    stale_before = axi_poisoned_beats;
-    send_position(2, 2, 13, 3);
-    read_area(2);
-    wait_burst_beat(4, 3, 4000, "reset_noc: second refill");
-    axi_hold_request = 1;
-    @(posedge clk_noc);
-    @(posedge clk_noc);
-    pulse_noc_reset();
-    wait_bursts(axi_bursts_issued + 2, 4000, "reset_noc: bursts after the first pulse");
-    if (axi_held == 0)
-      report_error("reset_noc: no burst held across the first pulse");
-    pulse_noc_reset();
-    wait_bursts(axi_bursts_issued + 3, 4000, "reset_noc: bursts after the second pulse");
-    axi_release_request = 1;
-    start_traffic(8'h0F, 20);
-    wait_idle(8'h0F, 30000, "reads after two rst_noc_n pulses");
-    if (axi_poisoned_beats == stale_before)
-      report_error("reset_noc: held bursts were never delivered");
-    for (int p = 0; p < 4; p++)
-      read_area(p);
-    wait_idle(8'h0F, 12000, "area reads after rst_noc_n");
-    ahb_expect(REG_REFILL_COUNT, 32'd38, "reset_noc: REFILL_COUNT after two pulses");
+    // Five pulses alone, each with bursts outstanding that the interconnect
+    // drops, and each followed by a whole area of port 1
+    for (int pulse = 0; pulse < 5; pulse++) begin
+      dropped = axi_dropped_bursts;
+      send_position(1, 1, 13 + 2 * pulse, 2);
+      wait_fresh_bursts(2, 4000, "reset_noc: refill before rst_noc_n");
+      pulse_noc_reset();
+      if (axi_dropped_bursts == dropped)
+        report_error($sformatf("reset_noc: no burst outstanding at rst_noc_n pulse %0d", pulse + 1));
+      read_area(1);
+      wait_moved_area(1, 6'h3F, 8000, $sformatf("reset_noc: area after rst_noc_n pulse %0d", pulse + 1));
+      wait_idle(8'h02, 8000, $sformatf("reset_noc: reads after rst_noc_n pulse %0d", pulse + 1));
+    end
+    wait_idle(8'h0F, 20000, "reset_noc: traffic after five pulses");
+    ahb_expect(REG_REFILL_COUNT, 32'd54, "reset_noc: REFILL_COUNT leaves out fetches stopped by rst_noc_n");
+
+    // Overlapped by rst_swc_n, released in either order
+    for (int order = 0; order < 2; order++) begin
+      dropped = axi_dropped_bursts;
+      start_traffic(8'h0D, 20);
+      send_position(2, 2, 14 + 2 * order, 3);
+      wait_fresh_bursts(2, 4000, "reset_noc: refill before the overlapped resets");
+      overlap_noc_swc_reset(order == 0);
+      if (axi_dropped_bursts == dropped)
+        report_error($sformatf("reset_noc: no burst outstanding at the overlapped resets, %s released first",
+                               order == 0 ? "rst_noc_n" : "rst_swc_n"));
+      wait_idle(8'h0F, 30000, "reset_noc: traffic after the overlapped resets");
+      for (int p = 0; p < 4; p++)
+        read_area(p);
+      wait_idle(8'h0F, 30000, "reset_noc: area reads after the overlapped resets");
+    end
+    ahb_expect(REG_REFILL_COUNT, 32'd24, "reset_noc: REFILL_COUNT after the overlapped resets");
 
     // rst_noc_n under the fetch of a column whose port was reset meanwhile.
     // The port holds no position, so the column is left EMPTY and fetched
@@ -1553,6 +1656,14 @@ module swc_top_tb;
                              axi_bursts_issued - issued));
     program_registers(1);
     wait_idle(8'h03, 20000, "reads after hresetn during a refill");
+
+    // The read counters clear with hresetn and count again
+    pulse_ahb_reset();
+    expect_read_counters_clear("reset_ahb: read counters after hresetn");
+    program_registers(1);
+    read_area(0);
+    wait_idle(8'h01, 8000, "reset_ahb: area read after hresetn");
+    expect_read_count(AREA_READS, 1, "reset_ahb: area read after hresetn");
   endtask
 
   // ==========================================================================
@@ -1593,6 +1704,7 @@ module swc_top_tb;
 
     expect_defaults("reset_all");
     ahb_expect(REG_REFILL_COUNT, 32'd0, "reset_all");
+    expect_read_counters_clear("reset_all");
     for (int n = 0; n < 8; n++)
       ahb_expect(REG_POSITION + 12'(4 * n), 32'd0, "reset_all");
 
@@ -1604,6 +1716,7 @@ module swc_top_tb;
     end
     wait_idle(8'hFF, 40000, "area reads after all resets");
     ahb_expect(REG_REFILL_COUNT, 32'd48, "reset_all: columns fetched after reset");
+    expect_read_count(NUM_PORTS * AREA_READS, NUM_PORTS, "reset_all: area reads after reset");
     ahb_expect(REG_STATUS, 32'd0, "reset_all: STATUS at the end");
   endtask
 
@@ -1613,6 +1726,36 @@ module swc_top_tb;
   // Asserts a reset just before the next rising edge of a clock
   task automatic before_edge(real period);
     #(period - DRIVE_DELAY_NS - 0.05);
+  endtask
+
+  // Waits until the AXI model has just driven an address or a read beat
+  // that the design is ready for, so it completes at the next clk_noc edge
+  task automatic wait_handshake(bit address, string what);
+    int cycles;
+    cycles = 0;
+    forever begin
+      @(posedge clk_noc);
+      #(DRIVE_DELAY_NS + 0.01);
+      if (address ? (axi_arvalid === 1'b1 && axi_arready === 1'b1)
+                  : (axi_rvalid === 1'b1 && axi_rready === 1'b1))
+        return;
+      if (++cycles >= 4000) begin
+        report_error($sformatf("%s: no %s offered within 4000 cycles", what, address ? "address" : "read beat"));
+        return;
+      end
+    end
+  endtask
+
+  // The phases run from just after the drive to 20 ps before the edge
+  task automatic noc_reset_phases(bit address, int p, int tx);
+    real span;
+    span = noc_period - DRIVE_DELAY_NS - 0.03 - RESET_SKEW_NS;
+    send_position(p, p, tx, p + 2);
+    for (int step = 0; step < 5; step++) begin
+      wait_handshake(address, "reset_phase: rst_noc_n sweep");
+      #(span * step / 4.0);
+      pulse_noc_reset();
+    end
   endtask
 
   task automatic test_reset_phase_edges();
@@ -1654,25 +1797,11 @@ module swc_top_tb;
     pulse_swc_reset();
     wait_idle(8'h0F, 20000, "reset_phase: reads after rst_swc_n at an edge");
 
-    // rst_noc_n with a read beat offered, then with an address offered
-    send_position(3, 3, 20, 4);
-    while (!(axi_rvalid === 1'b1 && axi_rready === 1'b1)) begin
-      @(posedge clk_noc);
-      #(DRIVE_DELAY_NS + 0.01);
-    end
-    #(noc_period - 2 * DRIVE_DELAY_NS - 0.06);
-    pulse_noc_reset();
-    send_position(2, 2, 21, 5);
-    while (!(axi_arvalid === 1'b1 && axi_arready === 1'b1)) begin
-      @(posedge clk_noc);
-      #(DRIVE_DELAY_NS + 0.01);
-    end
-    #(noc_period - 2 * DRIVE_DELAY_NS - 0.06);
-    pulse_noc_reset();
-    while (!(axi_rvalid === 1'b1 && axi_rready === 1'b1)) begin
-      @(posedge clk_noc);
-      #(DRIVE_DELAY_NS + 0.01);
-    end
+    // rst_noc_n at five phases of a clk_noc cycle with an address offered,
+    // then with a read beat offered, then rst_swc_n with a read beat offered
+    noc_reset_phases(1, 2, 21);
+    noc_reset_phases(0, 3, 20);
+    wait_handshake(0, "reset_phase: read beat before rst_swc_n");
     #(noc_period - 2 * DRIVE_DELAY_NS - 0.06);
     pulse_swc_reset();
     read_area(2);
@@ -1991,6 +2120,7 @@ module swc_top_tb;
       "workload":    watchdog_ns = 60000.0;
       "random":      watchdog_ns = 80000.0;
       "reset_phase": watchdog_ns = 100000.0;
+      "reset_swc":   watchdog_ns = 80000.0;
       default:       watchdog_ns = 60000.0;
     endcase
 
