@@ -354,10 +354,11 @@ module swc_axi_slave
       end
     end
 
+    // Holds the bursts of the current epoch, but for the one returning
     if (axi_hold_request) begin
       axi_hold_request = 0;
       foreach (bursts[i])
-        if (i != current)
+        if (i != current && !bursts[i].stale)
           bursts[i].held = 1;
     end
     if (axi_release_request) begin
