@@ -45,7 +45,6 @@ package swc_tb_pkg;
   localparam logic [31:0] MASK_STRIP_PITCH = 32'h00FF_FF00;
   localparam logic [31:0] MASK_BASE_LO     = 32'hFFFF_FF00;
   localparam logic [31:0] MASK_BASE_HI     = 32'h0000_00FF;
-  localparam logic [31:0] MASK_READ_PEAK   = 32'h0000_01FF;
 
   localparam logic [31:0] STATUS_AXI_ERROR   = 32'h0000_0001;
   localparam logic [31:0] STATUS_REFILL_BUSY = 32'h0000_0002;

@@ -1412,6 +1412,7 @@ module swc_top_tb;
     int unsigned   errors_before [8];
     int unsigned   swc_beats;
     int unsigned   issued;
+    int            cycles;
     ahb_response_t response;
     ahb_response_t responses [$];
 
@@ -1461,6 +1462,22 @@ module swc_top_tb;
     end
     if (axi_beats_in_swc_reset == swc_beats)
       report_error("reset_swc: no read beat taken while rst_swc_n was asserted");
+
+    // An address stalled when rst_swc_n falls stays until it is accepted
+    axi_arready_percent = 0;
+    cycles = 0;
+    do begin
+      @(posedge clk_noc);
+      #(DRIVE_DELAY_NS + 0.01);
+      cycles++;
+    end while (axi_arvalid !== 1'b1 && cycles < 4000);
+    if (axi_arvalid !== 1'b1)
+      report_error("reset_swc: stalled address case not set up (no address presented)");
+    pulse_swc_reset();
+    swc_cycles(20);
+    if (axi_arvalid !== 1'b1)
+      report_error("reset_swc: address stalled at rst_swc_n withdrawn before axi_arready");
+    axi_arready_percent = 100;
 
     // Bursts held across three pulses leave only one free epoch, and
     // across a fourth none, so the master must wait until they return
