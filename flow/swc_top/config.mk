@@ -122,9 +122,10 @@ export POST_DETAIL_ROUTE_TCL    = $(TOP_FLOW_DIR)/post_drt.tcl
 # the latest register. The replica fit at global route (post_grt.tcl) runs
 # on clock values instead: per layer, the resistance of the metal that the
 # router ends the clock wires on, and 0.85 of the platform's capacitance
-# (kohm/um and fF/um). They read the same layout within 6 ps of extraction
-# at the pins, 7 ps at the registers and 15 ps on the replicas' gap, where
-# the platform's read up to 40 (run timer_corr_01).
+# (kohm/um and fF/um). On the same layout they read clk_swc within 6 ps of
+# extraction at the partition pins, clk_coreN within 9 ps and the registers'
+# mean and latest arrival within 7 ps, where the platform's values read up
+# to 61 ps slow (run timer_corr_01).
 export POST_GLOBAL_ROUTE_TCL    = $(COMMON_FLOW)/clock_estimate.tcl
 export CLOCK_ESTIMATE_HOOK      = $(TOP_FLOW_DIR)/post_grt.tcl
 export CLOCK_ESTIMATE_RC        = M2 3.262E-02 0.1569  M3 2.103E-02 0.1309  M4 1.222E-02 0.1610 \
