@@ -8,15 +8,22 @@
 # here, after the last repair of the flow. Each costs about twice as much
 # setup at the slow corner as it gains hold at the fast one.
 #
-# On the first routed layout sign-off read these output checks 15 ps better
-# for hold and 31 ps better for setup than this timer did. With the clock
-# derates left out, this timer comes within 7 and 15 ps of sign-off, still on
-# the safe side, so the buffers are judged so and the derates come back with
-# the constraints afterwards.
+# The output checks are read against their reference pins as sign-off reads
+# them (port_checks.tcl), with every derate in place, at the worse corner.
+source [file dirname [info script]]/port_checks.tcl
 set ::clock_tree_built 1
-set_timing_derate -clock -early 1.0
-set_timing_derate -clock -late 1.0
 estimate_parasitics -global_routing
+
+proc output_slack {port side} {
+  set worst ""
+  foreach corner [sta::corners] {
+    set slack [::port_check::slack $port $side [$corner name]]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,8 +33,8 @@ foreach port [all_outputs] {
   set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
   set source [get_cells -of_objects $driver]
   if {[llength $driver] != 1 || ![string match BUF* [get_property $source ref_name]]} continue
-  set hold [get_property $port slack_min]
-  if {$hold >= $::env(OUTPUT_HOLD_SLACK)} continue
+  set hold [output_slack $port min]
+  if {$hold eq "" || $hold >= $::env(OUTPUT_HOLD_SLACK)} continue
 
   lassign [[$block findInst [get_full_name $source]] getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -40,8 +47,8 @@ foreach port [all_outputs] {
         -buffer_cell $cell_type -location $location \
         -buffer_name output_hold -net_name output_hold]
       estimate_parasitics -global_routing
-      set gained [get_property $port slack_min]
-      if {[get_property $port slack_max] < $::env(OUTPUT_SETUP_SLACK) || $gained <= $hold} {
+      set gained [output_slack $port min]
+      if {[output_slack $port max] < $::env(OUTPUT_SETUP_SLACK) || $gained <= $hold} {
         end_trial -undo
         break
       }
@@ -52,7 +59,7 @@ foreach port [all_outputs] {
     }
   }
   puts "output hold: [get_full_name $port] [format %.1f $hold] ps hold,\
-    [format %.1f [get_property $port slack_max]] ps setup, clock derates left out"
+    [format %.1f [output_slack $port max]] ps setup, read as sign-off reads them"
 }
 puts "output hold: $added delay buffers"
 

@@ -107,14 +107,13 @@ export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Outputs whose hold repair can't reach get delay buffers ahead of their port
 # buffer, after the last repair; SLVT gives the least setup lost at SS for
-# hold won at FF. The slack is read without clock derates (see the hook).
-# Shift mode's reference lies 2.5 ps later than func's at FF, hence 4 ps of
-# hold. Setup read so was about 15 ps short of sign-off's on the first
-# layout; with a floor of -8 ps sign-off read 3.7 ps at worst.
+# hold won at FF. The hook reads both checks against their reference pins as
+# sign-off does, with the derates, so setup is held at 0. Shift mode's
+# reference lies 2.5 ps later than func's at FF, hence 4 ps of hold.
 export POST_GLOBAL_ROUTE_TCL  = $(COMMON_FLOW)/post_grt.tcl
 export OUTPUT_HOLD_CELLS      = BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export OUTPUT_HOLD_SLACK      = 4
-export OUTPUT_SETUP_SLACK     = -8
+export OUTPUT_SETUP_SLACK     = 0
 
 # ----------------------------------------------------------------------------
 # Final
