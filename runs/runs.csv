@@ -44,3 +44,4 @@ margins_01,2026-12-24,both,margins,0.0037,,0.0031,,,,,worst path of each class a
 top_route_08,2026-12-24,swc_top,6_final,0.050,,0.0062,0,0,5843,48879,around the resized partition: die 424.224 x 211.41 um (89685 um2); clk_coreN 5 to 16 ps late at the pins; flat +29.5 / +6.2 ps; hold buffers 8.16%
 top_signoff_08,2026-12-24,swc_top,signoff,0.0485,,0.0061,,0,5843,48879,whole sign-off with --record on top_route_08 with the die-area goal: SIGNOFF PASS; IR 1.76%; 3 mutants survive
 top_clean_03,2026-12-24,both,signoff,0.0485,,0.0061,0,0,5843,48879,make signoff in a clean clone at f9581b8: both levels SIGNOFF PASS with the outline goals and every own check passes in 38 min; both DEFs identical to port_route_05 and top_route_08
+timer_corr_01,2026-12-24,both,timer correlation,0.0021,,0.0059,,,,,flow final report of port_route_05 read against reference pins as sign-off: +2.1 ps setup SS and +5.9 ps hold FF (was -24.6 and -10.7); top_route_08 clock estimate on clock layer values within 6 ps of extraction at clk_swc pins (was 21 to 29 ps slow)
