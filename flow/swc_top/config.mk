@@ -112,24 +112,12 @@ export TNS_END_PERCENT        = 100
 
 # Shift-mode hold is repaired after the tree (shift_hold.tcl) and again on
 # the routed layout's extracted wires (post_drt.tcl), where the replicas are
-# trimmed too.
+# trimmed too. The global route's estimate reads the clock trees too slow to
+# judge either.
 export SHIFT_HOLD_SLACK_MARGIN  = 8
 export SHIFT_ROUTED_HOLD_MARGIN = 3
+export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL    = $(TOP_FLOW_DIR)/post_drt.tcl
-
-# On the platform's layer values the global route's estimate read the clock
-# trees of top_route_08 21 to 29 ps slow at the partition pins and 55 ps at
-# the latest register. The replica fit at global route (post_grt.tcl) runs
-# on clock values instead: per layer, the resistance of the metal that the
-# router ends the clock wires on, and 0.85 of the platform's capacitance
-# (kohm/um and fF/um). On the same layout they read clk_swc within 6 ps of
-# extraction at the partition pins, clk_coreN within 9 ps and the registers'
-# mean and latest arrival within 7 ps, where the platform's values read up
-# to 61 ps slow (run timer_corr_01).
-export POST_GLOBAL_ROUTE_TCL    = $(COMMON_FLOW)/clock_estimate.tcl
-export CLOCK_ESTIMATE_HOOK      = $(TOP_FLOW_DIR)/post_grt.tcl
-export CLOCK_ESTIMATE_RC        = M2 3.262E-02 0.1569  M3 2.103E-02 0.1309  M4 1.222E-02 0.1610 \
-                                  M5 1.158E-02 0.1459  M6 1.158E-02 0.1497  M7 1.214E-02 0.1250
 
 # ----------------------------------------------------------------------------
 # Final
