@@ -269,20 +269,21 @@ Estimate, clock values          128.2       926.2       408.7       1660.2
 Extraction                      127.8       858.5       432.7       1462.1
 ==============================  ==========  ==========  ==========  ==========
 
-2.2 Setting
-~~~~~~~~~~~
+2.2 Proposed setting
+~~~~~~~~~~~~~~~~~~~~
 
-The replica fit after global route now runs on clock values of the layers
-(``CLOCK_ESTIMATE_RC`` in ``flow/swc_top/config.mk``, applied by
-``flow/common/clock_estimate.tcl``), and the platform's values come back
-before the database is written. The resistance of each layer is fitted to
+The setting proposed for the estimate of the clock nets is a set of layer
+values (``CORR_CLOCK_RC`` in ``flow/corr.mk``), which a global-route hook
+can set before it times the trees and take back before the database is
+written, so that signal nets keep the platform's. The resistance of each layer is fitted to
 the extracted clock nets on their global-route lengths, which puts M4 and
 M5 at about M6's value. The capacitance is the platform's times 0.85, the
 factor at which the register arrivals meet extraction. A fit of the
-capacitance to the summed net values (0.73 on average) read the mean
-clk_swc arrival 14 ps fast, and 23 ps with the fitted resistance, because
-the first trunk net then held 16.6 fF against 21.1 fF extracted. The values
-are listed below.
+capacitance to the summed net values on their global-route lengths (0.73
+of the platform's on average) read the mean clk_swc arrival 14 ps fast, and
+23 ps with the fitted resistance. Such fits leave the trunks too little: on
+a fit to the routed lengths the first trunk net held 16.6 fF against
+21.1 fF extracted. The values are listed below.
 
 ========  ===================  ===================  ===================
 Layer     Resistance, kohm/um  Capacitance, fF/um   Platform, kohm/um
@@ -319,6 +320,42 @@ their capacitance on the platform's estimate, and the latest clk_noc register (+
 replicas' gap after clk_swc reads up to 15 ps off (u_port7), where the
 platform's values read it 40 ps off (u_port2).
 
+2.3 Trial in the replica fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The values were put into the top's global-route hook and the top was taken
+from top_route_08's tree through global route and routing in the corr2
+build (27 s and 81 s with NUM_CORES=3, no router violation). The routed
+hook reports each replica's gap on the extracted wires before it trims
+them, which is the measure of the fit at global route. The gaps are listed
+below in ps against the aim of 12 ps, for top_route_08 (platform's values)
+and for the trial (clock values).
+
+=========  ============  ============  ============  ============
+Partition  Untrimmed,    Untrimmed,    Trimmed,      Trimmed,
+           platform      clock         platform      clock
+=========  ============  ============  ============  ============
+u_port0    21.5          20.1          12.2          14.9
+u_port1    17.0          28.6          5.9           28.8
+u_port2    21.3          18.3          14.1          11.0
+u_port3    24.4          30.5          10.9          14.2
+u_port4    18.4          17.8          9.8           11.1
+u_port5    12.1          19.9          12.1          19.2
+u_port6    25.0          16.9          9.2           38.8
+u_port7    10.9          23.6          10.9          13.6
+=========  ============  ============  ============  ============
+
+The clock values left the untrimmed gaps 10.0 ps past the aim on average
+(18.5 ps at worst), against 6.8 ps (13.0 ps) with the platform's values,
+and after the three rounds of trim u_port1 and u_port6 ended over the
+25 ps limit. The values read the routed layout's arrivals well, but the
+gap of a fresh global route depends on how the router then lays the
+replica wires, which neither set of values foretells. The hook change was
+therefore taken back, and the replica fit keeps the platform's values. The
+trial's layout is not a kept run, and its shift-mode hold (1,092 cells
+added or resized in the routed hook, against 1,645 on top_route_08) was not
+compared further.
+
 .. code-block:: text
 
    PASS  clk_swc mean: clock estimate 418.0 against extraction 417.1
@@ -329,13 +366,11 @@ platform's values read it 40 ps off (u_port2).
 3. Open points
 --------------
 
-- The clock values were fitted and checked on top_route_08 alone. No other
-  top layout was read, and the top was not taken through a layout run with
-  them, so their effect on the replica fit and on the routed trim is
-  unmeasured.
-- Shift-mode hold is still repaired after the tree and on the routed
-  layout. Moving it to global route on the clock values needs a change of
-  the top's global-route hook, which was not made here.
+- The clock values were fitted and checked on top_route_08 alone, and in
+  the replica fit they did worse than the platform's (section 2.3). The
+  replica fit and the shift-mode hold are still decided on the routed
+  layout, as before, and the aim of settling them before detailed routing
+  is not met.
 - The flow's timer still reads the clk_core to clk_swc setup 23 ps worse
   at SS than sign-off, from its gates whose inputs carry one signal.
 - The flow's SPEF against sign-off's (up to 9.7 ps on core inputs setup)
