@@ -170,6 +170,11 @@ Flow, as sign-off (sign-off's)   +2.69    +16.83   +82.65   +5.65
 Sign-off, port_signoff_05        +3.07    +16.56   +82.83   +5.62
 ===============================  =======  =======  =======  =======
 
+The top reads its final report through the same hook. On top_route_08's
+``6_final.odb`` with sign-off's SPEF it read +48.10 and +19.94 ps at SS
+and +289.77 and +6.05 ps at FF, against sign-off's +48.52, +19.95, +289.35
+and +6.05 ps (top_signoff_08), in 8 s.
+
 Class by class on sign-off's SPEF, 40 of the 42 class checks at SS and FF
 read within 3 ps of sign-off, most within 0.5 ps. The two that do not are
 the clk_core to clk_swc setup at SS (-23.23 ps) and FF (-7.01 ps), from the
@@ -190,8 +195,8 @@ with over 200 ps of slack.
 
 The partition's output hook (``flow/common/post_grt.tcl``) had judged its
 delay buffers with the clock derates left out and a setup floor of -8 ps,
-an offset measured on the first routed layout. It now reads every output check as
-sign-off does, with every derate, and holds setup at 0
+an offset measured on the first routed layout. It now reads every output
+check as sign-off does, with every derate, and holds setup at 0
 (``OUTPUT_SETUP_SLACK``). The partition was taken again from
 port_route_05's tree through global route, routing and the final report in
 the corr2 build (40 s with NUM_CORES=3, no router violation), and sign-off
@@ -221,10 +226,10 @@ clk_swc setup 23.27 ps (SS) and 8.46 ps (FF) apart.
 ``make corr-top`` reads top_route_08's routed ``6_final.odb``, whose global
 routes are kept, and times the clock arrivals at SS three times in one
 session: on the global-route estimate with the platform's layer values, on
-the same estimate with the clock values below, and on sign-off's extracted
-SPEF of top_signoff_08. It also sums the resistance and capacitance of the
-415 clock nets in each reading and their wire by layer, in the global
-routes and in the routed DEF (33 s on three threads).
+the same estimate with the clock values of section 2.2, and on sign-off's
+extracted SPEF of top_signoff_08. It also sums the resistance and
+capacitance of the 415 clock nets in each reading and their wire by layer,
+in the global routes and in the routed DEF (33 s on three threads).
 
 2.1 Cause
 ~~~~~~~~~
@@ -275,9 +280,9 @@ Extraction                      127.8       858.5       432.7       1462.1
 The setting proposed for the estimate of the clock nets is a set of layer
 values (``CORR_CLOCK_RC`` in ``flow/corr.mk``), which a global-route hook
 can set before it times the trees and take back before the database is
-written, so that signal nets keep the platform's. The resistance of each layer is fitted to
-the extracted clock nets on their global-route lengths, which puts M4 and
-M5 at about M6's value. The capacitance is the platform's times 0.85, the
+written, so that signal nets keep the platform's. The resistance of each
+layer is fitted to the extracted clock nets on their global-route lengths,
+which puts M4 and M5 at about M6's value. The capacitance is the platform's times 0.85, the
 factor at which the register arrivals meet extraction. A fit of the
 capacitance to the summed net values on their global-route lengths (0.73
 of the platform's on average) read the mean clk_swc arrival 14 ps fast, and
@@ -316,9 +321,17 @@ hclk registers, latest     470.5       435.6       438.2
 On the clock values, 19 of the 22 arrivals checked lie within 7 ps of
 extraction. The three that do not are the replica paths of u_port2 and
 u_port7 (+7.9 and +9.1 ps), whose strip wires extract at 0.53 to 0.85 of
-their capacitance on the platform's estimate, and the latest clk_noc register (+7.0 ps). The
-replicas' gap after clk_swc reads up to 15 ps off (u_port7), where the
-platform's values read it 40 ps off (u_port2).
+their capacitance on the platform's estimate, and the latest clk_noc
+register (+7.0 ps). The replicas' gap after clk_swc reads up to 15 ps off
+(u_port7), where the platform's values read it 40 ps off (u_port2).
+
+.. code-block:: text
+
+   PASS  clk_swc mean: clock estimate 418.0 against extraction 417.1
+   PASS  clk_swc latest: clock estimate 447.2 against extraction 441.3
+   FAIL  u_port7/clk_core7: clock estimate 236.3 against extraction 227.2, apart by +9.1 ps
+   FAIL  clk_noc latest: clock estimate 437.5 against extraction 430.5, apart by +7.0 ps
+
 
 2.3 Trial in the replica fit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,13 +368,6 @@ therefore taken back, and the replica fit keeps the platform's values. The
 trial's layout is not a kept run, and its shift-mode hold (1,092 cells
 added or resized in the routed hook, against 1,645 on top_route_08) was not
 compared further.
-
-.. code-block:: text
-
-   PASS  clk_swc mean: clock estimate 418.0 against extraction 417.1
-   PASS  clk_swc latest: clock estimate 447.2 against extraction 441.3
-   FAIL  u_port7/clk_core7: clock estimate 236.3 against extraction 227.2, apart by +9.1 ps
-   FAIL  clk_noc latest: clock estimate 437.5 against extraction 430.5, apart by +7.0 ps
 
 3. Open points
 --------------
