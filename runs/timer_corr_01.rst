@@ -282,11 +282,11 @@ values (``CORR_CLOCK_RC`` in ``flow/corr.mk``), which a global-route hook
 can set before it times the trees and take back before the database is
 written, so that signal nets keep the platform's. The resistance of each
 layer is fitted to the extracted clock nets on their global-route lengths,
-which puts M4 and M5 at about M6's value. The capacitance is the platform's times 0.85, the
-factor at which the register arrivals meet extraction. A fit of the
-capacitance to the summed net values on their global-route lengths (0.73
-of the platform's on average) read the mean clk_swc arrival 14 ps fast, and
-23 ps with the fitted resistance. Such fits leave the trunks too little: on
+which puts M4 and M5 at about M6's value. The capacitance is the
+platform's times 0.85, the factor at which the register arrivals meet
+extraction. A fit of the capacitance to the summed net values on their
+global-route lengths (0.73 of the platform's on average) read the mean
+clk_swc arrival 14 ps fast, and 23 ps with the fitted resistance. Such fits leave the trunks too little: on
 a fit to the routed lengths the first trunk net held 16.6 fF against
 21.1 fF extracted. The values are listed below.
 

@@ -3,13 +3,13 @@
 # Routed partition re-timed by the flow's final report
 # ============================================================================
 
-foreach name {SLOW_LIB_FILES FAST_LIB_FILES DATABASE SDC RESULTS_DIR REPORTS_DIR SWC_SDC_FILE PLATFORM_DIR} {
+foreach name {SLOW_LIB_FILES FAST_LIB_FILES DATABASE SDC RESULTS_DIR REPORTS_DIR SWC_SDC_FILE PLATFORM_DIR HOOK} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "port_final: $name is not set"
   }
 }
 foreach file [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) $::env(DATABASE) $::env(SDC) \
-                $::env(RESULTS_DIR)/6_final.spef $::env(SWC_SDC_FILE)] {
+                $::env(RESULTS_DIR)/6_final.spef $::env(SWC_SDC_FILE) $::env(HOOK)] {
   if {![file readable $file]} {
     error "port_final: missing input $file"
   }
