@@ -143,7 +143,10 @@ reading (setup -28.77 ps against -24.57 ps at SS, flow SPEF). The flow's
 SPEF reads within 4 ps of sign-off's on every class but three of large
 margin: core inputs setup at SS (-9.7 ps, 548.0 against 557.7), clk_core to
 clk_swc setup (-4.5 ps beyond the gate difference) and clk_swc to clk_core
-setup (-4.2 ps). Those three were not traced.
+setup (-4.2 ps). On the core input path the flow's extraction gives the
+loaded nets 2 to 4% more capacitance than sign-off's (9.48 against 9.18 fF
+at ``_09585_/Y``, 37.33 against 36.43 fF at ``rebuffer783/Y``), which adds
+9.3 ps over its seven stages. The other two paths were not traced.
 
 1.3 Fix
 ~~~~~~~
@@ -379,8 +382,9 @@ compared further.
   is not met.
 - The flow's timer still reads the clk_core to clk_swc setup 23 ps worse
   at SS than sign-off, from its gates whose inputs carry one signal.
-- The flow's SPEF against sign-off's (up to 9.7 ps on core inputs setup)
-  was not traced.
+- The flow's extraction reads loaded signal nets 2 to 4% heavier than
+  sign-off's (up to 9.7 ps on core inputs setup). It was traced on one
+  path only, and the flow's extraction was left as it is.
 - The partition rerun of section 1.4 started from port_route_05's tree and
   was judged by sign-off's slack check alone. Its DRC, LVS and the other
   sign-off checks were not run, and its layout is not a kept run. That
