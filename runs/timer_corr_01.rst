@@ -289,9 +289,9 @@ which puts M4 and M5 at about M6's value. The capacitance is the
 platform's times 0.85, the factor at which the register arrivals meet
 extraction. A fit of the capacitance to the summed net values on their
 global-route lengths (0.73 of the platform's on average) read the mean
-clk_swc arrival 14 ps fast, and 23 ps with the fitted resistance. Such fits leave the trunks too little: on
-a fit to the routed lengths the first trunk net held 16.6 fF against
-21.1 fF extracted. The values are listed below.
+clk_swc arrival 14 ps fast, and 23 ps with the fitted resistance. Such
+fits leave the trunks too little: on a fit to the routed lengths the first
+trunk net held 16.6 fF against 21.1 fF extracted. The values are listed below.
 
 ========  ===================  ===================  ===================
 Layer     Resistance, kohm/um  Capacitance, fF/um   Platform, kohm/um
@@ -372,6 +372,29 @@ trial's layout is not a kept run, and its shift-mode hold (1,092 cells
 added or resized in the routed hook, against 1,645 on top_route_08) was not
 compared further.
 
+2.4 The flow's own extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed trim of the replicas reads the layout tool's own extraction, not
+sign-off's. On top_route_08's ``6_final.odb`` the flow's extraction
+(``6_final.spef``) reads clk_swc at the partition pins 11 to 18 ps before
+sign-off's and the mean clk_swc register 15 ps before it, and the
+replicas' gap up to 15 ps apart (u_port2: 15.8 ps against 0.6 ps). The
+resistance of the clock nets agrees within 1%, but the flow's extraction
+gives the M6 trunks less capacitance (``clknet_0_clk_swc`` 15.4 against
+18.8 fF, the trunks 818 against 859 fF) and the other clock nets 9% more
+(1,591 against 1,462 fF). A probe of the layout tool's older extraction
+engines gave the first trunk net 15.3 fF with each of them. The trim aims
+at 12 ps on the flow's extraction, which is why on sign-off's SPEF the
+trimmed gaps read -1 to 20 ps (section 2.2) rather than 9 to 15 ps.
+
+Read from the saved global-route databases, the estimate also differs from
+what the global-route hook logged in its own session. On top_route_08's
+``5_1_grt.odb`` the platform's values give the replicas' gaps 19 to 42 ps,
+where the hook logged 10 to 24 ps after its fit. This difference was not
+traced, so the comparisons of this section hold for the saved databases,
+which every later reader sees, and not necessarily for the hook's session.
+
 3. Open points
 --------------
 
@@ -380,6 +403,12 @@ compared further.
   replica fit and the shift-mode hold are still decided on the routed
   layout, as before, and the aim of settling them before detailed routing
   is not met.
+- The routed trim aims on the flow's extraction, which reads the replicas'
+  gap up to 15 ps apart from sign-off's. Its extractor differs from
+  sign-off's in the capacitance of clock nets, and no setting of the flow
+  was found to close that.
+- The estimate read from saved global-route databases differs from the
+  global-route hook's own reading of the same routes (section 2.4).
 - The flow's timer still reads the clk_core to clk_swc setup 23 ps worse
   at SS than sign-off, from its gates whose inputs carry one signal.
 - The flow's extraction reads loaded signal nets 2 to 4% heavier than
