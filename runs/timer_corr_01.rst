@@ -393,8 +393,9 @@ what the global-route hook logged in its own session. On top_route_08's
 ``5_1_grt.odb`` the platform's values give the replicas' gaps 19 to 42 ps,
 where the hook logged 10 to 24 ps after its fit. Loading both corners or
 reading the written SDC in place of the committed one changes none of the
-eight gaps. The difference was not traced further, so the comparisons of this section hold for the saved databases,
-which every later reader sees, and not necessarily for the hook's session.
+eight gaps. The difference was not traced further, so the comparisons of
+this section hold for the saved databases, which every later reader sees,
+and not necessarily for the hook's session.
 
 3. Open points
 --------------
