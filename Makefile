@@ -41,6 +41,7 @@ include $(PROJECT_ROOT)/flow/top.mk
 include $(PROJECT_ROOT)/flow/flat.mk
 include $(PROJECT_ROOT)/flow/metrics.mk
 include $(PROJECT_ROOT)/flow/classes.mk
+include $(PROJECT_ROOT)/flow/faults.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run in CI
