@@ -82,3 +82,37 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_swc_n"]
 to     = ["u_ctl.u_front_reset.stage_q", "u_ctl.u_back_reset.stage_q"]
 reason = "both resets assert asynchronously and release through a two-stage synchronizer in each domain (Specification, section 2.2, Resets)"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Each undoes the fix of a serious row of the design review. Sign-off's own
+# timing checks pass without the inter-clock uncertainty, so an own check
+# reads it from the timer.
+[[fault]]
+name  = "desc_ready_in_reset"
+patch = "tests/faults/desc_ready_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "data_valid_in_reset"
+patch = "tests/faults/data_valid_in_reset.patch"
+fails = "bench:run/test=reset_core,seed=1"
+
+[[fault]]
+name  = "position_no_echo_wait"
+patch = "tests/faults/position_no_echo_wait.patch"
+fails = "bench"
+
+[[fault]]
+name    = "position_no_echo_wait_model"
+patch   = "tests/faults/position_no_echo_wait_model.patch"
+command = "python3 model/murphi/run_models.py --build build/model/faults --threads 2 --time-limit 120 --only position_ack"
+says    = "model: FAIL (1 runs not as expected)"
+
+[[fault]]
+name    = "interclock_removed"
+patch   = "tests/faults/interclock_removed.patch"
+command = "make --no-print-directory interclock-uncertainty"
+says    = "setup clk_core to clk_swc: no inter-clock uncertainty"
+needs   = ["build/swc_port/results/asap7/swc_port/base/6_final.v"]

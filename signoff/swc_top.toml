@@ -141,3 +141,35 @@ scheme = "other"
 from   = ["rst_swc_n", "rst_core*_n"]
 to     = ["u_port*.rst_swc_n", "u_port*.rst_core_n"]
 reason = "the resets go straight to the partitions, whose own synchronizers release them; the partition's sign-off checks that scheme"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Each undoes the fix of a serious row of the design review. The models run
+# on two threads, one run each, so that a failing line names the fault.
+[[fault]]
+name  = "epoch_one_bit"
+patch = "tests/faults/epoch_one_bit.patch"
+fails = "bench"
+
+[[fault]]
+name    = "epoch_one_bit_model"
+patch   = "tests/faults/epoch_one_bit_model.patch"
+command = "python3 model/murphi/run_models.py --build build/model/faults --threads 2 --time-limit 120 --only noc_reset_counted"
+says    = "model: FAIL (1 runs not as expected)"
+
+[[fault]]
+name  = "bank1_sixth_stage"
+patch = "tests/faults/bank1_sixth_stage.patch"
+fails = "bench:run/test=conflicts,seed=1"
+
+[[fault]]
+name    = "bank1_sixth_stage_model"
+patch   = "tests/faults/bank1_sixth_stage_model.patch"
+command = "python3 model/murphi/run_models.py --build build/model/faults --threads 2 --time-limit 120 --only pipeline"
+says    = "model: FAIL (1 runs not as expected)"
+
+[[fault]]
+name  = "refill_cross_reset_removed"
+patch = "tests/faults/refill_cross_reset_removed.patch"
+fails = "bench"
