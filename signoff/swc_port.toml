@@ -100,6 +100,11 @@ patch = "tests/faults/data_valid_in_reset.patch"
 fails = "bench:run/test=reset_core,seed=1"
 
 [[fault]]
+name  = "reorder_split_reset"
+patch = "tests/faults/reorder_split_reset.patch"
+fails = "bench"
+
+[[fault]]
 name  = "position_no_echo_wait"
 patch = "tests/faults/position_no_echo_wait.patch"
 fails = "bench"
