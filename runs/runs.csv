@@ -44,3 +44,4 @@ margins_01,2026-12-24,both,margins,0.0037,,0.0031,,,,,worst path of each class a
 top_route_08,2026-12-24,swc_top,6_final,0.050,,0.0062,0,0,5843,48879,around the resized partition: die 424.224 x 211.41 um (89685 um2); clk_coreN 5 to 16 ps late at the pins; flat +29.5 / +6.2 ps; hold buffers 8.16%
 top_signoff_08,2026-12-24,swc_top,signoff,0.0485,,0.0061,,0,5843,48879,whole sign-off with --record on top_route_08 with the die-area goal: SIGNOFF PASS; IR 1.76%; 3 mutants survive
 top_clean_03,2026-12-24,both,signoff,0.0485,,0.0061,0,0,5843,48879,make signoff in a clean clone at f9581b8: both levels SIGNOFF PASS with the outline goals and every own check passes in 38 min; both DEFs identical to port_route_05 and top_route_08
+faults_01,2026-12-24,both,faults,,,,,,,,design-review faults planted: --only faults passes 5 of 5 at the top and 6 of 6 in the partition; sign-off sdc and slack miss the removed inter-clock uncertainty (own check added); +test=position misses the removed echo wait
