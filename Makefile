@@ -43,6 +43,7 @@ include $(PROJECT_ROOT)/flow/metrics.mk
 include $(PROJECT_ROOT)/flow/classes.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/corr.mk
+include $(PROJECT_ROOT)/flow/faults.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run in CI
