@@ -277,7 +277,10 @@ bits [8i+7:8i]. For w = 8 the beat carries samples ax to ax + 7 in bits
 [63:0], and bits [127:64] are zero. The last beat of a block has
 ``cN_data_last`` at 1. Blocks return in descriptor order. ``cN_data`` and
 its flags are defined only while ``cN_data_valid`` is 1, and they hold while
-``cN_data_valid`` is 1 and ``cN_data_ready`` is 0.
+``cN_data_valid`` is 1 and ``cN_data_ready`` is 0. While ``cN_data_valid``
+is 0, ``cN_data``, ``cN_data_last`` and ``cN_data_error`` keep the last beat
+sent, except during rst_coreN_n and its release. The testbench checks this
+rule, so that a beat register loaded without a beat is seen.
 
 4.2 Error beat
 --------------
@@ -393,6 +396,12 @@ space for a whole burst when it issues it, so ``axi_rready`` is 1 whenever
 rst_noc_n is not in effect, during rst_swc_n included (section 10). Read data
 of different IDs may be interleaved. Every burst must return exactly 16
 beats with ``axi_rlast`` on the sixteenth.
+
+``axi_araddr`` and ``axi_arid`` change only at the clk_noc edge at which
+``axi_arvalid`` rises. Between addresses they keep the last address
+presented, through rst_swc_n as well, and may change while rst_noc_n is
+asserted. The credit limit of 48 beats is a multiple of the 16-beat burst,
+so the beats reserved are a multiple of 16 whenever a burst may be issued.
 
 8.3 Error responses
 -------------------
