@@ -70,9 +70,11 @@ R7     rst_swc_n alone splits a port: the        serious    Reorder buffer in on
 
 R8     A position change releases the old area   serious    Position is a descriptor on the block     message model (position_queued,
        while a block for it is queued. Its                  channel. The port waits for earlier       position_ack, position_no_ack
-       storage is refilled with another tile,               reads and for the echo of its previous    fails as it must); +test=position
-       which the read returns.                              position before sending it, and reads     (positions A, B, A back to back)
-                                                            only valid columns of its current area.
+       storage is refilled with another tile,               reads and for the echo of its previous    fails as it must); +test=refill
+       which the read returns.                              position before sending it, and reads     (the echo wait's row change);
+                                                            only valid columns of its current area.   +test=position (positions A, B, A
+                                                                                                      back to back) does not catch a
+                                                                                                      removed echo wait
 
 R9     In shift the scan flop's D pin keeps its  serious    These paths are timed on scan_clk and     sign-off hold slack in shift at
        hold check, so hclk and clk_noc                      repaired (about 400 buffers), and         FF; hold-buffer report (crossings)
@@ -89,20 +91,22 @@ R11    rst_noc_n alone with a burst half         serious    Epoch bit in axi_ari
        and are written as the new fetch's first             since T1 the interconnect port is reset   across rst_noc_n); +test=refill
        beats.                                               with rst_noc_n, so no old beat arrives.
 
-R12    With synchronous reset, rst_coreN_n       serious    Handshake outputs gated by the            +test=reset_core, +test=reset_swc,
-       falls at 0.5 ns but cN_desc_ready stays              asynchronously asserted synchronizer      +test=reset_noc, +test=reset_ahb
-       1 until the 2.0 ns edge, and a                       output.                                   (asserted just before an edge with
-       descriptor is accepted and lost.                                                               valid high); +test=reset_phase
+R12    With synchronous reset, rst_coreN_n       serious    Handshake outputs gated by the            +test=reset_swc and
+       falls at 0.5 ns but cN_desc_ready stays              asynchronously asserted synchronizer      +test=reset_phase (cN_desc_ready
+       1 until the 2.0 ns edge, and a                       output.                                   asserted just before an edge with
+       descriptor is accepted and lost.                                                               valid high); +test=reset_core
+                                                                                                      (cN_data_valid); +test=reset_noc,
+                                                                                                      +test=reset_ahb
 
 R13    Outline sized at 62% of synthesized       serious    Outline sized from the synthesized area   floorplan check (at placement,
        area: scan, clock tree and repair add 8              and the growth measured to the repaired   port_place_05); routed utilization
        to 24%, so routed utilization reaches 67             tree (+27%, port_cts_01). Utilization is
        to 82%.                                              measured on the routed block.
 
-R14    The partition's 25 ps clock allowance     serious    50 ps hold uncertainty between clk_core   flat timing script (hold at FF and
-       omitted 5% OCV on about 200 ps of                    and clk_swc. Now 80 ps setup and 60 ps    TT)
-       unshared top-level clock path: flat hold             hold (S4).
-       misses of 18 to 26 ps in all eight
+R14    The partition's 25 ps clock allowance     serious    50 ps hold uncertainty between clk_core   inter-clock uncertainty check
+       omitted 5% OCV on about 200 ps of                    and clk_swc. Now 80 ps setup and 60 ps    (make interclock-uncertainty);
+       unshared top-level clock path: flat hold             hold (S4).                                flat timing script (hold at FF and
+       misses of 18 to 26 ps in all eight                                                             TT)
        copies.
 
 R15    An AXI error response leaves a column     minor      FAILED column state, error beats for      +test=refill (error response);
@@ -130,11 +134,12 @@ S3     A one-bit refill epoch repeats after two  serious    Two-bit epoch with p
        stored as valid.                                     clear. Since T1 rst_noc_n clears them,    (rst_swc_n pulses with bursts
                                                             and rst_swc_n alone keeps them.           outstanding); +test=reset_phase
 
-S4     The partition's clk_core to clk_swc       serious    Inter-clock uncertainty of 80 ps setup    flat timing script; sign-off setup
-       margins omitted top-level clock error                and 60 ps hold in the partition           and hold slack
-       for setup (25 ps mismatch and 20 ps OCV              constraints, and a 920 ps budget on the
-       on unshared paths) and the                           align path.
-       specification's 10 ps for hold.
+S4     The partition's clk_core to clk_swc       serious    Inter-clock uncertainty of 80 ps setup    inter-clock uncertainty check
+       margins omitted top-level clock error                and 60 ps hold in the partition           (make interclock-uncertainty);
+       for setup (25 ps mismatch and 20 ps OCV              constraints, and a 920 ps budget on the   sign-off setup and hold slack do
+       on unshared paths) and the                           align path.                               not catch a removed uncertainty,
+       specification's 10 ps for hold.                                                                and flat timing reads the top's
+                                                                                                      constraints only
 
 S5     The plan contradicted itself on cutting   minor      The rule stands that these paths are      sign-off hold slack in shift at
        shift-mode paths between clock trees.                timed on scan_clk and repaired, and none  FF; sign-off exceptions;

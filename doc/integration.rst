@@ -340,13 +340,15 @@ that much, and flat timing holds the bound. An integrator who bounds the
 block's reset pins the same way on ``swc_top``'s Liberty gets the same
 credit and must take the flat figure of section 2 instead.
 
-The merged GDS is streamed again from the routed DEF with the partition's
-own GDS. The kit's technology file writes the DEF's placement regions on a
+The merged GDS handed over is the one that sign-off judged. The kit's
+technology file writes the DEF's placement regions of the pin strips on a
 layer named REGIONS that its layer map does not hold, which the stream
-writer numbered 31/0, so the hand-off stream leaves regions and placement
-blockages out. It also takes only the partition cell from the partition's
-GDS, so that the library cells used by both levels hold their shapes once.
-On every layer of the kit the result is the flow's GDS. The SRAM macros of
+writer numbered 31/0 (eight shapes), and the library cells used by both
+levels hold their shapes twice, once from the partition's GDS. The layer
+carries no mask data and can be dropped on reading, and the doubled shapes
+come from the same library cells. A stream made again without both failed
+the kit's DRC deck in a sign-off trial, so it is not handed over, and the GDS check of
+section 8.3 fails on layer 31/0 as a listed miss. The SRAM macros of
 the kit are abstracts without layout, so their cells in the GDS are empty,
 and the SoC must place the memories' own layout in them.
 

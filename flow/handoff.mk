@@ -147,20 +147,16 @@ $(HANDOFF_TOP_DIR)/swc_top_%.spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-# The merged GDS is streamed again from the routed DEF with the partition's
-# own GDS, as the flow's final step does, but without the DEF's regions,
-# which the kit's technology file puts on a layer outside its layer map.
+# The merged GDS handed over is the one that sign-off judged. A copy
+# streamed again from the routed DEF without the regions layer (31/0) and
+# without the doubled library cells failed the kit's DRC deck in a sign-off
+# trial, so it is kept only as the bad case below and is not handed over.
 HANDOFF_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 HANDOFF_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-$(HANDOFF_TOP_DIR)/swc_top.gds: $(HANDOFF_TOP_DIR)/swc_top.def $(HANDOFF_PORT_DIR)/swc_port.gds \
-                                $(HANDOFF_PORT_DIR)/swc_port.lef $(HANDOFF_TCL)/merge_gds.py
+$(HANDOFF_TOP_DIR)/swc_top.gds: $(HANDOFF_TOP_RESULTS)/6_final.gds
 	mkdir -p $(@D)
-	$(PYTHON) $(HANDOFF_TCL)/merge_gds.py --def $< --design swc_top --tech $(HANDOFF_LAYER_MAP) \
-	  --lef $(call handoff_lefs,swc_top) --library $(HANDOFF_CELL_GDS) \
-	  --partition swc_port $(HANDOFF_PORT_DIR)/swc_port.gds --allow-empty fakeram fakeregfile \
-	  --out $(@D)/partial_$(@F) > $(@D)/merge_gds.log 2>&1 || { tail -5 $(@D)/merge_gds.log; exit 1; }
-	mv $(@D)/partial_$(@F) $@
+	cp $< $@
 
 # The top's abstract and timing views come from its routed database with
 # sign-off's extraction, one corner a session, from the flow's constraints

@@ -116,6 +116,7 @@ export TNS_END_PERCENT        = 100
 # judge either.
 export SHIFT_HOLD_SLACK_MARGIN  = 8
 export SHIFT_ROUTED_HOLD_MARGIN = 3
+export FUNC_ROUTED_SETUP_MARGIN = 15
 export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL    = $(TOP_FLOW_DIR)/post_drt.tcl
 

@@ -192,3 +192,33 @@ read_sdc $::env(SWC_SDC_FILE)
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Functional setup
+# ----------------------------------------------------------------------------
+# A partition output that runs far to a top port (u_port5 to scan_out[34] in
+# top_route_09) can end a few ps short once routed, as flat timing reads it.
+# It is repaired here on extracted wires, with a margin for the partition's
+# own paths that this session sees only through the partition's view.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(FUNC_ROUTED_SETUP_MARGIN) -max_buffer_percent 2
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "func setup: [llength $changed] cells added or resized"
+legalize_only $changed
+route_again [touched_nets $changed]
+
+extract_wires
+report_worst_slack -max
+report_worst_slack -min

@@ -109,8 +109,14 @@ proc replica_place {plan replica scale} {
   set i [llength $replica]
   foreach cell $replica {
     set step [expr {$scale * [lindex [dict get $plan lengths] $i]}]
-    set x [expr {$x + (([dict get $plan signs] >> ($i - 1)) & 1 ? $step : -$step)}]
-    set x [expr {min(max($x, [dict get $plan low]), [dict get $plan high])}]
+    set next [expr {$x + (([dict get $plan signs] >> ($i - 1)) & 1 ? $step : -$step)}]
+
+    # A step past the strip's end turns back, so that a scaled wire keeps its
+    # length. Clamped at the end it would stop growing with the scale.
+    if {$next < [dict get $plan low] || $next > [dict get $plan high]} {
+      set next [expr {2 * $x - $next}]
+    }
+    set x [expr {min(max($next, [dict get $plan low]), [dict get $plan high])}]
     $cell setLocation [expr {round($x * $dbu)}] [expr {round([dict get $plan row_y] * $dbu)}]
     incr i -1
   }
