@@ -88,7 +88,9 @@ reason = "both resets assert asynchronously and release through a two-stage sync
 # ----------------------------------------------------------------------------
 # Each undoes the fix of a serious row of the design review. Sign-off's own
 # timing checks pass without the inter-clock uncertainty, so an own check
-# reads it from the timer.
+# reads it from the timer. The model fault must print its run's row with the
+# result fail, because the summary line alone also follows a crash or a
+# time-out.
 [[fault]]
 name  = "desc_ready_in_reset"
 patch = "tests/faults/desc_ready_in_reset.patch"
@@ -113,7 +115,7 @@ fails = "bench"
 name    = "position_no_echo_wait_model"
 patch   = "tests/faults/position_no_echo_wait_model.patch"
 command = "python3 model/murphi/run_models.py --build build/model/faults --threads 2 --time-limit 120 --only position_ack"
-says    = "model: FAIL (1 runs not as expected)"
+says    = "position_ack         pass     fail"
 
 [[fault]]
 name    = "interclock_removed"

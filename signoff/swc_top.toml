@@ -146,7 +146,9 @@ reason = "the resets go straight to the partitions, whose own synchronizers rele
 # Faults
 # ----------------------------------------------------------------------------
 # Each undoes the fix of a serious row of the design review. The models run
-# on two threads, one run each, so that a failing line names the fault.
+# on two threads, one run each, so that a failing line names the fault. A
+# model fault must print its run's row with the result fail, because the
+# summary line alone also follows a crash or a time-out.
 [[fault]]
 name  = "epoch_one_bit"
 patch = "tests/faults/epoch_one_bit.patch"
@@ -155,8 +157,24 @@ fails = "bench"
 [[fault]]
 name    = "epoch_one_bit_model"
 patch   = "tests/faults/epoch_one_bit_model.patch"
-command = "python3 model/murphi/run_models.py --build build/model/faults --threads 2 --time-limit 120 --only noc_reset_counted"
-says    = "model: FAIL (1 runs not as expected)"
+command = "python3 model/murphi/run_models.py --build build/model/faults --threads 2 --time-limit 120 --only swc_reset_counted"
+says    = "swc_reset_counted    pass     fail"
+
+[[fault]]
+name  = "epoch_counts_kept"
+patch = "tests/faults/epoch_counts_kept.patch"
+fails = "bench:run/test=reset_noc,seed=1"
+
+[[fault]]
+name    = "epoch_counts_kept_model"
+patch   = "tests/faults/epoch_counts_kept_model.patch"
+command = "python3 model/murphi/run_models.py --build build/model/faults --threads 2 --time-limit 120 --only noc_reset_cleared"
+says    = "noc_reset_cleared    pass     fail"
+
+[[fault]]
+name  = "rready_refill_reset"
+patch = "tests/faults/rready_refill_reset.patch"
+fails = "bench:run/test=reset_swc,seed=1"
 
 [[fault]]
 name  = "bank1_sixth_stage"
@@ -167,7 +185,7 @@ fails = "bench:run/test=conflicts,seed=1"
 name    = "bank1_sixth_stage_model"
 patch   = "tests/faults/bank1_sixth_stage_model.patch"
 command = "python3 model/murphi/run_models.py --build build/model/faults --threads 2 --time-limit 120 --only pipeline"
-says    = "model: FAIL (1 runs not as expected)"
+says    = "pipeline             pass     fail"
 
 [[fault]]
 name  = "refill_cross_reset_removed"
