@@ -48,3 +48,4 @@ handoff_02,2026-12-24,both,handoff,0.045,,0.0053,,,,,views of port_route_04 and 
 handoff_03,2026-12-24,both,handoff,0.0485,,0.0061,,,,,make handoff on port_route_05 and top_route_08: 12 plain SDC files equal sign-off by class and group; partition views equal the signed-off ones and within 4.5 ps of flat on register paths (reset pins 87 to 163 ps better); merged GDS streamed without the 31/0 regions layer; pin skew margin 7.6 ps late and 14.3 ps early; hold buffers 4.15% and 8.16%
 timer_corr_01,2026-12-24,both,timer correlation,0.0021,,0.0059,,,,,flow final report of port_route_05 read against reference pins as sign-off: +2.1 ps setup SS and +5.9 ps hold FF (was -24.6 and -10.7); top_route_08 clock estimate on clock layer values within 6 ps of extraction at clk_swc pins (was 21 to 29 ps slow)
 faults_01,2026-12-24,both,faults,,,,,,,,design-review faults planted: --only faults passes 5 of 5 at the top and 6 of 6 in the partition; sign-off sdc and slack miss the removed inter-clock uncertainty (own check added); +test=position misses the removed echo wait
+faults_02,2026-12-24,both,faults,,,,,,,,design-review faults refitted to the AXI reset contract and T1 and T4 faults added: --only faults passes 8 of 8 at the top and 6 of 6 in the partition; model faults now need their run's failing row; +test=position still misses the removed echo wait
