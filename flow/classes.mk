@@ -74,14 +74,15 @@ TOP_TREES      = clk_swc clk_swc clk_noc clk_noc hclk hclk clk_core clk_core*
 hold_environment = SWC_SDC_ROLE=layout HOLD_PATTERN='$(HOLD_PATTERN)' \
   MACRO_CELLS="$(CLASSES_MACROS)" PARTITION_CELLS=swc_port
 
-$(CLASSES_PORT)/hold_paths_func.tsv: $(HOLD_SCRIPTS) $(call flat_seq_libs,FF)
+$(CLASSES_PORT)/hold_paths_func.tsv: $(HOLD_SCRIPTS) $(call flat_seq_libs,FF) $(CLASSES_PORT_NETLIST) $(CLASSES_PORT_SPEF)
 	mkdir -p $(@D)
 	$(hold_environment) LIB_FILES="$(call flat_libs,FF)" DESIGN=swc_port TREES="$(PORT_TREES)" \
 	  NETLIST=$(CLASSES_PORT_NETLIST) SPEF=$(CLASSES_PORT_SPEF) SDC=$(PROJECT_ROOT)/constraints/swc_port/func.sdc \
 	  OUTPUT=$@ $(LAYOUT_TOOL) -threads $(CLASSES_THREADS) $(CLASSES_TCL)/hold_paths.tcl > $(@D)/hold_paths_func.log 2>&1 \
 	  || (tail -5 $(@D)/hold_paths_func.log; echo "FAIL  hold paths swc_port func: session stopped"; exit 1)
 
-$(CLASSES_TOP)/hold_paths_%.tsv: $(HOLD_SCRIPTS) $(call flat_seq_libs,FF)
+$(CLASSES_TOP)/hold_paths_%.tsv: $(HOLD_SCRIPTS) $(call flat_seq_libs,FF) $(CLASSES_TOP_NETLIST) $(CLASSES_TOP_SPEF) \
+                                  $(CLASSES_VIEW_FF)
 	mkdir -p $(@D)
 	$(hold_environment) LIB_FILES="$(call flat_libs,FF) $(CLASSES_VIEW_FF)" DESIGN=swc_top TREES="$(TOP_TREES)" \
 	  NETLIST=$(CLASSES_TOP_NETLIST) SPEF=$(CLASSES_TOP_SPEF) SDC=$(PROJECT_ROOT)/constraints/swc_top/$*.sdc \
@@ -89,7 +90,7 @@ $(CLASSES_TOP)/hold_paths_%.tsv: $(HOLD_SCRIPTS) $(call flat_seq_libs,FF)
 	  || (tail -5 $(@D)/hold_paths_$*.log; echo "FAIL  hold paths swc_top $*: session stopped"; exit 1)
 
 # Hold buffers of a stage database, to tell which repair added each one.
-$(CLASSES_TOP)/stage_%.txt: $(CLASSES_TCL)/stage_cells.tcl
+$(CLASSES_TOP)/stage_%.txt: $(CLASSES_TCL)/stage_cells.tcl $(CLASSES_TOP_STAGES)%.odb
 	mkdir -p $(@D)
 	DATABASE=$(CLASSES_TOP_STAGES)$*.odb HOLD_PATTERN='$(HOLD_PATTERN)' OUTPUT=$@ \
 	  $(LAYOUT_TOOL) $(CLASSES_TCL)/stage_cells.tcl > $(@D)/stage_$*.log 2>&1 \
@@ -141,7 +142,9 @@ margins_environment = env -u SWC_SDC_ROLE MACRO_CELLS="$(CLASSES_MACROS)" PARTIT
 
 # $(call margins_rule,LEVEL,MODE,CORNER)
 define margins_rule
-$(MARGINS_DIR)/$(1)_$(2)_$(3).tsv: $(MARGINS_SCRIPTS) $(call flat_seq_libs,$(3))
+$(MARGINS_DIR)/$(1)_$(2)_$(3).tsv: $(MARGINS_SCRIPTS) $(call flat_seq_libs,$(3)) \
+  $(if $(filter port,$(1)),$(CLASSES_PORT_NETLIST) $(CLASSES_PORT_SIGNOFF)/parasitics/$(3).spef, \
+    $(CLASSES_TOP_NETLIST) $(CLASSES_TOP_SIGNOFF)/parasitics/$(3).spef)
 	mkdir -p $$(@D)
 	$$(margins_environment) LEVEL=$(1) MODE=$(2) CORNER=$(3) OUTPUT=$$@ \
 	  $(if $(filter port,$(1)),DESIGN=swc_port NETLIST=$(CLASSES_PORT_NETLIST) \
