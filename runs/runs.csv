@@ -49,3 +49,8 @@ handoff_03,2026-12-24,both,handoff,0.0485,,0.0061,,,,,make handoff on port_route
 timer_corr_01,2026-12-24,both,timer correlation,0.0021,,0.0059,,,,,flow final report of port_route_05 read against reference pins as sign-off: +2.1 ps setup SS and +5.9 ps hold FF (was -24.6 and -10.7); top_route_08 clock estimate on clock layer values within 6 ps of extraction at clk_swc pins (was 21 to 29 ps slow)
 faults_01,2026-12-24,both,faults,,,,,,,,design-review faults planted: --only faults passes 5 of 5 at the top and 6 of 6 in the partition; sign-off sdc and slack miss the removed inter-clock uncertainty (own check added); +test=position misses the removed echo wait
 faults_02,2026-12-24,both,faults,,,,,,,,design-review faults refitted to the AXI reset contract and T1 and T4 faults added: --only faults passes 8 of 8 at the top and 6 of 6 in the partition; model faults now need their run's failing row; +test=position still misses the removed echo wait
+port_route_06,2026-12-24,swc_port,6_final,0.001,,0.0059,0,0,1990,11161,output hook reads outputs as sign-off does: 55 output delay buffers (58); routed 62.30%; flow's final report as sign-off reads it +1.0 ps setup SS; scan order written
+port_signoff_06,2026-12-24,swc_port,signoff,0.0031,,0.0030,,0,1990,11161,whole sign-off with --record on port_route_06: 27 groups pass; faults fail on two patches the new models no longer take (refitted in faults_02)
+top_route_09,2026-12-24,swc_top,6_final,0.0551,,0.0077,0,0,5708,46551,RTL with T1 T3 T4 fixes around port_route_06: replica steps turn back at the strip's end; routed setup ECO (163 cells); flat +29.3 / +6.3 ps; clk_coreN -12.2 to +17.5 ps at the pins; hold buffers 6.78%
+top_signoff_09,2026-12-24,swc_top,signoff,0.0681,,0.0072,,0,5708,46551,whole sign-off with --record on top_route_09: every group passes but levels (partition run had failed its faults); IR 1.35%; mutants 96.7% and 100%; peak reads 8
+margins_02,2026-12-24,both,margins,0.0031,,0.0030,,,,,class margins on port_route_06 and top_route_09 with their sign-off parasitics: 360 checks none negative
