@@ -178,53 +178,49 @@ T4     axi_rready falls asynchronously with the  serious    Only rst_noc_n withd
 ==============================
 
 The status of the covering tests and runs at the time of writing is listed
-below. The runs named "this change" were made on the RTL with the fixes of
-T1, T3 and T4. The layouts, their sign-off and the project's layout scripts
-were run on the RTL before those fixes and have not been run again.
+below. Every run was made on the RTL with the fixes of T1, T3 and T4.
 
 ======================================  ================================================
 Test or run                             Status
 ======================================  ================================================
-message model and pipeline model        run, pass (``make model``, this change), every
-                                        failing variant fails as expected;
-                                        ``make model-self-test`` runs the four failing
-                                        variants, and each fails as expected
-transaction-level model                 run, pass (``make model-self-test``, this
-                                        change), and its three faults fail as expected
-rate model                              run, pass (``make rate``, this change), 7961
-                                        granted reads per kcycle and a peak of 8 at a
-                                        depth of 24
-testbench, twelve runs                  run on this change with the testbench as it
-                                        stood before the new contract: 8 runs pass, and
-                                        ahb, reset_swc, reset_noc and reset_phase fail
-                                        on checks of the old contract and register map;
-                                        pending the testbench's new runs for T1 to T4
-                                        and S3
-four-state check after reset            run, pass (``make xcheck``, this change), and
-                                        the case without reset fails as it must
-partition sign-off                      whole run, SIGNOFF PASS (port_signoff_05); the
-                                        partition's RTL is unchanged
-top sign-off                            whole run, SIGNOFF PASS (top_signoff_08) before
-                                        the fixes; on this change the design group
-                                        passes, the bench group fails as above, the
-                                        coverage group stops on the failing ahb run,
-                                        the early run on the synthesized netlist
-                                        passes its sdc, constrained and exceptions
-                                        groups, and mutants and the later groups are
-                                        not run
+message model and pipeline model        run, pass (``make model``), and every failing
+                                        variant fails as expected
+                                        (``make model-self-test``)
+transaction-level model                 run, pass (``make model-self-test``), and its
+                                        three faults fail as expected
+rate model                              run, pass (``make rate``), 7961 granted reads
+                                        per kcycle and a peak of 8 at a depth of 24
+testbench, twelve runs                  run, pass, in CI and in top_signoff_09; on the
+                                        RTL before the fixes 7 of the runs failed
+                                        (workload, ahb, reset_swc, reset_noc,
+                                        reset_ahb, reset_all, reset_phase), each on
+                                        the rule of T1 to T4 that it checks
+four-state check after reset            run, pass (``make xcheck``), and the case
+                                        without reset fails as it must
+design faults                           run, caught at both levels, 8 at the top and
+                                        6 in the partition (run faults_02)
+inter-clock uncertainty check           run, pass (``make interclock-uncertainty``),
+                                        and its three bad cases fail
+partition sign-off                      whole run on port_route_06 (port_signoff_06),
+                                        every group but faults passes; release run
+                                        (release_01)
+top sign-off                            whole run on top_route_09 (top_signoff_09),
+                                        every group but levels passes; release run
+                                        (release_01)
 flat timing script                      run, pass at SS, FF and TT in both modes
-                                        (top_route_07)
+                                        (top_route_09)
 clock skew and slew script              run, pass at every corner and mode, the
-                                        clk_coreN match 0 to 19 ps at the pins
-                                        (top_route_07)
-hold-buffer report                      run, pass, 4.44% in the partition
-                                        (port_route_04) and 7.98% at the top
-                                        (top_route_07)
-layout figures                          run, pass: routed utilization 61.19%,
-                                        channels 4.21 um, SLVT 1.0% and 15.0%,
-                                        chains at most 639 flops
-scan shift test                         run, pass, 6 and 56 chains (port_route_04,
-                                        top_route_07)
+                                        clk_coreN match -12.2 to +17.5 ps at the pins
+                                        (top_route_09)
+hold-buffer report                      run, pass, 4.14% in the partition
+                                        (port_route_06) and 6.78% at the top
+                                        (top_route_09)
+layout figures                          run, pass: routed utilization 62.30%,
+                                        channels 4.21 um, SLVT 1.7% and 13.0%,
+                                        chains at most 649 flops
+scan shift test                         run, pass, 6 and 56 chains with every flop's
+                                        place against the stitching order
+                                        (port_route_06, top_route_09)
 ======================================  ================================================
 
 The results of the models are given in *Protocol and rate models*, and

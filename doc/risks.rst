@@ -10,14 +10,35 @@ Cliffrose-SWC: Known Risks
 The cache has three known risks from its requirements: the clk_core to
 clk_swc paths inside each partition, the shift-mode paths between the four
 clock trees at the top, and the five-cycle request loop whose stage 2 also
-carries the hold buffers of the macro inputs. This document answers each
-with figures from the routed layouts port_route_04 and top_route_07 and
-their sign-off runs port_signoff_04 and top_signoff_07. The hold-buffer
-figures come from ``make hold-classes`` (run record hold_classes_01) and
-the slacks from ``make margins`` (run record margins_01), which reads
-sign-off's constraints and parasitics and gives sign-off's worst slack of
-every session within 0.3 ps. Both targets take their layouts by make
-variables and will be run again on the rebuilt levels.
+carries the hold buffers of the macro inputs. The detailed tables below
+answer each with figures from the routed layouts port_route_04 and
+top_route_07 and their sign-off runs port_signoff_04 and top_signoff_07.
+The hold-buffer figures come from ``make hold-classes`` (run record
+hold_classes_01) and the slacks from ``make margins`` (run record
+margins_01), which reads sign-off's constraints and parasitics.
+
+Both targets were run again on the final layouts port_route_06 and
+top_route_09 with the parasitics of port_signoff_06 and top_signoff_09 (run
+margins_02). Their main figures are listed below; the detailed tables of the
+sections that follow were not remade on these layouts.
+
+==============================================  ========================  ========================
+Figure                                          port_route_04, top_07     port_route_06, top_09
+==============================================  ========================  ========================
+Partition hold buffers, all                     1,087, 88.92 um2          995, 83.02 um2 (4.14%)
+Partition hold buffers, crossings               452, 40.56 um2            452, 39.98 um2 (1.99%)
+Partition clk_core to clk_swc, hold at FF       +13.6 ps                  +14.8 ps
+Partition clk_swc to clk_core, hold at FF       +9.1 ps                   +7.3 ps
+Top hold buffers, all                           7.98%                     6.78%
+Top hold buffers, scan and shift mode           not tabled                1.92% (1,627)
+Top hold buffers, partition pins                not tabled                2.59% (1,987)
+Top hold buffers, macro inputs                  not tabled                0.75% (568)
+Partition outputs to the crossbar, SS setup     +3.7 ps                   +3.1 ps
+Top macro inputs, SS setup                      +45.3 ps                  +68.1 ps
+==============================================  ========================  ========================
+
+In the partition routed at 62.30% of its 3,217 um2 core, the crossing
+buffers take 1.24 points of that utilization.
 
 1. clk_core to clk_swc in the partition
 =======================================
