@@ -54,3 +54,4 @@ port_signoff_06,2026-12-24,swc_port,signoff,0.0031,,0.0030,,0,1990,11161,whole s
 top_route_09,2026-12-24,swc_top,6_final,0.0551,,0.0077,0,0,5708,46551,RTL with T1 T3 T4 fixes around port_route_06: replica steps turn back at the strip's end; routed setup ECO (163 cells); flat +29.3 / +6.3 ps; clk_coreN -12.2 to +17.5 ps at the pins; hold buffers 6.78%
 top_signoff_09,2026-12-24,swc_top,signoff,0.0681,,0.0072,,0,5708,46551,whole sign-off with --record on top_route_09: every group passes but levels (partition run had failed its faults); IR 1.35%; mutants 96.7% and 100%; peak reads 8
 margins_02,2026-12-24,both,margins,0.0031,,0.0030,,,,,class margins on port_route_06 and top_route_09 with their sign-off parasitics: 360 checks none negative
+release_01,2026-12-24,both,release,0.0681,,0.0030,0,0,,,make signoff SIGNOFF_ARGS=--release in a clean clone of 8e151ac: swc_port and swc_top SIGNOFF PASS at the release bars and every own check passes in 38 min; DEFs identical to port_route_06 and top_route_09; CI 10 passed 0 failed in 11 min
