@@ -8,7 +8,7 @@ Cliffrose-SWC: Integration Notes
 =================================
 
 The cache is delivered as one hardened block, ``swc_top``, of
-424.22 x 211.41 um in ASAP7 (top_route_08), with the eight ``swc_port``
+424.22 x 211.41 um in ASAP7 (top_route_09), with the eight ``swc_port``
 partitions inside it. Its ports,
 registers and protocols are given in *Cliffrose-SWC: Ports, Registers and
 Timing*, and its design in *Cliffrose-SWC: Specification*. These notes give
@@ -55,41 +55,46 @@ SoC is given.
 The clocks arrive skewed at the block pins as a shift of every clk_coreN
 edge against clk_swc. A late clk_coreN costs clk_core to clk_swc setup and
 clk_swc to clk_core hold, and an early one costs the other two. The worst
-slacks of these paths in the signed-off runs are listed below in ps, in
-functional mode, all from run handoff_03. The partition rows are timed on
-the partition's own constraints, which still hold the full 80 ps and 60 ps,
-with the extraction of port_signoff_05. The top rows are the paths between
-the partition pins and the top's registers, timed on the partition's views
-with the extraction of top_signoff_08. The flat rows are the paths inside
-each copy, timed flat across the hierarchy on port_route_05 and
-top_route_08 with the top's constraints and the same extraction. Each
-figure is the worst over the eight partitions.
+slacks of these paths in the released layouts are listed below in ps, in
+functional mode, from ``make handoff-check`` of run release_01. The
+partition rows are timed on the partition's own constraints, which still
+hold the full 80 ps and 60 ps, with the extraction of port_route_06. The top
+rows are the paths between the partition pins and the top's registers,
+timed on the partition's views with the extraction of top_route_09. The
+flat rows are the paths inside each copy, timed flat across the hierarchy
+on port_route_06 and top_route_09 with the top's constraints and the same
+extraction. Each figure is the worst over the eight partitions.
 
 ======  =========  =============  ============  ==============  =============
 Corner  Source     clk_core to    clk_core to   clk_swc to      clk_swc to
                    clk_swc setup  clk_swc hold  clk_core setup  clk_core hold
 ======  =========  =============  ============  ==============  =============
-SS      partition  233.8          80.4          246.5           121.8
-SS      top        242.5          106.7         none            none
-SS      flat       208.2          109.4         244.9           119.4
-TT      partition  453.4          39.2          480.5           47.7
-TT      top        487.4          66.2          none            none
-TT      flat       444.4          74.0          485.0           51.7
-FF      partition  572.6          14.3          605.4           7.6
-FF      top        623.8          42.7          none            none
-FF      flat       574.5          51.1          612.0           16.5
+SS      partition  231.9          80.6          243.7           121.1
+SS      top        380.7          68.2          none            none
+SS      flat       199.1          108.7         241.4           111.6
+TT      partition  453.8          39.8          478.6           47.3
+TT      top        576.0          43.6          none            none
+TT      flat       432.3          81.1          489.6           40.4
+FF      partition  573.2          14.8          604.1           7.3
+FF      top        682.6          28.9          none            none
+FF      flat       560.7          63.5          622.5           3.3
 ======  =========  =============  ============  ==============  =============
 
 The top has no path from its clk_swc registers into a clk_core input of a
-partition. The thinnest margin against a late clk_coreN is clk_swc to
-clk_core hold in the partition at FF, 7.6 ps, and against an early one
-clk_core to clk_swc hold in the partition at FF, 14.3 ps. With the top's
-match inside its 25 ps, the block could therefore take 7.6 ps late and
-14.3 ps early. Flat timing, which sees the real match of the built trees
-(5 to 16 ps late at the partition pins, clock report of top_route_08), has
-16.5 ps and 51.1 ps. The notes state 5 ps, within both. An SoC that needs
-more must give its figure, so that the margins are recomputed and the hold
-repair of the partition is redone.
+partition. The 5 ps stated here was taken as the rounding term of the
+partition's 80 ps and 60 ps inter-clock budget, which the partition's own
+repair covers with its 7.3 ps (late) and 14.8 ps (early) at FF. Flat timing
+of the released layouts, which sees the real match of the built trees
+(-12.2 to +17.5 ps at the partition pins, clock report of top_route_09),
+leaves only 3.3 ps of clk_swc to clk_core hold at FF against a late
+clk_coreN, so the released layouts take 3.3 ps late and 14.8 ps early, and
+the stated 5 ps late is not met. ``make handoff-check`` fails its skew
+check on this, and the item is open until the top's replicas are aimed
+closer to the partition's own match or the partition's hold repair gains
+the margin. Until then the SoC must keep clk_coreN within 3 ps late and
+5 ps early of clk_swc at the block pins. An SoC that needs more must give
+its figure, so that the margins are recomputed and the hold repair of the
+partition is redone.
 
 2. Resets
 =========
@@ -197,7 +202,7 @@ Flop                ``SDFHx1``, QN output, so every flop inverts
 ``scan_en`` is constant in both modes, and no path from it is timed. The SoC
 must set it while the clocks are stopped and hold it until they stop again.
 Inside the block it drives its own buffer tree to every partition and every
-top register. The chains hold at most 639 flops (top_route_08), and the reset
+top register. The chains hold at most 649 flops (top_route_09), and the reset
 synchronizers are not on them.
 
 6. Supply and power grid
@@ -224,8 +229,8 @@ comes on top of these. The signed-off drops are listed below.
 ==========  =======  ========  ========  ==============
 Level       Share    VDD       VSS       Run
 ==========  =======  ========  ========  ==============
-swc_port    1.0%     0.17%     0.14%     port_signoff_05
-swc_top     2.0%     0.90%     1.76%     top_signoff_08
+swc_port    1.0%     0.17%     0.14%     port_signoff_06
+swc_top     2.0%     0.77%     1.35%     top_signoff_09
 ==========  =======  ========  ========  ==============
 
 7. Pin sides and layers
@@ -233,7 +238,7 @@ swc_top     2.0%     0.90%     1.76%     top_signoff_08
 
 The pins are placed on the die edges listed below. Each partition's core pins
 sit on the die edge in front of it. The layers are those of the abstract LEF
-of run handoff_03.
+of run release_01.
 
 ============  ======  =====================================================
 Edge          Layer   Pins
@@ -393,25 +398,27 @@ are reported without a limit (section 8.2).
 8.4 Manifest
 ------------
 
-The views of run handoff_03 are listed below. Each row gives the level,
-corner and mode of a view and the run it comes from.
+The views that ``make handoff`` built from the clean checkout of release 1.0
+(run release_01) are listed below. The layouts are identical to the runs
+named. Each row gives the level, corner and mode of a view and the run it
+comes from.
 
 =======  ========================  ==========  ==============  =====================================
 Level    View                      Corner      Mode            Run
 =======  ========================  ==========  ==============  =====================================
-port     GDS, DEF, netlist         all         all             port_route_05
-port     SPEF                      SS, TT, FF  all             port_signoff_05 (extraction)
-port     SDC                       SS, TT, FF  func, shift     port_route_05 with port_signoff_05's
+port     GDS, DEF, netlist         all         all             port_route_06
+port     SPEF                      SS, TT, FF  all             port_signoff_06 (extraction)
+port     SDC                       SS, TT, FF  func, shift     port_route_06 with port_signoff_06's
                                                                extraction
-port     LEF, Liberty              SS, TT, FF  flow's SDC      port_route_05
-port     hold buffers              FF          func            port_route_05
-top      GDS (merged), DEF,        all         all             top_route_08, with port_route_05
+port     LEF, Liberty              SS, TT, FF  flow's SDC      port_route_06
+port     hold buffers              FF          func            port_route_06
+top      GDS (merged), DEF,        all         all             top_route_09, with port_route_06
          netlist                                               merged
-top      SPEF                      SS, TT, FF  all             top_signoff_08 (extraction)
-top      SDC                       SS, TT, FF  func, shift     top_route_08 with top_signoff_08's
+top      SPEF                      SS, TT, FF  all             top_signoff_09 (extraction)
+top      SDC                       SS, TT, FF  func, shift     top_route_09 with top_signoff_09's
                                                                extraction
-top      LEF, Liberty              SS, TT, FF  flow's SDC      top_route_08 with top_signoff_08's
-                                                               extraction and port_route_05's views
-top      hold buffers              FF          func, shift     top_route_08 with port_route_05's
+top      LEF, Liberty              SS, TT, FF  flow's SDC      top_route_09 with top_signoff_09's
+                                                               extraction and port_route_06's views
+top      hold buffers              FF          func, shift     top_route_09 with port_route_06's
                                                                fast view
 =======  ========================  ==========  ==============  =====================================

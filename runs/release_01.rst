@@ -46,3 +46,24 @@ strip reset value) and mutant 11 (``u_rob.alloc_index_q[1]`` stuck at 1),
 which the partition's own testbench kills when it drives the crossbar side.
 The top keeps mutant 15 (the FIFO read count's bit 3). Every mutant score
 passes its bar.
+
+``make handoff`` then built the views of both levels in the same build
+folder, and ``make handoff-check`` held them to the signed-off runs. The
+constraints, the partition views, the pins and the view timing passed, and
+two checks failed, both listed open in the README:
+
+.. code-block:: text
+
+   PASS  swc_top func SS: class setup: 68.127 ps, sign-off 68.127 ps   (one of 180 figures)
+   PASS  swc_port_fast.lib: 22431 lines as in .../port_final_views/swc_port_fast.lib
+   PASS  swc_top: 1926 pins, 2176 rectangles on M4 M5 M7 as in the DEF, size 424.224 x 211.41 um
+   PASS  clk_coreN early against clk_swc at the block pins: margin 14.82 ps (partition FF), stated 5 ps
+   FAIL  clk_coreN late against clk_swc at the block pins: margin 3.26 ps (flat FF), stated 5 ps is over the margin
+   FAIL  .../swc_top.gds: layer 31/0 is neither in the layer map nor in a source library, and holds exactly the 8 placement regions
+
+The skew failure is new with top_route_09, whose replicas put clk_coreN up
+to 17.5 ps after clk_swc at the partition pins, so flat timing leaves 3.3 ps
+of clk_swc to clk_core hold at FF against a late clk_coreN. The GDS failure
+is the regions layer of the flow's merged GDS, which is handed over as
+signed off.
+
