@@ -33,6 +33,14 @@ set_clock_uncertainty -setup 80 -from [get_clocks clk_swc]  -to [get_clocks clk_
 set_clock_uncertainty -hold  60 -from [get_clocks clk_core] -to [get_clocks clk_swc]
 set_clock_uncertainty -hold  60 -from [get_clocks clk_swc]  -to [get_clocks clk_core]
 
+# The layout repairs clk_swc to clk_core hold 6 ps beyond the 60 ps. Timed
+# flat inside the top these paths read about 4 ps worse than alone, and the
+# block pins must still take 5 ps of late clk_coreN. Their setup has over
+# 200 ps to spare.
+if {$sdc_role eq "layout"} {
+  set_clock_uncertainty -hold 66 -from [get_clocks clk_swc] -to [get_clocks clk_core]
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
