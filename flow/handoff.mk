@@ -34,6 +34,7 @@ HANDOFF_PORT_RESULTS ?= $(PORT_SOURCE_RESULTS)
 HANDOFF_PORT_FINAL   ?= $(BUILD_DIR)/swc_port/final
 HANDOFF_PORT_VIEWS   ?= $(PORT_FINAL_VIEWS)
 HANDOFF_TOP_RESULTS  ?= $(TOP_RESULTS)
+HANDOFF_TOP_FINAL    ?= $(BUILD_DIR)/swc_top/final
 HANDOFF_PORT_SIGNOFF ?= $(BUILD_DIR)/signoff/swc_port
 HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/signoff/swc_top
 HANDOFF_PORT_RUN     ?= swc_port_live
@@ -154,7 +155,7 @@ $(HANDOFF_TOP_DIR)/swc_top_%.spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/%.spef
 HANDOFF_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 HANDOFF_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-$(HANDOFF_TOP_DIR)/swc_top.gds: $(HANDOFF_TOP_RESULTS)/6_final.gds
+$(HANDOFF_TOP_DIR)/swc_top.gds: $(HANDOFF_TOP_FINAL)/swc_top.gds
 	mkdir -p $(@D)
 	cp $< $@
 

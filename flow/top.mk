@@ -221,11 +221,20 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_PORT_GDS) $(TOP_STA
 
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.gds ;
 
-# The files that sign-off reads.
-$(TOP_BUILD)/final/swc_top.gds: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def
+# The files that sign-off reads. The merged GDS loses the placement regions'
+# layer (31/0, outside the kit's map) and the second copy of the shapes of
+# every library cell and via that both levels use.
+TOP_CELL_GDS     = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_REGION_LAYER = 31/0
+
+$(eval $(call stamp_rule,$(TOP_STAMPS)/final_gds.stamp,$(TOP_SETTINGS)/final_gds.py,,$(TOP_REGION_LAYER)))
+
+$(TOP_BUILD)/final/swc_top.gds: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_STAMPS)/final_gds.stamp
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/swc_top.def
-	cp $< $@
+	$(PYTHON) $(TOP_SETTINGS)/final_gds.py --gds $< --top swc_top --library $(TOP_CELL_GDS) \
+	  --drop-layer $(TOP_REGION_LAYER) --out $@.tmp
+	mv $@.tmp $@
 
 TOP_ROUTE_STAGES = 5_1_grt 5_2_route 5_3_fillcell
 
