@@ -103,6 +103,7 @@ export SWC_SHIFT_SDC_FILE     = $(TOP_SHIFT_SDC)
 export CLOCK_MATCH_PS             = 10
 export CLOCK_REPLICA_AIM_PS         = 12
 export CLOCK_REPLICA_TOLERANCE_PS   = 3
+export CLOCK_REPLICA_ROUNDS         = 5
 export CLOCK_MATCH_CELL           = BUFx2_ASAP7_75t_R
 
 # Sign-off times one corner a session; the flow loads both, which moves

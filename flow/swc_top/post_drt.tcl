@@ -71,7 +71,7 @@ proc route_again {nets} {
 # estimate's slope. Later steps take the slope that the extracted wires
 # showed, held within 0.7 to 3 times the estimate, since a rerouted wire can
 # move the gap by a few ps on its own. Each step is at most 0.2, for at most
-# three rounds, each legalized and routed.
+# CLOCK_REPLICA_ROUNDS rounds, each legalized and routed.
 
 # Present factor, from the cells' places
 proc present_scale {plan replica} {
@@ -118,7 +118,7 @@ foreach partition [dict keys $plans] {
   }
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $::env(CLOCK_REPLICA_ROUNDS)} {incr round} {
   set moved {}
   global_route -start_incremental
   foreach partition [dict keys $plans] {
@@ -151,6 +151,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     dict set scales $partition $scale
     dict set gaps $partition $gap
+    puts [format "clock replica: %s round %d routed, clk_core %.1f ps after clk_swc" $partition $round $gap]
   }
   set next [dict create]
 }
