@@ -55,3 +55,7 @@ top_route_09,2026-12-24,swc_top,6_final,0.0551,,0.0077,0,0,5708,46551,RTL with T
 top_signoff_09,2026-12-24,swc_top,signoff,0.0681,,0.0072,,0,5708,46551,whole sign-off with --record on top_route_09: every group passes but levels (partition run had failed its faults); IR 1.35%; mutants 96.7% and 100%; peak reads 8
 margins_02,2026-12-24,both,margins,0.0031,,0.0030,,,,,class margins on port_route_06 and top_route_09 with their sign-off parasitics: 360 checks none negative
 release_01,2026-12-24,both,release,0.0681,,0.0030,0,0,,,make signoff SIGNOFF_ARGS=--release in a clean clone of 8e151ac: swc_port and swc_top SIGNOFF PASS at the release bars and every own check passes in 38 min; DEFs identical to port_route_06 and top_route_09; CI 10 passed 0 failed in 11 min
+port_route_07,2026-12-24,swc_port,6_final,0.0074,,0.0006,0,0,1992,11280,layout hold uncertainty 66 ps on clk_swc to clk_core (sign-off 60): worst crossing hold alone 7.3 to 15.1 ps at FF; 925 hold buffers at the tree; utilization 62.36%; hold buffers 4.46%
+top_route_10,2026-12-24,swc_top,6_final,0.0580,,0.0060,0,0,5832,48385,around port_route_07; merged GDS cleaned of layer 31/0 and doubled library cells; replica trim five rounds (9.9 to 21.7 ps); flat +9.35 / +5.51 ps; hold buffers 7.63%
+port_signoff_07,2026-12-24,swc_port,signoff,0.0074,,0.0006,,0,1992,11280,whole sign-off with --record on port_route_07: 27 groups pass; faults fail on the inter-clock patch (refitted; faults alone then 6 of 6)
+top_signoff_10,2026-12-24,swc_top,signoff,0.0580,,0.0060,,0,5832,48385,whole sign-off with --record on top_route_10: every group passes but levels (partition run failed faults); DRC and LVS pass on the cleaned GDS; IR 1.19%
