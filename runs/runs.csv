@@ -59,3 +59,4 @@ port_route_07,2026-12-24,swc_port,6_final,0.0074,,0.0006,0,0,1992,11280,layout h
 top_route_10,2026-12-24,swc_top,6_final,0.0580,,0.0060,0,0,5832,48385,around port_route_07; merged GDS cleaned of layer 31/0 and doubled library cells; replica trim five rounds (9.9 to 21.7 ps); flat +9.35 / +5.51 ps; hold buffers 7.63%
 port_signoff_07,2026-12-24,swc_port,signoff,0.0074,,0.0006,,0,1992,11280,whole sign-off with --record on port_route_07: 27 groups pass; faults fail on the inter-clock patch (refitted; faults alone then 6 of 6)
 top_signoff_10,2026-12-24,swc_top,signoff,0.0580,,0.0060,,0,5832,48385,whole sign-off with --record on top_route_10: every group passes but levels (partition run failed faults); DRC and LVS pass on the cleaned GDS; IR 1.19%
+margins_03,2026-12-24,both,margins,0.0074,,0.0006,,,,,class margins and hold classes on port_route_07 and top_route_10 with their sign-off parasitics: 360 checks none negative; partition clk_swc to clk_core hold +14.3 ps at FF; hold buffers 4.46% and 7.63%
