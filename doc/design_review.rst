@@ -190,37 +190,44 @@ transaction-level model                 run, pass (``make model-self-test``), an
                                         three faults fail as expected
 rate model                              run, pass (``make rate``), 7961 granted reads
                                         per kcycle and a peak of 8 at a depth of 24
-testbench, twelve runs                  run, pass, in CI and in top_signoff_09; on the
+testbench, twelve runs                  run, pass, in CI and in top_signoff_10; on the
                                         RTL before the fixes 7 of the runs failed
                                         (workload, ahb, reset_swc, reset_noc,
                                         reset_ahb, reset_all, reset_phase), each on
                                         the rule of T1 to T4 that it checks
 four-state check after reset            run, pass (``make xcheck``), and the case
                                         without reset fails as it must
-design faults                           run, caught at both levels, 8 at the top and
-                                        6 in the partition (run faults_02)
+design faults                           run, caught at both levels, 8 at the top
+                                        (top_signoff_10) and 6 in the partition
+                                        once the inter-clock fault was refitted to
+                                        the layout's hold margin (port_signoff_07)
 inter-clock uncertainty check           run, pass (``make interclock-uncertainty``),
                                         and its three bad cases fail
-partition sign-off                      whole run on port_route_06 (port_signoff_06),
-                                        every group but faults passes; release run
-                                        (release_01)
-top sign-off                            whole run on top_route_09 (top_signoff_09),
-                                        every group but levels passes; release run
+partition sign-off                      whole run on port_route_07 (port_signoff_07),
+                                        every group but faults passes, and faults
+                                        passes alone with the refitted fault; the
+                                        released port_route_06 passed at the
+                                        release bars (release_01)
+top sign-off                            whole run on top_route_10 (top_signoff_10),
+                                        every group but levels passes, which reads
+                                        the partition's run; the released
+                                        top_route_09 passed at the release bars
                                         (release_01)
 flat timing script                      run, pass at SS, FF and TT in both modes
-                                        (top_route_09)
-clock skew and slew script              run, pass at every corner and mode, the
-                                        clk_coreN match -12.2 to +17.5 ps at the pins
-                                        (top_route_09)
-hold-buffer report                      run, pass, 4.14% in the partition
-                                        (port_route_06) and 6.78% at the top
-                                        (top_route_09)
-layout figures                          run, pass: routed utilization 62.30%,
-                                        channels 4.21 um, SLVT 1.7% and 13.0%,
-                                        chains at most 649 flops
+                                        (top_route_10)
+clock skew and slew script              run, pass at every corner and mode, clk_coreN
+                                        8.8 to 22.1 ps after clk_swc at the pins at
+                                        SS (top_route_10)
+hold-buffer report                      run, pass, 4.46% in the partition
+                                        (port_route_07) and 7.63% at the top
+                                        (top_route_10)
+layout figures                          run, pass: routed utilization 62.36%,
+                                        channels 4.21 um, SLVT 1.30% and 15.93%,
+                                        chains at most 649 flops (port_route_07,
+                                        top_route_10)
 scan shift test                         run, pass, 6 and 56 chains with every flop's
                                         place against the stitching order
-                                        (port_route_06, top_route_09)
+                                        (port_route_07, top_route_10)
 ======================================  ================================================
 
 The results of the models are given in *Protocol and rate models*, and
