@@ -44,6 +44,7 @@ include $(PROJECT_ROOT)/flow/classes.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/corr.mk
 include $(PROJECT_ROOT)/flow/faults.mk
+include $(PROJECT_ROOT)/tests/formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run in CI
