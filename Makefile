@@ -44,6 +44,7 @@ include $(PROJECT_ROOT)/flow/classes.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/corr.mk
 include $(PROJECT_ROOT)/flow/faults.mk
+include $(PROJECT_ROOT)/tests/formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run in CI
@@ -73,7 +74,7 @@ model rate model-self-test:
 # CI
 # ----------------------------------------------------------------------------
 CI_STEPS = bench-top bench-port model-self-test rate xcheck xcheck-case ci-port early-top \
-           flat-cases metrics-case
+           flat-cases metrics-case mutant-proofs mutant-proofs-cases
 
 .PHONY: ci ci-steps
 ci-steps:
