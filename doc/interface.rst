@@ -401,7 +401,7 @@ beats with ``axi_rlast`` on the sixteenth.
 ``axi_arvalid`` rises. Between addresses they keep the last address
 presented, through rst_swc_n as well, and may change while rst_noc_n is
 asserted. The credit limit of 48 beats is a multiple of the 16-beat burst,
-so the beats reserved are a multiple of 16 whenever a burst may be issued.
+so the beats issued are always a multiple of 16.
 
 8.3 Error responses
 -------------------
