@@ -922,6 +922,106 @@ module swc_top_tb;
     end
   endtask
 
+  // Issue goes by age alone, so the same reads under the same refill writes
+  // return every beat in the same cycle wherever the pointers of the reorder
+  // buffer and the descriptor queue stand. Port 0 moves one CTU on and back in
+  // each trial, and its refill writes deny reads of ports 1 to 3 in macro 0.
+  // A single row of 64 samples at ax = 1 reads banks b to b + 8, so bank
+  // class b gets two of every nine reads, backs up and fills the reorder
+  // buffer. The trials start 3752 clk_swc cycles apart, which is 469 turn
+  // periods and 2000 clk_noc periods, so that the turns and the refill
+  // beats fall alike in both.
+  localparam int POINTER_TRIAL_CYCLES = 3752;
+  localparam int POINTER_ROWS         = 40;
+  localparam int POINTER_SHIFT        = 2;
+
+  task automatic check_pointer_independence();
+    realtime         start;
+    realtime         reference [8][$];
+    longint unsigned first_cycle;
+    int unsigned     beats_before;
+    int              cycles;
+    int              beat;
+
+    if (swc_period != 1.0 || noc_period != 1.876) begin
+      report_error($sformatf("pointer trials: clk_swc %0.3f ns and clk_noc %0.3f ns, the trial spacing needs 1.0 and 1.876",
+                             swc_period, noc_period));
+      return;
+    end
+    for (int p = 0; p < 8; p++)
+      ready_percent[p] = 100;
+    axi_latency_min = 30;
+    axi_latency_max = 30;
+    first_cycle     = 0;
+
+    for (int trial = 0; trial < 2; trial++) begin
+      // Both pointers of ports 1 to 3 move on by two entries
+      if (trial == 1)
+        for (int p = 1; p < 4; p++)
+          send(p, block_descriptor(0, 0, 8, POINTER_SHIFT));
+      wait_idle(8'hFF, 4000, "pointer trials: shift");
+      if (trial == 0) begin
+        @(posedge clk_swc);
+        first_cycle = swc_cycle_count;
+      end
+      else begin
+        if (swc_cycle_count >= first_cycle + POINTER_TRIAL_CYCLES)
+          report_error($sformatf("pointer trials: first trial still running %0d cycles after its start",
+                                 swc_cycle_count - first_cycle));
+        while (swc_cycle_count < first_cycle + POINTER_TRIAL_CYCLES)
+          @(posedge clk_swc);
+      end
+      start = $realtime;
+
+      // The reads start with the first beat of port 0's fetch
+      beats_before = axi_beats_delivered;
+      send_position(0, 0, 7, 1);
+      cycles = 0;
+      while (axi_beats_delivered == beats_before && cycles < 2000) begin
+        @(posedge clk_swc);
+        cycles++;
+      end
+      if (axi_beats_delivered == beats_before)
+        report_error("pointer trials: no refill beat within 2000 cycles of the move");
+      for (int p = 1; p < 4; p++) begin
+        beat_log_on[p] = 1;
+        repeat (POINTER_ROWS)
+          send(p, block_descriptor(1, 0, 64, 1));
+      end
+      wait_idle(8'hFF, 8000, "pointer trials: reads");
+      wait_area(0, 6'h3F, 8000, "pointer trials: move");
+
+      // Same beat times in both trials
+      for (int p = 1; p < 4; p++) begin
+        if (beat_times[p].size() != 4 * POINTER_ROWS)
+          report_error($sformatf("pointer trials: port %0d logged %0d beats in trial %0d, expected %0d", p,
+                                 beat_times[p].size(), trial, 4 * POINTER_ROWS));
+        if (trial == 0) begin
+          foreach (beat_times[p][i])
+            reference[p].push_back(beat_times[p][i] - start);
+        end
+        else begin
+          beat = -1;
+          foreach (beat_times[p][i])
+            if (beat < 0 && (i >= reference[p].size() || beat_times[p][i] - start > reference[p][i] + 0.001
+                             || beat_times[p][i] - start < reference[p][i] - 0.001))
+              beat = i;
+          if (beat >= 0)
+            report_error($sformatf("pointer trials: port %0d beat %0d came %0.1f ns after the start with the pointers moved by %0d, %0.1f ns without",
+                                   p, beat, beat_times[p][beat] - start, POINTER_SHIFT,
+                                   (beat < reference[p].size()) ? reference[p][beat] : -1.0));
+        end
+        beat_log_on[p] = 0;
+        beat_times[p].delete();
+      end
+      $display("pointer trials: trial %0d from %0t, %0d refill beats, ports 1 to 3 done at %0t", trial, start,
+               axi_beats_delivered - beats_before, $realtime);
+
+      send_position(0, 0, 6, 1);
+      wait_moved_area(0, 6'h3F, 8000, "pointer trials: move back");
+    end
+  endtask
+
   localparam int ONE_BANK_BLOCKS = 72;
 
   task automatic test_conflicts();
@@ -998,6 +1098,9 @@ module swc_top_tb;
         send(p, block_descriptor(0, 0, 8, 2));
     end
     wait_idle(8'hFF, 8000, "one bank with back-pressure");
+
+    // The same reads and refill writes at two reorder-buffer positions
+    check_pointer_independence();
   endtask
 
   // ==========================================================================
