@@ -954,6 +954,11 @@ module swc_top_tb;
     axi_latency_max = 30;
     first_cycle     = 0;
 
+    // Every trial starts from port 0 at tx 6, with no refill running
+    send_position(0, 0, 6, 1);
+    wait_moved_area(0, 6'h3F, 8000, "pointer trials: start position");
+    wait_refill_idle("pointer trials: start");
+
     for (int trial = 0; trial < 2; trial++) begin
       // Both pointers of ports 1 to 3 move on by two entries
       if (trial == 1)
