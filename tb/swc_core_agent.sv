@@ -146,6 +146,8 @@ module swc_core_agent
     endcase
     if (b.error)
       b.beats = 1;
+    else
+      reads_accepted[PORT] += b.height * row_reads(b.ax, b.width);
     expected.push_back(b);
     outstanding[PORT]++;
   endfunction

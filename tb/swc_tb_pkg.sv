@@ -17,8 +17,9 @@ package swc_tb_pkg;
   localparam int BURST_LIMIT  = 4;
 
   // Reads granted but not yet delivered as a row, per port: the reorder
-  // buffer's 28 entries and a row of at most three words
-  localparam int READS_IN_FLIGHT = 28 + 3;
+  // buffer's entries and a row of at most three words
+  localparam int REORDER_ENTRIES = 28;
+  localparam int READS_IN_FLIGHT = REORDER_ENTRIES + 3;
 
   // Highest READ_PEAK: eight reads a cycle over a window of 32 cycles
   localparam int PEAK_WINDOW = 32;
@@ -157,6 +158,7 @@ package swc_tb_pkg;
   int unsigned error_beats      [NUM_PORTS];
   int unsigned beats_taken      [NUM_PORTS];
   bit          offering         [NUM_PORTS];
+  int unsigned reads_accepted   [NUM_PORTS];
 
   // Last position accepted on each channel, and beat times while logged
   int          held_pic         [NUM_PORTS];

@@ -924,24 +924,36 @@ module swc_top_tb;
 
   // Issue goes by age alone, so the same reads under the same refill writes
   // return every beat in the same cycle wherever the pointers of the reorder
-  // buffer and the descriptor queue stand. Port 0 moves one CTU on and back in
-  // each trial, and its refill writes deny reads of ports 1 to 3 in macro 0.
-  // A single row of 64 samples at ax = 1 reads banks b to b + 8, so bank
-  // class b gets two of every nine reads, backs up and fills the reorder
-  // buffer. The trials start 3752 clk_swc cycles apart, which is 469 turn
-  // periods and 2000 clk_noc periods, so that the turns and the refill
-  // beats fall alike in both.
+  // buffer and the descriptor queue stand. In each trial port 0 moves one CTU
+  // on, and its refill writes deny reads of ports 1 to 3 in macro 0. A single
+  // row of 64 samples at ax = 1 reads banks b to b + 8, so bank class b gets
+  // two of every nine reads, backs up and fills the reorder buffer.
+  //
+  // Each trial starts on a multiple of 3752 clk_swc cycles, which is 469 turn
+  // periods and 2000 clk_noc periods, so that the turns and the refill beats
+  // fall alike in every trial whatever the earlier phases took. The next trial
+  // moves one CTU further, which puts the refill writes 8 banks on, and reads
+  // 8 rows further down, which puts the reads 8 banks on as well.
   localparam int POINTER_TRIAL_CYCLES = 3752;
-  localparam int POINTER_ROWS         = 40;
-  localparam int POINTER_SHIFT        = 2;
+  localparam int POINTER_TRIALS       = 2;
+  localparam int POINTER_ROWS         = 56;
+  localparam int POINTER_FIRST_ENTRY  = 0;
+  localparam int POINTER_STEP         = 1;
+
+  // Reads that bring a port's pointers to the given entry, counting one entry
+  // for each read since power-on (no error block is sent before the trials)
+  function automatic int reads_to_entry(int p, int entry);
+    return (entry + REORDER_ENTRIES - int'(reads_accepted[p] % REORDER_ENTRIES)) % REORDER_ENTRIES;
+  endfunction
 
   task automatic check_pointer_independence();
     realtime         start;
     realtime         reference [8][$];
-    longint unsigned first_cycle;
+    longint unsigned slot;
     int unsigned     beats_before;
     int              cycles;
     int              beat;
+    int              pad;
 
     if (swc_period != 1.0 || noc_period != 1.876) begin
       report_error($sformatf("pointer trials: clk_swc %0.3f ns and clk_noc %0.3f ns, the trial spacing needs 1.0 and 1.876",
@@ -952,35 +964,32 @@ module swc_top_tb;
       ready_percent[p] = 100;
     axi_latency_min = 30;
     axi_latency_max = 30;
-    first_cycle     = 0;
 
-    // Every trial starts from port 0 at tx 6, with no refill running
+    // Port 0 starts at tx 6 with no refill running
     send_position(0, 0, 6, 1);
     wait_moved_area(0, 6'h3F, 8000, "pointer trials: start position");
     wait_refill_idle("pointer trials: start");
+    slot = swc_cycle_count / POINTER_TRIAL_CYCLES + 1;
 
-    for (int trial = 0; trial < 2; trial++) begin
-      // Both pointers of ports 1 to 3 move on by two entries
-      if (trial == 1)
-        for (int p = 1; p < 4; p++)
-          send(p, block_descriptor(0, 0, 8, POINTER_SHIFT));
-      wait_idle(8'hFF, 4000, "pointer trials: shift");
-      if (trial == 0) begin
+    for (int trial = 0; trial < POINTER_TRIALS; trial++) begin
+      // Pointers of ports 1 to 3 to this trial's entry
+      for (int p = 1; p < 4; p++) begin
+        pad = reads_to_entry(p, POINTER_FIRST_ENTRY + trial * POINTER_STEP);
+        if (pad != 0)
+          send(p, block_descriptor(0, 0, 8, pad));
+      end
+      wait_idle(8'hFF, 4000, "pointer trials: pointer position");
+      if (swc_cycle_count >= slot * POINTER_TRIAL_CYCLES)
+        report_error($sformatf("pointer trials: trial %0d not ready by cycle %0d", trial,
+                               slot * POINTER_TRIAL_CYCLES));
+      while (swc_cycle_count < slot * POINTER_TRIAL_CYCLES)
         @(posedge clk_swc);
-        first_cycle = swc_cycle_count;
-      end
-      else begin
-        if (swc_cycle_count >= first_cycle + POINTER_TRIAL_CYCLES)
-          report_error($sformatf("pointer trials: first trial still running %0d cycles after its start",
-                                 swc_cycle_count - first_cycle));
-        while (swc_cycle_count < first_cycle + POINTER_TRIAL_CYCLES)
-          @(posedge clk_swc);
-      end
+      slot++;
       start = $realtime;
 
       // The reads start with the first beat of port 0's fetch
       beats_before = axi_beats_delivered;
-      send_position(0, 0, 7, 1);
+      send_position(0, 0, 7 + trial, 1);
       cycles = 0;
       while (axi_beats_delivered == beats_before && cycles < 2000) begin
         @(posedge clk_swc);
@@ -991,12 +1000,12 @@ module swc_top_tb;
       for (int p = 1; p < 4; p++) begin
         beat_log_on[p] = 1;
         repeat (POINTER_ROWS)
-          send(p, block_descriptor(1, 0, 64, 1));
+          send(p, block_descriptor(1, 8 * trial, 64, 1));
       end
       wait_idle(8'hFF, 8000, "pointer trials: reads");
       wait_area(0, 6'h3F, 8000, "pointer trials: move");
 
-      // Same beat times in both trials
+      // Same beat times in every trial
       for (int p = 1; p < 4; p++) begin
         if (beat_times[p].size() != 4 * POINTER_ROWS)
           report_error($sformatf("pointer trials: port %0d logged %0d beats in trial %0d, expected %0d", p,
@@ -1012,18 +1021,15 @@ module swc_top_tb;
                              || beat_times[p][i] - start < reference[p][i] - 0.001))
               beat = i;
           if (beat >= 0)
-            report_error($sformatf("pointer trials: port %0d beat %0d came %0.1f ns after the start with the pointers moved by %0d, %0.1f ns without",
-                                   p, beat, beat_times[p][beat] - start, POINTER_SHIFT,
+            report_error($sformatf("pointer trials: port %0d beat %0d came %0.1f ns after the start in trial %0d, %0.1f ns in trial 0",
+                                   p, beat, beat_times[p][beat] - start, trial,
                                    (beat < reference[p].size()) ? reference[p][beat] : -1.0));
         end
         beat_log_on[p] = 0;
         beat_times[p].delete();
       end
-      $display("pointer trials: trial %0d from %0t, %0d refill beats, ports 1 to 3 done at %0t", trial, start,
-               axi_beats_delivered - beats_before, $realtime);
-
-      send_position(0, 0, 6, 1);
-      wait_moved_area(0, 6'h3F, 8000, "pointer trials: move back");
+      $display("pointer trials: trial %0d from %0t at entry %0d, %0d refill beats, reads done at %0t", trial,
+               start, POINTER_FIRST_ENTRY + trial * POINTER_STEP, axi_beats_delivered - beats_before, $realtime);
     end
   endtask
 
