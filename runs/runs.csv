@@ -55,3 +55,4 @@ top_route_09,2026-12-24,swc_top,6_final,0.0551,,0.0077,0,0,5708,46551,RTL with T
 top_signoff_09,2026-12-24,swc_top,signoff,0.0681,,0.0072,,0,5708,46551,whole sign-off with --record on top_route_09: every group passes but levels (partition run had failed its faults); IR 1.35%; mutants 96.7% and 100%; peak reads 8
 margins_02,2026-12-24,both,margins,0.0031,,0.0030,,,,,class margins on port_route_06 and top_route_09 with their sign-off parasitics: 360 checks none negative
 release_01,2026-12-24,both,release,0.0681,,0.0030,0,0,,,make signoff SIGNOFF_ARGS=--release in a clean clone of 8e151ac: swc_port and swc_top SIGNOFF PASS at the release bars and every own check passes in 38 min; DEFs identical to port_route_06 and top_route_09; CI 10 passed 0 failed in 11 min
+bench_rob_01,2026-12-25,both,bench,,,,,,,,pointer trials added to +test=conflicts: same reads under the same refill writes at reorder-buffer entries 0 and 1 must return every beat alike; partition mutant 11 caught on the top bench alone (96.7% at the release bars); top 96.7% and coverage unchanged; workload 7940 and 8 unchanged; conflicts 17 to 24 us
