@@ -206,13 +206,13 @@ inter-clock uncertainty check           run, pass (``make interclock-uncertainty
 partition sign-off                      whole run on port_route_07 (port_signoff_07),
                                         every group but faults passes, and faults
                                         passes alone with the refitted fault; the
-                                        released port_route_06 passed at the
-                                        release bars (release_01)
+                                        same layout passed at the release bars
+                                        from a clean checkout (release_02)
 top sign-off                            whole run on top_route_10 (top_signoff_10),
                                         every group but levels passes, which reads
-                                        the partition's run; the released
-                                        top_route_09 passed at the release bars
-                                        (release_01)
+                                        the partition's run; the same layout
+                                        passed at the release bars from a clean
+                                        checkout (release_02)
 flat timing script                      run, pass at SS, FF and TT in both modes
                                         (top_route_10)
 clock skew and slew script              run, pass at every corner and mode, clk_coreN

@@ -62,3 +62,4 @@ top_signoff_10,2026-12-24,swc_top,signoff,0.0580,,0.0060,,0,5832,48385,whole sig
 margins_03,2026-12-24,both,margins,0.0074,,0.0006,,,,,class margins and hold classes on port_route_07 and top_route_10 with their sign-off parasitics: 360 checks none negative; partition clk_swc to clk_core hold +14.3 ps at FF; hold buffers 4.46% and 7.63%
 mutant_proofs_01,2026-12-25,both,formal,,,,,,,,kept proofs of top mutant 15 and partition mutant 4: make mutant-proofs proves both miters by k-induction under the interface's rules (76 s and 105 s side by side) and reaches ordinary traffic; make mutant-proofs-cases ends all 3 bad cases in a counterexample on the claim; both steps in CI
 bench_rob_01,2026-12-25,both,bench,,,,,,,,pointer trials added to +test=conflicts: same reads under the same refill writes at reorder-buffer entries 0 and 1 must return every beat alike; partition mutant 11 caught on the top bench alone (96.7% at the release bars); top 96.7% and coverage unchanged; workload 7940 and 8 unchanged; conflicts 17 to 24 us
+release_02,2026-12-25,both,release,0.0580,,0.0006,0,0,,,make signoff SIGNOFF_ARGS=--release in a clean clone of f9f3716 beside the lock: swc_port (29) and swc_top (31) SIGNOFF PASS at the release bars and every own check passes in 38 min; DEFs identical to port_route_07 and top_route_10; handoff-check all pass; handoff-cases 14 of 14; CI 12 passed 0 failed
