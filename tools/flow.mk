@@ -12,6 +12,14 @@ EQCHECK ?= eqcheck
 
 # The layout flow runs on laypnr and starts from the gatesyn netlist.
 export OPENROAD_EXE = $(LAYPNR)
+
+# laypnr's repair_timing pads ends that already meet the hold margin
+# (RSZ-9495, "meet hold too narrowly for coupling and variation"): in the
+# routed shift-mode ECO of top_route_10, where no end missed (worst +6.17 ps
+# against a margin of 3), 1,457 such ends took 1,597 cells. The top's hooks
+# after the global route pass this option, so that they add cells only
+# where an end misses.
+export ROUTED_HOLD_ARGS = -hold_missed_only
 LAYOUT_TOOL          = $(LAYPNR) -exit -no_init
 
 # ----------------------------------------------------------------------------
