@@ -97,12 +97,12 @@ $(CLASSES_TOP)/stage_%.txt: $(CLASSES_TCL)/stage_cells.tcl $(CLASSES_TOP_STAGES)
 	  || (tail -5 $(@D)/stage_$*.log; echo "FAIL  stage cells $*: session stopped"; exit 1)
 
 # The partition's flow repairs hold against the functional constraints only.
-# The top's repairs after the tree both modes (post_cts.tcl, then
-# shift_hold.tcl), the global-route stage the functional mode and the
-# routed hook shift mode alone (post_drt.tcl). A buffer of a stage that timed
-# both modes is given to the mode whose path through it is the thinner.
+# The top's repairs after the tree and at the global route both modes
+# (post_cts.tcl and post_grt.tcl, each with shift_hold.tcl), and the routed
+# hook shift mode alone (post_drt.tcl). A buffer of a stage that timed both
+# modes is given to the mode whose path through it is the thinner.
 TOP_STAGES = place:func:$(CLASSES_TOP)/stage_3_place.txt cts:func+shift:$(CLASSES_TOP)/stage_4_cts.txt \
-             grt:func:$(CLASSES_TOP)/stage_5_1_grt.txt route:shift:-
+             grt:func+shift:$(CLASSES_TOP)/stage_5_1_grt.txt route:shift:-
 
 .PHONY: hold-classes hold-classes-port hold-classes-top
 hold-classes:

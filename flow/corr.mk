@@ -119,11 +119,10 @@ corr-port: $(call corr_pairs,flow) $(call corr_pairs,flowspef) \
 # ----------------------------------------------------------------------------
 # Top: global-route estimates of the clock trees against extraction
 # ----------------------------------------------------------------------------
-# The clock values under study (layer, kohm/um, fF/um): the resistance of
-# the metal that the router ends the clock wires on, and 0.85 of the
-# platform's capacitance, fitted on top_route_08 (run timer_corr_01).
-CORR_CLOCK_RC ?= M2 3.262E-02 0.1569  M3 2.103E-02 0.1309  M4 1.222E-02 0.1610 \
-                 M5 1.158E-02 0.1459  M6 1.158E-02 0.1497  M7 1.214E-02 0.1250
+# The clock values under study (layer, kohm/um, fF/um): those that the
+# top's global-route hook times the replica fit on (run timer_corr_01).
+include $(PROJECT_ROOT)/flow/swc_top/clock_estimate.mk
+CORR_CLOCK_RC ?= $(CLOCK_ESTIMATE_RC)
 CORR_TOP_LIBS = $(call port_libs,SS) $(TOP_MACRO_LIBS) $(CORR_TOP_VIEWS)/swc_port_slow.lib
 
 $(CORR_TOP)/clocks.tsv: $(CORR_TCL)/top_clocks.tcl $(FLAT_TCL)/clock_network.tcl $(swc_top_SDC)

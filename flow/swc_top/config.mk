@@ -104,6 +104,16 @@ export CLOCK_MATCH_PS             = 10
 export CLOCK_REPLICA_AIM_PS         = 12
 export CLOCK_REPLICA_TOLERANCE_PS   = 3
 export CLOCK_REPLICA_ROUNDS         = 5
+
+# The routed trim leaves a replica alone within this of the aim: the router
+# lays a replica's wires anew at each round, which moved its gap by up to
+# 9 ps at one factor (top_route_11).
+export CLOCK_REPLICA_ROUTED_TOLERANCE_PS = 6
+
+# The replica fit after the global route times the clock trees on these
+# layer values (clock_estimate.mk).
+include $(TOP_FLOW_DIR)/clock_estimate.mk
+export CLOCK_ESTIMATE_RC
 export CLOCK_MATCH_CELL           = BUFx2_ASAP7_75t_R
 
 # Sign-off times one corner a session; the flow loads both, which moves
@@ -111,11 +121,12 @@ export CLOCK_MATCH_CELL           = BUFx2_ASAP7_75t_R
 export HOLD_SLACK_MARGIN      = 5
 export TNS_END_PERCENT        = 100
 
-# Shift-mode hold is repaired after the tree (shift_hold.tcl) and again on
-# the routed layout's extracted wires (post_drt.tcl), where the replicas are
-# trimmed too. The global route's estimate reads the clock trees too slow to
-# judge either.
+# Shift-mode hold is repaired after the tree (shift_hold.tcl), at the global
+# route once the replicas are fitted (post_grt.tcl), and on the routed
+# layout's extracted wires only where an end still misses (post_drt.tcl),
+# where the replicas are trimmed too.
 export SHIFT_HOLD_SLACK_MARGIN  = 8
+export SHIFT_GRT_HOLD_MARGIN    = 5
 export SHIFT_ROUTED_HOLD_MARGIN = 3
 export FUNC_ROUTED_SETUP_MARGIN = 15
 export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/post_grt.tcl

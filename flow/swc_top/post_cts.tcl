@@ -161,6 +161,8 @@ check_placement -verbose
 # Shift-mode hold
 # ----------------------------------------------------------------------------
 set ::shift_hold_parasitics -placement
+set ::shift_hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN)
+set ::shift_hold_args {}
 source $::env(TOP_FLOW_DIR)/shift_hold.tcl
 detailed_placement
 check_placement -verbose

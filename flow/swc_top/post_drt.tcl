@@ -3,12 +3,12 @@
 # Replica trim and shift-mode hold on extracted wires
 # ============================================================================
 
-# The global route's estimate reads the clk_swc tree about 55 ps slow and the
-# replicas about 40 ps slow against the extracted wires (top_route_04), so
-# the replicas come out some 20 ps late. Here, on the routed layout, they
-# are trimmed against extracted parasitics and shift-mode hold is repaired,
-# each as an ECO: only the cells that it moves or adds are legalized, and
-# only their nets are routed again.
+# The replicas are fitted and shift-mode hold is repaired at the global
+# route (post_grt.tcl). Here, on the routed layout's extracted wires, a
+# replica that the router laid more than CLOCK_REPLICA_ROUTED_TOLERANCE_PS
+# off the aim is trimmed, and an end that still misses shift-mode hold or
+# functional setup is repaired, each as an ECO: only the cells that it moves
+# or adds are legalized, and only their nets are routed again.
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_DIR)/replica.tcl
 set block [ord::get_db_block]
@@ -73,18 +73,19 @@ proc route_again {nets} {
 # move the gap by a few ps on its own. Each step is at most 0.2, for at most
 # CLOCK_REPLICA_ROUNDS rounds, each legalized and routed.
 
-# Present factor, from the cells' places
+# Present factor, from the cells' places: the walk from the port to the
+# last cell against the planned lengths of its wires
 proc present_scale {plan replica} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set total 0.0
-  set x [lindex [dict get $plan pin_xy] 0]
-  foreach cell $replica {
+  set x [lindex [dict get $plan port_xy] 0]
+  foreach cell [lreverse $replica] {
     lassign [$cell getLocation] cell_x cell_y
     set cell_x [expr {double($cell_x) / $dbu}]
     set total [expr {$total + abs($cell_x - $x)}]
     set x $cell_x
   }
-  set planned [tcl::mathop::+ {*}[lrange [dict get $plan lengths] 1 end]]
+  set planned [tcl::mathop::+ {*}[lrange [dict get $plan lengths] 0 end-1]]
   expr {$total / $planned}
 }
 
@@ -124,10 +125,10 @@ for {set round 1} {$round <= $::env(CLOCK_REPLICA_ROUNDS)} {incr round} {
   foreach partition [dict keys $plans] {
     set miss [expr {[dict get $gaps $partition] - $::env(CLOCK_REPLICA_AIM_PS)}]
     set slope [dict get $slopes $partition]
-    if {abs($miss) <= $::env(CLOCK_REPLICA_TOLERANCE_PS) || $slope <= 0} continue
+    if {abs($miss) <= $::env(CLOCK_REPLICA_ROUTED_TOLERANCE_PS) || $slope <= 0} continue
     set scale [dict get $scales $partition]
     set step [expr {max(-0.2, min(0.2, -$miss / $slope))}]
-    set target [expr {min(2.5, max(0.2, $scale + $step))}]
+    set target [expr {min([dict get $plans $partition reach], max(0.2, $scale + $step))}]
     replica_place [dict get $plans $partition] [dict get $replicas $partition] $target
     lappend moved {*}[dict get $replicas $partition]
     dict set next $partition $target
@@ -172,7 +173,15 @@ delete_clock [all_clocks]
 read_sdc $::env(SWC_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(SHIFT_ROUTED_HOLD_MARGIN) -max_buffer_percent 5
+# Shift-mode hold is settled after the tree and at the global route; here
+# only ends that miss the margin are repaired. ROUTED_HOLD_ARGS, where the
+# tool set defines it (tools/), holds what keeps the layout tool from also
+# padding ends that already meet the margin.
+set routed_hold_args {}
+if {[info exists ::env(ROUTED_HOLD_ARGS)]} {
+  set routed_hold_args $::env(ROUTED_HOLD_ARGS)
+}
+repair_timing -hold -hold_margin $::env(SHIFT_ROUTED_HOLD_MARGIN) -max_buffer_percent 5 {*}$routed_hold_args
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -14,6 +14,15 @@
 # extracted wires (post_drt.tcl). The aim lies on the late side of the 25 ps
 # that the partition allows, because in shift mode the core outputs are held
 # against the test clock's mean.
+#
+# The walk starts at the clk_coreN port, which lies straight above or below
+# the partition pin, and goes to and fro along the strip, one step a wire,
+# with the directions chosen once. Every wire, the last one back to the pin
+# included, is then the factor times a fixed length, so the arrival grows
+# steadily with the factor and a bisection finds it. (Walked back from the
+# pin, the wire from the port to the first cell took whatever the walk left
+# over, up to 184 um on u_port2 in top_route_10, and the arrival jumped
+# between factors.)
 
 proc micron_location {object} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -52,8 +61,9 @@ proc replica_gap {partition} {
         [get_property [get_pins $partition/clk_swc] arrival_max_rise]}
 }
 
-# Wire lengths of the clk_swc path, port to pin, the strip row, and the side
-# of each step that ends the chain nearest its port.
+# Wire lengths of the clk_swc path, port to pin, the strip row, the
+# direction of each step from the port, and the largest factor at which the
+# walk stays in the strip.
 proc replica_plan {partition} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -72,28 +82,52 @@ proc replica_plan {partition} {
   set core [$block getCoreArea]
   set low  [expr {double([$core xMin]) / $dbu + 2.0}]
   set high [expr {double([$core xMax]) / $dbu - 2.0}]
+  set port_x [lindex $port_xy 0]
+  set pin_x  [lindex $pin_xy 0]
 
+  # For each choice of directions: the miss of the last wire against its
+  # own length at a factor of 1, and the factor at which the walk would
+  # leave the strip. A choice that holds up to a factor of 2 comes first,
+  # then the smaller miss, then the shorter excursion.
   set count [llength $cells]
+  set last [lindex $lengths $count]
   set best ""
   for {set signs 0} {$signs < (1 << $count)} {incr signs} {
-    set x [lindex $pin_xy 0]
-    set fits 1
-    for {set i $count} {$i >= 1} {incr i -1} {
+    set offset 0.0
+    set reach 2.5
+    set excursion 0.0
+    for {set i 0} {$i < $count} {incr i} {
       set step [lindex $lengths $i]
-      set x [expr {$x + (($signs >> ($i - 1)) & 1 ? $step : -$step)}]
-      if {$x < $low || $x > $high} { set fits 0; break }
+      set offset [expr {$offset + (($signs >> $i) & 1 ? $step : -$step)}]
+      if {$offset > 0} {
+        set reach [expr {min($reach, ($high - $port_x) / $offset)}]
+      } elseif {$offset < 0} {
+        set reach [expr {min($reach, ($port_x - $low) / -$offset)}]
+      }
+      set excursion [expr {max($excursion, abs($offset))}]
     }
-    if {!$fits} continue
-    set miss [expr {abs($x - [lindex $port_xy 0])}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $signs]
+    set miss [expr {abs(abs($offset + $port_x - $pin_x) - $last)}]
+    set short [expr {$reach < 2.0}]
+    set key [list $short [expr {$short ? -$reach : 0}] $miss $excursion]
+    if {$best eq "" || [key_before $key [lindex $best 0]]} {
+      set best [list $key $signs $reach]
     }
   }
-  if {$best eq ""} {
+  if {[lindex $best 2] < 0.5} {
     utl::error FLW 721 "No replica of the clk_swc path of $partition fits the pin strip."
   }
   return [dict create masters [lmap cell $cells {lindex $cell 1}] lengths $lengths \
-            signs [lindex $best 1] pin_xy $pin_xy row_y $row_y low $low high $high]
+            signs [lindex $best 1] reach [lindex $best 2] pin_xy $pin_xy port_xy $port_xy \
+            row_y $row_y low $low high $high]
+}
+
+# Whether key A comes before key B, element by element
+proc key_before {a b} {
+  foreach x $a y $b {
+    if {$x < $y} { return 1 }
+    if {$x > $y} { return 0 }
+  }
+  return 0
 }
 
 # The replica cells, from the partition pin back to the port
@@ -103,22 +137,25 @@ proc replica_cells {partition} {
   lreverse [lmap cell $cells {lindex $cell 0}]
 }
 
+# Cells in place for a factor, walked from the port. REPLICA runs from the
+# pin back to the port, as replica_cells gives it.
 proc replica_place {plan replica scale} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set x [lindex [dict get $plan pin_xy] 0]
-  set i [llength $replica]
-  foreach cell $replica {
+  set x [lindex [dict get $plan port_xy] 0]
+  set i 0
+  foreach cell [lreverse $replica] {
     set step [expr {$scale * [lindex [dict get $plan lengths] $i]}]
-    set next [expr {$x + (([dict get $plan signs] >> ($i - 1)) & 1 ? $step : -$step)}]
+    set next [expr {$x + (([dict get $plan signs] >> $i) & 1 ? $step : -$step)}]
 
     # A step past the strip's end turns back, so that a scaled wire keeps its
-    # length. Clamped at the end it would stop growing with the scale.
+    # length. The fit keeps the factor below the plan's reach, where no step
+    # turns.
     if {$next < [dict get $plan low] || $next > [dict get $plan high]} {
       set next [expr {2 * $x - $next}]
     }
     set x [expr {min(max($next, [dict get $plan low]), [dict get $plan high])}]
     $cell setLocation [expr {round($x * $dbu)}] [expr {round([dict get $plan row_y] * $dbu)}]
-    incr i -1
+    incr i
   }
 }
 
@@ -129,7 +166,7 @@ proc replica_fit {plans replicas update} {
   set tolerance $::env(CLOCK_REPLICA_TOLERANCE_PS)
   foreach partition [dict keys $plans] {
     dict set low $partition 0.2
-    dict set high $partition 2.5
+    dict set high $partition [dict get $plans $partition reach]
     dict set scale $partition 1.0
     dict set done $partition 0
   }

@@ -6,7 +6,9 @@
 # In functional mode the paths between clk_swc, clk_noc and hclk carry no
 # hold check. In shift one test clock drives every tree, so those paths,
 # and the chain ends against the test clock's mean, are repaired
-# here against the shift constraints. The functional constraints are read
+# here against the shift constraints, on the parasitics, margin and extra
+# repair arguments that the caller sets (::shift_hold_parasitics,
+# ::shift_hold_margin, ::shift_hold_args). The functional constraints are read
 # again afterwards, and the flow's next repair holds their setup. Deleting
 # the clocks also deletes the port delays and exceptions that name them.
 delete_clock [all_clocks]
@@ -15,7 +17,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics $::shift_hold_parasitics
 
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -max_buffer_percent 10
+repair_timing -hold -hold_margin $::shift_hold_margin -max_buffer_percent 10 {*}$::shift_hold_args
 report_worst_slack -min
 
 delete_clock [all_clocks]
