@@ -63,3 +63,6 @@ margins_03,2026-12-24,both,margins,0.0074,,0.0006,,,,,class margins and hold cla
 mutant_proofs_01,2026-12-25,both,formal,,,,,,,,kept proofs of top mutant 15 and partition mutant 4: make mutant-proofs proves both miters by k-induction under the interface's rules (76 s and 105 s side by side) and reaches ordinary traffic; make mutant-proofs-cases ends all 3 bad cases in a counterexample on the claim; both steps in CI
 bench_rob_01,2026-12-25,both,bench,,,,,,,,pointer trials added to +test=conflicts: same reads under the same refill writes at reorder-buffer entries 0 and 1 must return every beat alike; partition mutant 11 caught on the top bench alone (96.7% at the release bars); top 96.7% and coverage unchanged; workload 7940 and 8 unchanged; conflicts 17 to 24 us
 release_02,2026-12-25,both,release,0.0580,,0.0006,0,0,,,make signoff SIGNOFF_ARGS=--release in a clean clone of f9f3716 beside the lock: swc_port (29) and swc_top (31) SIGNOFF PASS at the release bars and every own check passes in 38 min; DEFs identical to port_route_07 and top_route_10; handoff-check all pass; handoff-cases 14 of 14; CI 12 passed 0 failed
+timer_corr_02,2026-12-25,swc_top,timer correlation,,,,,,,,replica fit and shift-mode hold settled at global route: walk from the port (fit had stalled at 78 ps); estimate read back from guides (in-session reading 5 to 11 ps early after a second incremental route); clock layer values read gaps within 10 ps of a detailed route (platform 15 ps); routed shift ECO of top_route_10 was padding of 1457 ends that met the margin
+top_route_11,2026-12-25,swc_top,6_final,0.0570,,0.0050,0,0,5799,47252,around port_route_07; replica fit at global route 6.0 to 16.9 ps and routed 9.4 to 25.1 ps before trim; 2 replicas trimmed in 1 round; shift hold 93 cells at global route and 0 routed; flat +9.35 / +5.49 ps; hold buffers 6.43%
+top_signoff_11,2026-12-25,swc_top,signoff,0.0570,,0.0050,,0,5799,47252,whole sign-off on top_route_11 in the working build: 30 groups pass and levels fails on the partition's old faults verdict; setup +57.0 ps hold +5.0 ps IR 1.33% skew 46 ps

@@ -106,8 +106,8 @@ export CLOCK_REPLICA_TOLERANCE_PS   = 3
 export CLOCK_REPLICA_ROUNDS         = 5
 
 # The routed trim leaves a replica alone within this of the aim: the router
-# lays a replica's wires anew at each round, which moved its gap by up to
-# 9 ps at one factor (top_route_11).
+# lays a replica's wires anew at each round, and two detailed routes of the
+# same global routes put a gap up to 8.5 ps apart (run timer_corr_02).
 export CLOCK_REPLICA_ROUTED_TOLERANCE_PS = 6
 
 # The replica fit after the global route times the clock trees on these
