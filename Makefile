@@ -74,7 +74,7 @@ model rate model-self-test:
 # CI
 # ----------------------------------------------------------------------------
 CI_STEPS = bench-top bench-port model-self-test rate xcheck xcheck-case ci-port early-top \
-           flat-cases metrics-case mutant-proofs mutant-proofs-cases
+           flat-cases metrics-case mutant-proofs mutant-proofs-cases replica-fit-cases
 
 .PHONY: ci ci-steps
 ci-steps:

@@ -173,3 +173,50 @@ corr-case:
 	@$(call corr_case,top_apart,1,FAIL  u_port2/clk_core2: clock estimate 237.6 against extraction 222.6$(comma) apart by +15.0 ps, \
 	  tclsh $(CORR_TCL)/compare_top.tcl 7 $(CORR_CASE_DIR)/top_apart.txt $(CORR_CASES)/clocks.tsv \
 	  $(CORR_CASES)/nets.tsv $(CORR_CASES)/wires.tsv $(CORR_CASES)/guides.tsv)
+
+# ----------------------------------------------------------------------------
+# Top: the replica fit from the global route to the routed layout
+# ----------------------------------------------------------------------------
+# The replicas are fitted at the global route, and the routed hook may only
+# trim them: each routed gap before the trim must lie within
+# REPLICA_TOLERANCE_PS of the fitted one (the estimate's reach seen in run
+# timer_corr_02), no replica may take more than REPLICA_ROUNDS trim rounds,
+# every trimmed gap must lie within the 0 to 25 ps that the partition
+# allows, and the routed shift-mode repair may add or resize at most
+# REPLICA_ROUTED_SHIFT_CELLS cells (top_route_10 took 1,597 there).
+PYTHON ?= python3
+REPLICA_LOW_PS             = 0
+REPLICA_HIGH_PS            = 25
+REPLICA_TOLERANCE_PS       = 10
+REPLICA_ROUNDS             = 2
+REPLICA_ROUTED_SHIFT_CELLS = 100
+REPLICA_LOGS              ?= $(TOP_BUILD)/logs/asap7/swc_top/base
+replica_fit = $(PYTHON) $(PROJECT_ROOT)/scripts/replica_fit.py --low $(REPLICA_LOW_PS) --high $(REPLICA_HIGH_PS) \
+  --tolerance $(REPLICA_TOLERANCE_PS) --rounds $(REPLICA_ROUNDS) --routed-shift-cells $(REPLICA_ROUTED_SHIFT_CELLS)
+
+.PHONY: replica-fit replica-fit-cases
+replica-fit:
+	$(replica_fit) --grt-log $(REPLICA_LOGS)/5_1_grt.log --route-log $(REPLICA_LOGS)/5_2_route.log --run $(CORR_TOP_RUN)
+
+# The kept logs are the hooks' lines of top_route_11, taken by
+#   grep "clock replica: u_port[0-7] legalized" 5_1_grt.log
+#   grep -E "clock replica: u_port[0-7] (extracted|round [0-9]+ routed|trimmed)|^shift hold: " 5_2_route.log
+# Each bad case changes one line of them.
+REPLICA_CASE_GRT   = $(CORR_CASES)/replica_grt.log
+REPLICA_CASE_ROUTE = $(CORR_CASES)/replica_route.log
+replica_case = $(call corr_case,$(1),$(2),$(3),$(replica_fit) --grt-log $(REPLICA_CASE_GRT) --route-log $(4) --run case)
+
+replica-fit-cases:
+	mkdir -p $(CORR_CASE_DIR)
+	@$(call replica_case,replica_within,0,PASS  routed shift-mode repair 0 cells$(comma) at most 100,$(REPLICA_CASE_ROUTE))
+	sed 's/u_port3 extracted, clk_core 25.1/u_port3 extracted, clk_core 31.0/' $(REPLICA_CASE_ROUTE) > $(CORR_CASE_DIR)/replica_apart.in
+	@$(call replica_case,replica_apart,1,FAIL  replica u_port3 routed 31.0 against fitted 16.9 ps$(comma) apart by +14.1$(comma) at most 10,$(CORR_CASE_DIR)/replica_apart.in)
+	sed 's/u_port2 round 1 routed/u_port2 round 3 routed/' $(REPLICA_CASE_ROUTE) > $(CORR_CASE_DIR)/replica_rounds.in
+	@$(call replica_case,replica_rounds,1,FAIL  replica u_port2 trimmed in 3 rounds$(comma) at most 2,$(CORR_CASE_DIR)/replica_rounds.in)
+	sed 's/u_port5 trimmed, clk_core 17.1/u_port5 trimmed, clk_core 28.4/' $(REPLICA_CASE_ROUTE) > $(CORR_CASE_DIR)/replica_late.in
+	@$(call replica_case,replica_late,1,FAIL  replica u_port5 trimmed 28.4 ps$(comma) within 0 to 25,$(CORR_CASE_DIR)/replica_late.in)
+	sed 's/^shift hold: 0 cells/shift hold: 1597 cells/' $(REPLICA_CASE_ROUTE) > $(CORR_CASE_DIR)/replica_shift.in
+	@$(call replica_case,replica_shift,1,FAIL  routed shift-mode repair 1597 cells$(comma) at most 100,$(CORR_CASE_DIR)/replica_shift.in)
+	grep -v "u_port7 extracted" $(REPLICA_CASE_ROUTE) > $(CORR_CASE_DIR)/replica_short.in
+	@$(call replica_case,replica_short,2,has no 'extracted' gap for u_port7,$(CORR_CASE_DIR)/replica_short.in)
+	@$(call replica_case,replica_missing,2,cannot read,$(CORR_CASE_DIR)/replica_none.in)
