@@ -203,8 +203,23 @@ The hold-buffer counts come from the hold classes of each layout
 (``make hold-classes-top``), in the clean build of release 1.1 for
 top_route_10.
 
-6. Open points
---------------
+6. Check
+--------
+
+``make replica-fit`` reads the hooks' lines of the two route steps. It
+fails when a routed gap before the trim lies more than 10 ps from the
+fitted one, or when a replica takes more than two trim rounds. It also
+fails when a trimmed gap leaves the 0 to 25 ps match, or when the routed
+shift-mode repair adds or resizes more than 100 cells. It passes on
+top_route_11. On top_route_10's logs, in the clean build of release 1.1,
+it fails 13 checks: the routed gaps lay up to 28.3 ps from the fit, five
+replicas took three to five rounds, and the routed shift repair took 1,597
+cells. ``make replica-fit-cases`` keeps the hooks' lines of top_route_11
+and six bad cases, each of which fails as it must. One case passes. CI runs
+the cases.
+
+7. Open points
+---------------
 
 - Both layer values read clk_swc's arrival slow, the clock values by 12 to
   18 ps. They were fitted on top_route_08 and have not been fitted again.
@@ -216,8 +231,14 @@ top_route_10.
   its effect only: the moved nets that keep an earlier reading were not
   named.
 - The comparisons of sections 2 and 3 came from scratch sessions that are
-  not kept as make targets. ``make corr-top`` still compares top_route_08's
-  tables.
+  not kept as make targets. ``make corr-top`` reads the routed database,
+  whose global routes the routed hooks have changed for the nets they
+  touched. On top_route_11 with top_signoff_11's extraction it reads the
+  clk_swc arrival at every partition pin within 6.6 ps on the clock values.
+  It reads three replicas 10.2 to 17.9 ps late against sign-off's
+  extraction, and the clk_noc registers 9.5 to 9.8 ps late, so it fails at
+  its 7 ps tolerance. On the saved global-route database the same values
+  read u_port0's gap as 9.0 ps, where the routed database reads 16.6 ps.
 - The routed ECO no longer pads ends that meet the margin, so the routed
   shift-mode hold keeps what the global route and the routed reading give
   it. Sign-off's reading of the result is in top_signoff_11.

@@ -69,6 +69,21 @@ Router violations                           0                0
 ==========================================  ===============  ===============
 
 The clk_coreN figures of top_route_11 come from the flat clock report on the
-flow's extraction (``build/clocks/flat/func/SS``). The thinnest flat setup
-path is the one of top_route_10: inside u_port0, from ``u_rob.turn_q[1]``
-to ``u_rob.pending_q[27]`` at SS.
+flow's extraction (``build/clocks/flat/func/SS``).
+
+Flat setup
+----------
+
+The thinnest flat setup path is the one of top_route_10: from
+``u_rob.turn_q[1]`` to ``u_rob.pending_q[27]`` at SS, +9.35 ps, and the
+same to 0.01 ps in each of the eight copies, so the top's trees do not
+set it. Both registers hang on the partition's own clk_swc tree. In the
+partition's sign-off run (port_signoff_07) the same path has +15.2 ps. The
+flat session of ``make flat-timing`` (func, SS) was run once more by hand
+with sign-off's parasitics of both levels (port_signoff_07 and
+top_signoff_11) in place of the flow's. It read +14.58 ps on this path and
++14.58 ps at worst. So 5.2 ps of the flat figure is the flow's extraction,
+which gives loaded nets 2 to 4% more capacitance than sign-off's (run
+timer_corr_01, section 1.2). Flat setup was +29.3 ps on top_route_09,
+around partition port_route_06. How thin this path was in that partition
+was not checked.
