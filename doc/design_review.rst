@@ -207,27 +207,30 @@ partition sign-off                      whole run on port_route_07 (port_signoff
                                         every group but faults passes, and faults
                                         passes alone with the refitted fault; the
                                         same layout passed at the release bars
-                                        from a clean checkout (release_02)
-top sign-off                            whole run on top_route_10 (top_signoff_10),
+                                        from a clean checkout (release_02, release_03)
+top sign-off                            whole run on top_route_11 (top_signoff_11),
                                         every group but levels passes, which reads
                                         the partition's run; the same layout
                                         passed at the release bars from a clean
-                                        checkout (release_02)
+                                        checkout (release_03)
 flat timing script                      run, pass at SS, FF and TT in both modes
-                                        (top_route_10)
+                                        (top_route_11)
 clock skew and slew script              run, pass at every corner and mode, clk_coreN
-                                        8.8 to 22.1 ps after clk_swc at the pins at
-                                        SS (top_route_10)
+                                        9.9 to 17.3 ps after clk_swc at the pins at
+                                        SS (top_route_11)
+replica fit check                       run, pass on top_route_11, fails 13 checks
+                                        on top_route_10, and its six bad cases fail
+                                        (``make replica-fit-cases``)
 hold-buffer report                      run, pass, 4.46% in the partition
-                                        (port_route_07) and 7.63% at the top
-                                        (top_route_10)
+                                        (port_route_07) and 6.43% at the top
+                                        (top_route_11)
 layout figures                          run, pass: routed utilization 62.36%,
-                                        channels 4.21 um, SLVT 1.30% and 15.93%,
+                                        channels 4.21 um, SLVT 1.30% and 15.99%,
                                         chains at most 649 flops (port_route_07,
-                                        top_route_10)
+                                        top_route_11)
 scan shift test                         run, pass, 6 and 56 chains with every flop's
                                         place against the stitching order
-                                        (port_route_07, top_route_10)
+                                        (port_route_07, top_route_11)
 ======================================  ================================================
 
 The results of the models are given in *Protocol and rate models*, and

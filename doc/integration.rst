@@ -8,7 +8,7 @@ Cliffrose-SWC: Integration Notes
 =================================
 
 The cache is delivered as one hardened block, ``swc_top``, of
-424.22 x 211.41 um in ASAP7 (top_route_10), with the eight ``swc_port``
+424.22 x 211.41 um in ASAP7 (top_route_11), with the eight ``swc_port``
 partitions inside it. Its ports,
 registers and protocols are given in *Cliffrose-SWC: Ports, Registers and
 Timing*, and its design in *Cliffrose-SWC: Specification*. These notes give
@@ -56,13 +56,13 @@ The clocks arrive skewed at the block pins as a shift of every clk_coreN
 edge against clk_swc. A late clk_coreN costs clk_core to clk_swc setup and
 clk_swc to clk_core hold, and an early one costs the other two. The worst
 slacks of these paths in the released layouts are listed below in ps, in
-functional mode, from ``make handoff-check`` of run release_02. The
+functional mode, from ``make handoff-check`` of run release_03. The
 partition rows are timed on the partition's own constraints, which still
 hold the full 80 ps and 60 ps, with the extraction of port_signoff_07. The
 top rows are the paths between the partition pins and the top's registers,
-timed on the partition's views with the extraction of top_signoff_10. The
+timed on the partition's views with the extraction of top_signoff_11. The
 flat rows are the paths inside each copy, timed flat across the hierarchy
-on port_route_07 and top_route_10 with the top's constraints and the
+on port_route_07 and top_route_11 with the top's constraints and the
 sign-off extraction of both. Each figure is the worst over the eight
 partitions.
 
@@ -71,14 +71,14 @@ Corner  Source     clk_core to    clk_core to   clk_swc to      clk_swc to
                    clk_swc setup  clk_swc hold  clk_core setup  clk_core hold
 ======  =========  =============  ============  ==============  =============
 SS      partition  212.9          80.3          260.0           132.5
-SS      top        355.1          115.7         none            none
-SS      flat       185.2          110.9         249.6           127.6
+SS      top        293.5          122.0         none            none
+SS      flat       194.3          109.1         247.7           136.7
 TT      partition  439.5          39.9          483.4           56.8
-TT      top        567.8          69.6          none            none
-TT      flat       424.2          77.8          490.8           57.0
+TT      top        518.3          74.2          none            none
+TT      flat       428.9          80.0          493.0           61.7
 FF      partition  562.8          15.2          604.3           14.3
-FF      top        684.5          44.3          none            none
-FF      flat       556.0          55.5          614.2           18.5
+FF      top        642.4          47.0          none            none
+FF      flat       558.7          60.9          619.6           21.2
 ======  =========  =============  ============  ==============  =============
 
 The top has no path from its clk_swc registers into a clk_core input of a
@@ -94,8 +94,8 @@ of uncertainty, 6 ps more than its constraints hold, because flat timing
 reads these paths a few ps worse than the partition alone wherever the
 top's replica brings clk_coreN late to the partition pins. In release 1.0
 the repair aimed at 60 ps, and flat timing left only 3.3 ps against a late
-clk_coreN. The replicas of the released top bring clk_coreN 8.8 to 22.4 ps
-after clk_swc to the partition pins (clock report of top_route_10), within
+clk_coreN. The replicas of the released top bring clk_coreN 9.9 to 17.3 ps
+after clk_swc to the partition pins (clock report of top_route_11), within
 the 25 ps match. An SoC that needs more than 14 ps must give its figure, so
 that the margins are recomputed and the hold repair of the partition is
 redone.
@@ -206,7 +206,7 @@ Flop                ``SDFHx1``, QN output, so every flop inverts
 ``scan_en`` is constant in both modes, and no path from it is timed. The SoC
 must set it while the clocks are stopped and hold it until they stop again.
 Inside the block it drives its own buffer tree to every partition and every
-top register. The chains hold at most 649 flops (top_route_10), and the reset
+top register. The chains hold at most 649 flops (top_route_11), and the reset
 synchronizers are not on them.
 
 6. Supply and power grid
@@ -234,7 +234,7 @@ comes on top of these. The signed-off drops are listed below.
 Level       Share    VDD       VSS       Run
 ==========  =======  ========  ========  ==============
 swc_port    1.0%     0.20%     0.15%     port_signoff_07
-swc_top     2.0%     0.86%     1.19%     top_signoff_10
+swc_top     2.0%     0.77%     1.33%     top_signoff_11
 ==========  =======  ========  ========  ==============
 
 7. Pin sides and layers
@@ -242,7 +242,7 @@ swc_top     2.0%     0.86%     1.19%     top_signoff_10
 
 The pins are placed on the die edges listed below. Each partition's core pins
 sit on the die edge in front of it. The layers are those of the abstract LEF
-of run release_02.
+of run release_03.
 
 ============  ======  =====================================================
 Edge          Layer   Pins
@@ -343,9 +343,10 @@ clock pin must. The block's constraints bound the reset inputs instead with
 ``set_max_delay -ignore_clock_latency``, which no Liberty arc can express.
 Timed on the partition's views, the top therefore reads its reset paths into
 the partitions 87 ps (FF) to 163 ps (SS) better than flat timing does (runs
-handoff_03 and release_02). At func SS the thinnest of them had 210.9 ps on
-the views against 48.1 ps flat in run handoff_03, so the top's sign-off on
-views overstates reset slack by that much, and flat timing holds the bound.
+handoff_03, release_02 and release_03). At func SS the thinnest of them had
+210.9 ps on the views against 48.1 ps flat in run handoff_03, so the top's
+sign-off on views overstates reset slack by that much, and flat timing
+holds the bound.
 An integrator who bounds the block's reset pins the same way on
 ``swc_top``'s Liberty gets the same credit and must take the flat figure of
 section 2 instead.
@@ -356,7 +357,8 @@ layer that the kit's layer map does not hold (31/0), and adds the
 partition's copy of every library cell and via used by both levels to the
 copy already read. The final step of the top's layout removes the region
 boxes and takes those cells' shapes from the kit's GDS again, and sign-off's
-DRC and LVS judge the GDS so cleaned (run top_signoff_10). The SRAM macros of
+DRC and LVS judge the GDS so cleaned (runs top_signoff_10 and
+top_signoff_11). The SRAM macros of
 the kit are abstracts without layout, so their cells in the GDS are empty,
 and the SoC must place the memories' own layout in them.
 
@@ -401,8 +403,8 @@ are reported without a limit (section 8.2).
 8.4 Manifest
 ------------
 
-The views that ``make handoff`` built from the clean checkout of release 1.1
-(run release_02) are listed below. The layouts are identical to the runs
+The views that ``make handoff`` built from the clean checkout of release 1.2
+(run release_03) are listed below. The layouts are identical to the runs
 named. Each row gives the level, corner and mode of a view and the run it
 comes from.
 
@@ -415,13 +417,13 @@ port     SDC                       SS, TT, FF  func, shift     port_route_07 wit
                                                                extraction
 port     LEF, Liberty              SS, TT, FF  flow's SDC      port_route_07
 port     hold buffers              FF          func            port_route_07
-top      GDS (merged), DEF,        all         all             top_route_10, with port_route_07
+top      GDS (merged), DEF,        all         all             top_route_11, with port_route_07
          netlist                                               merged
-top      SPEF                      SS, TT, FF  all             top_signoff_10 (extraction)
-top      SDC                       SS, TT, FF  func, shift     top_route_10 with top_signoff_10's
+top      SPEF                      SS, TT, FF  all             top_signoff_11 (extraction)
+top      SDC                       SS, TT, FF  func, shift     top_route_11 with top_signoff_11's
                                                                extraction
-top      LEF, Liberty              SS, TT, FF  flow's SDC      top_route_10 with top_signoff_10's
+top      LEF, Liberty              SS, TT, FF  flow's SDC      top_route_11 with top_signoff_11's
                                                                extraction and port_route_07's views
-top      hold buffers              FF          func, shift     top_route_10 with port_route_07's
+top      hold buffers              FF          func, shift     top_route_11 with port_route_07's
                                                                fast view
 =======  ========================  ==========  ==============  =====================================
