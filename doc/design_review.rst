@@ -210,9 +210,10 @@ partition sign-off                      whole run on port_route_07 (port_signoff
                                         from a clean checkout (release_02, release_03)
 top sign-off                            whole run on top_route_11 (top_signoff_11),
                                         every group but levels passes, which reads
-                                        the partition's run; the same layout
-                                        passed at the release bars from a clean
-                                        checkout (release_03)
+                                        the partition's run; every group passes
+                                        after the partition's run again
+                                        (signoff_record_01) and at the release
+                                        bars from a clean checkout (release_03)
 flat timing script                      run, pass at SS, FF and TT in both modes
                                         (top_route_11)
 clock skew and slew script              run, pass at every corner and mode, clk_coreN
