@@ -20,6 +20,10 @@ export OPENROAD_EXE = $(LAYPNR)
 # after the global route pass this option, so that they add cells only
 # where an end misses.
 export ROUTED_HOLD_ARGS = -hold_missed_only
+
+# Procedures that try a change and keep it or take it back whole, for the
+# partition's output hook (flow/common/post_grt.tcl).
+export LAYOUT_TRIAL_TCL = $(TOOLS_DIR)/trial.tcl
 LAYOUT_TOOL          = $(LAYPNR) -exit -no_init
 
 # ----------------------------------------------------------------------------
