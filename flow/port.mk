@@ -54,7 +54,8 @@ $(eval $(call stamp_rule,$(PORT_STAMPS)/place.stamp, \
   $(wildcard $(PROJECT_ROOT)/flow/swc_port/*) $(swc_port_SDC) \
   $(PROJECT_ROOT)/flow/common/scan_swap.tcl $(PROJECT_ROOT)/flow/common/scan_stitch.tcl,,$(PORT_VALUES)))
 $(eval $(call stamp_rule,$(PORT_STAMPS)/cts.stamp,$(PROJECT_ROOT)/flow/common/post_cts.tcl,,))
-$(eval $(call stamp_rule,$(PORT_STAMPS)/grt.stamp,$(PROJECT_ROOT)/flow/common/post_grt.tcl $(PROJECT_ROOT)/flow/common/port_checks.tcl,,))
+$(eval $(call stamp_rule,$(PORT_STAMPS)/grt.stamp,$(PROJECT_ROOT)/flow/common/post_grt.tcl $(PROJECT_ROOT)/flow/common/port_checks.tcl \
+  $(LAYOUT_TRIAL_TCL),,))
 $(eval $(call stamp_rule,$(PORT_STAMPS)/final.stamp,$(PROJECT_ROOT)/flow/common/final_timing.tcl $(PROJECT_ROOT)/flow/common/port_checks.tcl,,))
 $(eval $(call stamp_rule,$(PORT_STAMPS)/def.stamp,$(PROJECT_ROOT)/flow/common/write_def.tcl,,))
 

@@ -11,6 +11,10 @@
 # The output checks are read against their reference pins as sign-off reads
 # them (port_checks.tcl), with every derate in place, at the worse corner.
 source [file dirname [info script]]/port_checks.tcl
+
+# The tool set gives the procedures that try a change and keep it or take
+# it back whole (LAYOUT_TRIAL_TCL, set in tools/).
+source $::env(LAYOUT_TRIAL_TCL)
 set ::clock_tree_built 1
 estimate_parasitics -global_routing
 
@@ -42,17 +46,17 @@ foreach port [all_outputs] {
   # has no room for the slowest.
   foreach cell_type $::env(OUTPUT_HOLD_CELLS) {
     while {$hold < $::env(OUTPUT_HOLD_SLACK)} {
-      begin_trial
+      layout_trial_begin
       set cell [insert_buffer -load_pins [get_pins [get_full_name $source]/A] \
         -buffer_cell $cell_type -location $location \
         -buffer_name output_hold -net_name output_hold]
       estimate_parasitics -global_routing
       set gained [output_slack $port min]
       if {[output_slack $port max] < $::env(OUTPUT_SETUP_SLACK) || $gained <= $hold} {
-        end_trial -undo
+        layout_trial_end 0
         break
       }
-      end_trial -keep
+      layout_trial_end 1
       set_dont_touch $cell
       set hold $gained
       incr added
