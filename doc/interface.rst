@@ -306,8 +306,8 @@ follows the scoreboard by a few cycles. The bits are 0 after rst_coreN_n and
 while the port holds no position. After a position descriptor is accepted,
 the bits keep showing the old area until the port has sent the new position,
 that is until every read of the earlier blocks has returned. A FAILED column
-shows 0. A column that is VALID stays VALID until the next position or a
-reset of the clk_swc side. A position that equals the one before is taken
+shows 0. A column that is VALID stays VALID until the next position, a
+reset of the port or a reset of the clk_swc side. A position that equals the one before is taken
 as a new position too, so the bits can show 0 for up to 12 clk_swc cycles
 while the scoreboard takes it, although no column is fetched again. The bits tell a core where blocks will start at
 once. A block into a column that is not yet valid is accepted and waits.
@@ -325,6 +325,19 @@ When a position arrives, each of its six columns is kept if it is VALID with
 the same tag, and is queued for refill otherwise, FAILED columns included. A
 move from tx to tx + 1 therefore keeps two columns and refills four. Sending
 the same position again refetches the columns that failed.
+
+Every column of a port therefore carries a tag of the port's last position,
+and a reset of the port (rst_coreN_n) empties all six of them. A column is
+VALID with a tag of picture p only in a port whose POSITION[N] shows a held
+position on picture p. Software can thus see which picture identifiers are
+in use, and retire one without rst_swc_n (*Cliffrose-SWC: Integration
+Notes*, section 4). A column that is FILLING when its port is reset is
+emptied at once, although its fetch still runs to its end. Its rows are
+written into the port's storage and counted in REFILL_COUNT, and an error
+response in it still sets STATUS.AXI_ERROR and ERR_COLUMN, but the column
+stays EMPTY. A new position of the port queues the column again, and its
+fetch starts after the running one ends, with the registers of that time.
+A port held in reset takes no refill turn and holds up no other port.
 
 Refill fetches one column at a time while ``CTRL.REFILL_EN`` is 1. It serves
 the ports in round-robin order and each port's queued columns in area order
@@ -448,7 +461,7 @@ except where the fields say otherwise.
 ===============  ==================  ======  ============  ==========================================
 Offset           Name                Access  Reset         Fields
 ===============  ==================  ======  ============  ==========================================
-0x000            ID                  RO      0x5357_4301
+0x000            ID                  RO      0x5357_4302
 0x004            CTRL                RW      0x0000_0000   [0] REFILL_EN
 0x008            STATUS              mixed   0x0000_0000   [0] AXI_ERROR (W1C), [1] REFILL_BUSY (RO)
 0x00C            ERR_COLUMN          RO      0x0000_0000   [8:0] strip, [15:9] ty, [17:16] pic,
@@ -464,6 +477,8 @@ Offset           Name                Access  Reset         Fields
 
 p runs from 0 to 3 and N from 0 to 7. The fields behave as follows:
 
+* ID reads 0x5357_4302. Release 1.2 of the block, whose port resets kept
+  their columns, reads 0x5357_4301.
 * CTRL.REFILL_EN at 0 stops new column fetches. A fetch in progress
   finishes its column.
 * STATUS.REFILL_BUSY is 1 while a column fetch is in progress.
@@ -484,8 +499,8 @@ p runs from 0 to 3 and N from 0 to 7. The fields behave as follows:
   complete. It is cleared by rst_swc_n and by hresetn.
 * POSITION[N] shows the position that port N holds at the scoreboard, with
   bit 31 at 1. It reads 0 while port N holds no position, from rst_coreN_n
-  or rst_swc_n until the port sends a position. The scoreboard keeps the
-  last tile coordinates internally, so that VALID columns can be reused.
+  or rst_swc_n until the port sends a position. A port that holds no
+  position has no column other than EMPTY.
 
 10. Resets
 ==========
@@ -522,8 +537,10 @@ Reset               Minimum  Effect
 ``rst_coreN_n``     8 ns     Port N resets, front and back half. Accepted descriptors are
                              discarded without beats, responses in flight are dropped, and
                              the port holds no position. The scoreboard clears the port's
-                             position and queued refills. A column already FILLING finishes,
-                             and tags stay, so a later position can reuse VALID columns.
+                             position and empties all six of its columns, whatever their
+                             state. A fetch already started for one of them runs to its
+                             end, but the column stays EMPTY (section 6). The other ports
+                             are refilled as usual while the port is held in reset.
                              ``cN_area_ready`` is 0. ``cN_desc_ready`` rises on the fourth
                              rising edge of clk_coreN after rst_coreN_n rises.
 ``rst_swc_n``       8 ns     The top, every back half and both sides of the refill path
@@ -594,7 +611,31 @@ register write during a column fetch            Takes effect at the next column 
 AHB access during rst_swc_n                     ERROR (section 10.2).
 AHB access during hresetn                       Ignored (section 9.1).
 descriptor after rst_coreN_n                    A block before the first position gets one
-                                                error beat.
+                                                error beat. The first position queues all
+                                                six columns, even where they were VALID with
+                                                the same tag before the reset.
+rst_coreN_n and a position of port N in one     The reset wins. The position is discarded
+cycle                                           with the port's other descriptors, and the
+                                                core sends it again after the reset.
+rst_coreN_n with a column of port N QUEUED      The column becomes EMPTY and is not fetched.
+rst_coreN_n with a column of port N FILLING     The column becomes EMPTY at once. The fetch
+                                                ends normally on AXI and is counted in
+                                                REFILL_COUNT, and its rows are written but
+                                                never shown as VALID. The next column
+                                                fetch starts after it ends.
+error response in a fetch of a reset port       STATUS.AXI_ERROR and ERR_COLUMN are set as
+                                                for any fetch. The column stays EMPTY, not
+                                                FAILED, and no block of the port sees it.
+rst_coreN_n with rst_swc_n, rst_noc_n or        Each reset has its own effect, and every
+hresetn                                         column of port N is EMPTY afterwards. A fetch
+                                                stopped by rst_noc_n is not fetched again for
+                                                port N, which holds no position.
+PIC_BASE[p] write in the cycle of rst_coreN_n   The write takes effect at the next column
+                                                fetched, and no column of port N outlives
+                                                the reset, so a later position of port N on
+                                                picture p reads the new picture.
+rst_coreN_n held low while other ports move     The other ports' columns are fetched in
+                                                their turns. Port N takes no turn.
 descriptor after rst_swc_n                      Accepted once ``cN_desc_ready`` rises, and
                                                 served from the position sent again. Its
                                                 columns are fetched again, so it waits.

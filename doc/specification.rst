@@ -404,13 +404,14 @@ any          a position names another tag for the     QUEUED
 QUEUED       its fetch starts                         FILLING
 FILLING      the last of its 80 beats is written      VALID
 FILLING      a beat had an error response             FAILED
-QUEUED       rst_coreN_n of its port                  EMPTY
+any          rst_coreN_n of its port                  EMPTY
 any          rst_swc_n                                EMPTY
 ===========  =======================================  ===========
 
 A VALID column that the new position names again with the same tag is kept.
-A column FILLING when its port is reset finishes, and its tag stays, so a
-later position can reuse it.
+A column FILLING when its port is reset is emptied at once. Its fetch runs
+to its end and writes its rows, which no block reads, because the column
+never becomes VALID.
 
 The protocol keeps these rules:
 
@@ -432,9 +433,13 @@ The protocol keeps these rules:
   that has started on VALID columns always completes.
 * A position whose area holds a FAILED column with the same tag queues that
   column again, so a core retries by giving the position again.
-* On ``sb_port_reset`` the scoreboard clears the port's position, its
-  queued refills and its echoed toggle. It keeps the port's last tile
-  coordinates, so that a later position can reuse the VALID columns.
+* On ``sb_port_reset`` the scoreboard clears the port's position and its
+  echoed toggle, and empties all six columns of the port. Every column that
+  is not EMPTY therefore carries a tag of a position that POSITION[N] shows,
+  and software can retire a picture identifier by reading them.
+* ``sb_port_reset`` is a level. The refill grant waits only in the cycle
+  before it takes effect, so a port held in reset does not stop the refills
+  of the others.
 * After rst_swc_n each port gives again the most recent position descriptor
   accepted on its channel, even one that was still queued and discarded.
 
