@@ -19,7 +19,7 @@ COLUMN_ROWS   = 80
 AREA_WIDTH    = 96
 PAD_X         = 16
 PAD_Y         = 8
-ID_VALUE      = 0x53574301
+ID_VALUE      = 0x53574302
 
 EMPTY, QUEUED, FILLING, VALID, FAILED = "EMPTY", "QUEUED", "FILLING", "VALID", "FAILED"
 
@@ -117,8 +117,9 @@ class Registers:
 # Cache
 # ----------------------------------------------------------------------------
 class Cache:
-    def __init__(self, memory):
+    def __init__(self, memory, keep_on_reset=False):
         self.memory = memory
+        self.keep_on_reset = keep_on_reset
         self.registers = Registers()
         self.swc_in_reset = False
         self.storage = [dict() for _ in range(NUM_PORTS)]
@@ -200,14 +201,14 @@ class Cache:
         pic, tx, ty = self.position[port]
         return [((4 * tx + k) % AREA_COLUMNS, (pic, 4 * tx + k, ty)) for k in range(AREA_COLUMNS)]
 
+    # A FILLING slot named with another tag is queued at once, and its
+    # running fetch no longer fills it
     def apply_position(self, port, held):
         self.position[port] = held
         self.refill_queue[port].clear()
         for slot, tag in self.area_tags(port):
             current, state = self.slots[port][slot]
             if current == tag and state in (VALID, FILLING):
-                continue
-            if state == FILLING:
                 continue
             self.slots[port][slot] = [tag, QUEUED]
             self.refill_queue[port].append(slot)
@@ -265,20 +266,14 @@ class Cache:
         regs = self.registers
         regs.refill_count += 1
         if fetch["failed"]:
-            self.slots[port][slot] = [tag, FAILED]
             if not regs.axi_error:
                 pic, strip, ty = tag
                 regs.err_column = (1 << 31) | (port << 18) | (pic << 16) | (ty << 9) | strip
             regs.axi_error = 1
-        else:
-            self.slots[port][slot] = [tag, VALID]
 
-        # A slot that the area no longer wants with this tag is fetched again
-        if self.position[port] is not None:
-            for want_slot, want in self.area_tags(port):
-                if want_slot == slot and want != tag:
-                    self.slots[port][slot] = [want, QUEUED]
-                    self.refill_queue[port].append(slot)
+        # The end of a fetch whose slot was emptied or retagged is ignored
+        if self.slots[port][slot] == [tag, FILLING]:
+            self.slots[port][slot] = [tag, FAILED if fetch["failed"] else VALID]
 
     def refill_all(self):
         while self.start_fetch() or self.fetch is not None:
@@ -357,13 +352,15 @@ class Cache:
     # ------------------------------------------------------------------------
     # Resets
     # ------------------------------------------------------------------------
+    # Every column of the port is emptied, whatever its state, so that no tag
+    # outlives the position. Release 1.2 emptied only the queued ones.
     def reset_core(self, port):
         self.accepted[port].clear()
         self.position[port] = None
         self.last_given[port] = None
         self.refill_queue[port].clear()
         for slot in range(AREA_COLUMNS):
-            if self.slots[port][slot][1] == QUEUED:
+            if not self.keep_on_reset or self.slots[port][slot][1] == QUEUED:
                 self.slots[port][slot] = [None, EMPTY]
 
     def reset_swc(self):
@@ -392,8 +389,14 @@ class Cache:
         if self.fetch is not None:
             fetch = self.fetch
             self.fetch = None
-            self.slots[fetch["port"]][fetch["slot"]][1] = QUEUED
-            self.refill_queue[fetch["port"]].appendleft(fetch["slot"])
+            port, slot = fetch["port"], fetch["slot"]
+            if self.slots[port][slot] != [fetch["tag"], FILLING]:
+                return
+            if self.position[port] is None:
+                self.slots[port][slot] = [None, EMPTY]
+            else:
+                self.slots[port][slot][1] = QUEUED
+                self.refill_queue[port].appendleft(slot)
 
     def reset_ahb(self):
         self.registers.reset()
@@ -406,12 +409,12 @@ def error_beat():
 # ----------------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------------
-def build(width=256, height=192, pitch=None):
+def build(width=256, height=192, pitch=None, keep_on_reset=False):
     pitch = pitch or ((height + 16) * 16 + 255) // 256 * 256
     memory = Memory()
     memory.add_picture(0, 0x10000000, width, height, pitch)
     memory.add_picture(1, 0x20000000, width, height, pitch)
-    cache = Cache(memory)
+    cache = Cache(memory, keep_on_reset)
     cache.ahb_write(0x010, pitch)
     cache.ahb_write(0x020, 0x10000000)
     cache.ahb_write(0x028, 0x20000000)
@@ -436,6 +439,8 @@ def check_block(cache, port, pic, tx, ty, ax, ay, width, height, picture=(256, 1
 
 
 def self_test(fault=None):
+    retire_picture(keep_on_reset=fault == "keep")
+
     cache, memory, pitch = build()
     picture = (256, 192)
 
@@ -546,12 +551,14 @@ def self_test(fault=None):
     cache.refill_all()
     check_block(cache, 0, 0, 3, 1, 5, 5, 16, 16, picture)
 
-    # rst_coreN_n drops the position, keeps valid tags for reuse
+    # rst_coreN_n drops the position and empties every column
     cache.reset_core(0)
     assert cache.position[0] is None and cache.ahb_read(0x080) == (OKAY, 0)
     cache.send(0, position_descriptor(0, 3, 1))
     cache.serve(0)
-    assert cache.area_ready(0) == 0x3F, "valid columns reused"
+    assert cache.area_ready(0) == 0, "columns kept over rst_coreN_n"
+    cache.refill_all()
+    check_block(cache, 0, 0, 3, 1, 5, 5, 16, 16, picture)
 
     # hresetn disables refill; queued columns wait
     cache.reset_ahb()
@@ -570,10 +577,63 @@ def self_test(fault=None):
     return True
 
 
+def retire_picture(keep_on_reset=False):
+    """Picture identifier 0 gets a new picture while other ports go on."""
+    cache, memory, pitch = build(keep_on_reset=keep_on_reset)
+    picture = (256, 192)
+    memory.add_picture(2, 0x30000000, *picture, pitch)
+
+    # Port 0 valid on picture 0
+    cache.send(0, position_descriptor(0, 1, 1))
+    cache.serve(0)
+    cache.refill_all()
+    check_block(cache, 0, 0, 1, 1, 0, 0, 64, 4, picture)
+
+    # Port 1 reset with its second column in flight, then port 0 reset
+    cache.send(1, position_descriptor(0, 2, 1))
+    cache.serve(1)
+    assert cache.start_fetch() and cache.fetch["port"] == 1
+    cache.fetch_beats()
+    assert cache.start_fetch() and cache.fetch["port"] == 1
+    cache.fetch_beats(37)
+    count = cache.ahb_read(0x014)[1]
+    cache.reset_core(1)
+    cache.fetch_beats()
+    assert cache.ahb_read(0x014)[1] == count + 1, "fetch of a reset port counted"
+    cache.reset_core(0)
+
+    # Port 2 moves to picture 1 with a column of picture 0 in flight
+    cache.send(2, position_descriptor(0, 3, 1))
+    cache.serve(2)
+    assert cache.start_fetch() and cache.fetch["port"] == 2
+    moved = cache.fetch["slot"]
+    cache.fetch_beats(37)
+    cache.send(2, position_descriptor(1, 3, 1))
+    cache.serve(2)
+    assert cache.slots[2][moved] == [(1, 12, 1), QUEUED], "moved slot queued at once"
+
+    # No position on picture 0, then the new base
+    for port in range(NUM_PORTS):
+        value = cache.ahb_read(0x080 + 4 * port)[1]
+        assert not (value >> 31 and (value >> 14) & 3 == 0), f"POSITION[{port}] on picture 0"
+    cache.ahb_write(0x020, 0x30000000)
+
+    # Back on picture 0 before the old fetch ends
+    for port, tx in ((0, 1), (1, 2), (2, 3)):
+        cache.send(port, position_descriptor(0, tx, 1))
+        cache.serve(port)
+    cache.fetch_beats()
+    assert cache.slots[2][moved] == [(0, 12, 1), QUEUED], "old fetch ignored"
+    cache.refill_all()
+    for port, tx in ((0, 1), (1, 2), (2, 3)):
+        check_block(cache, port, 2, tx, 1, 0, 0, 64, 4, picture)
+        check_block(cache, port, 2, tx, 1, 32, 60, 64, 20, picture)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--self-test", action="store_true")
-    parser.add_argument("--fault", choices=["pitch", "bound", "count"], default=None)
+    parser.add_argument("--fault", choices=["pitch", "bound", "count", "keep"], default=None)
     args = parser.parse_args()
     if not args.self_test:
         parser.print_usage()

@@ -30,6 +30,20 @@ const
   P11 : 5;
   NONE : 6;
 
+  -- Port reset and picture rebase
+  CORE_RESETS    : 0;
+  RESET_RELEASED : true;
+  REBASES        : 0;
+  TAG_CHECK      : true;
+
+  -- Release 1.2 resets and grant
+  RESET_KEEPS_VALID   : false;
+  RESET_FINISHES_FILL : false;
+  GRANT_WAITS_RESET   : false;
+
+  -- A FILLING column named with another tile keeps its tag to the fill end
+  RETAG_AT_FILL_END   : false;
+
 type
   port_t   : 0..NUM_PORTS-1;
   slot_t   : 0..NUM_SLOTS-1;
@@ -42,6 +56,7 @@ type
   count_t  : 0..QUEUE_DEPTH;
   sent_t   : 0..MAX_DESCS;
   code_t   : 0..NONE;
+  gen_t    : 0..REBASES;
 
   tile_t : record
     pic   : pic_t;
@@ -61,14 +76,17 @@ type
   end;
 
   slot_rec_t : record
-    tag     : tile_t;
-    state   : state_t;
-    requeue : boolean;
-    word    : tile_t;
+    tag      : tile_t;
+    state    : state_t;
+    word     : tile_t;
+    word_gen : gen_t;
+    requeue  : boolean;
   end;
 
   port_rec_t : record
-    -- Front half
+    -- Core and front half
+    in_reset   : boolean;
+    restarted  : boolean;
     queue      : array [0..QUEUE_DEPTH-1] of desc_t;
     count      : count_t;
     sent       : sent_t;
@@ -108,6 +126,7 @@ type
   burst_rec_t : record
     epoch : epoch_t;
     tile  : tile_t;
+    gen   : gen_t;
     stale : boolean;
   end;
 
@@ -121,6 +140,7 @@ var
   fetch_port   : port_t;
   fetch_slot   : slot_t;
   fetch_tile   : tile_t;
+  fetch_gen    : gen_t;
   next_port    : port_t;
 
   -- AXI master and slave
@@ -132,6 +152,11 @@ var
 
   noc_resets   : 0..NOC_RESETS;
   swc_resets   : 0..SWC_RESETS;
+  core_resets  : 0..CORE_RESETS;
+
+  -- Picture generation, one step for every PIC_BASE rewrite
+  gen          : array [pic_t] of gen_t;
+  rebases      : 0..REBASES;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -143,12 +168,23 @@ end;
 
 -- Core programs: 1 wavefront with aliased rows, 2 position change with
 -- reads queued, 3 two resets of the refill path with a burst outstanding,
--- 4 rst_swc_n in mid-refill and mid-block, 5 positions back to back
-function program(p : port_t; i : sent_t) : code_t;
+-- 4 rst_swc_n in mid-refill and mid-block, 5 positions back to back,
+-- 6 port reset beside a moving port, 7 a core moved off a picture and back.
+-- A core that was reset runs its second program.
+function program(p : port_t; i : sent_t; restarted : boolean) : code_t;
 var code : array [0..MAX_DESCS-1] of code_t;
 begin
   for j := 0 to MAX_DESCS - 1 do code[j] := NONE; end;
-  if SCENARIO = 1 then
+  if SCENARIO = 6 & restarted then
+    if p = 0 then code[0] := P00; code[1] := B0; code[2] := B1;
+    else          code[0] := P10; code[1] := B1; end;
+  elsif SCENARIO = 6 then
+    if p = 0 then code[0] := P00; code[1] := B0; code[2] := B1;
+    else          code[0] := P10; code[1] := B0; code[2] := P11; code[3] := B1; end;
+  elsif SCENARIO = 7 then
+    if p = 0 then code[0] := P00; code[1] := P10; code[2] := P00; code[3] := B1;
+    else          code[0] := P11; code[1] := B0; end;
+  elsif SCENARIO = 1 then
     if p = 0 then code[0] := P00; code[1] := B1; code[2] := P01; code[3] := B0;
     else          code[0] := P00; code[1] := B1; code[2] := P01; code[3] := B1; end;
   elsif SCENARIO = 2 then
@@ -208,20 +244,44 @@ begin
   end;
 end;
 
-procedure abort_fetch();
+procedure empty_slot(p : port_t; s : slot_t);
 begin
-  if fetch_active then
-    sb[fetch_port].slots[fetch_slot].state := QUEUED;
-  end;
+  sb[p].slots[s].state := EMPTY;
+  sb[p].slots[s].requeue := false;
+  undefine sb[p].slots[s].tag;
+  undefine sb[p].slots[s].word;
+  undefine sb[p].slots[s].word_gen;
+end;
+
+procedure end_fetch();
+begin
   fetch_active := false;
   fetch_issued := false;
   undefine fetch_port;
   undefine fetch_slot;
   undefine fetch_tile;
+  undefine fetch_gen;
 end;
 
--- Area update in the scoreboard; a slot that is still filling another tile
--- is queued again when its fill ends.
+-- A fetch stopped by a reset of the refill path queues its column again
+-- while the port holds a position. A column that was emptied or retagged
+-- under the fetch stays as it is.
+procedure abort_fetch();
+begin
+  if fetch_active then
+    if sb[fetch_port].slots[fetch_slot].state = FILLING then
+      if sb[fetch_port].held then
+        sb[fetch_port].slots[fetch_slot].state := QUEUED;
+      else
+        empty_slot(fetch_port, fetch_slot);
+      end;
+    end;
+  end;
+  end_fetch();
+end;
+
+-- Area update in the scoreboard. A FILLING slot named with another tile is
+-- retagged and queued at once, and its running fetch no longer fills it.
 procedure apply_position(p : port_t);
 var tile : tile_t;
 begin
@@ -229,14 +289,29 @@ begin
     tile.pic := sb[p].pic;
     tile.strip := sb[p].tx + k;
     alias slot : sb[p].slots[slot_of(tile.strip)] do
-      if slot.state = FILLING then
+      if RETAG_AT_FILL_END & slot.state = FILLING then
         slot.requeue := !(slot.tag = tile);
-      elsif slot.state = EMPTY | !(slot.tag = tile) | slot.state = FAILED then
+      elsif slot.state = EMPTY | slot.state = FAILED | !(slot.tag = tile) then
         assert !(ports[p].read_busy & ports[p].read_slot = slot_of(tile.strip))
           "column retagged with a read in flight";
         slot.tag := tile;
         slot.state := QUEUED;
         undefine slot.word;
+        undefine slot.word_gen;
+      end;
+    end;
+  end;
+end;
+
+-- rst_coreN_n at the scoreboard. Release 1.2 kept VALID and FAILED columns
+-- with their tags and let a FILLING column finish.
+procedure reset_columns(p : port_t);
+begin
+  for s : slot_t do
+    alias slot : sb[p].slots[s] do
+      if !(RESET_KEEPS_VALID & (slot.state = VALID | slot.state = FAILED)) &
+         !(RESET_FINISHES_FILL & slot.state = FILLING) then
+        empty_slot(p, s);
       end;
     end;
   end;
@@ -247,11 +322,12 @@ end;
 -- ----------------------------------------------------------------------------
 ruleset p : port_t do
   rule "core sends descriptor"
-    program(p, ports[p].sent) != NONE & ports[p].count < QUEUE_DEPTH
+    !ports[p].in_reset & ports[p].count < QUEUE_DEPTH &
+    program(p, ports[p].sent, ports[p].restarted) != NONE
   ==>
   var code : code_t;
   begin
-    code := program(p, ports[p].sent);
+    code := program(p, ports[p].sent, ports[p].restarted);
     alias d : ports[p].queue[ports[p].count] do
       if code <= B1 then
         d.kind := BLOCK;
@@ -348,6 +424,8 @@ ruleset p : port_t do
       "read returns data of another tile";
     assert ports[p].queue[0].has_area & ports[p].queue[0].expect = ports[p].read_tile
       "block served from another area than the core named";
+    assert sb[p].slots[ports[p].read_slot].word_gen = gen[ports[p].read_tile.pic]
+      "block returns a sample of a retired picture";
     ports[p].read_busy := false;
     undefine ports[p].read_slot;
     undefine ports[p].read_tile;
@@ -394,9 +472,15 @@ end;
 -- ----------------------------------------------------------------------------
 -- Refill
 -- ----------------------------------------------------------------------------
+-- Release 1.2 held the grant while any port was in reset
+function grant_open() : boolean;
+begin
+  return !GRANT_WAITS_RESET | forall i : port_t do !ports[i].in_reset end;
+end;
+
 ruleset s : slot_t do
   rule "refill starts column"
-    !fetch_active &
+    !fetch_active & grant_open() &
     exists i : port_t do
       i = next_port & sb[i].slots[s].state = QUEUED &
       forall j : slot_t do j < s -> sb[i].slots[j].state != QUEUED end
@@ -408,14 +492,14 @@ ruleset s : slot_t do
     fetch_port := next_port;
     fetch_slot := s;
     fetch_tile := sb[next_port].slots[s].tag;
+    fetch_gen := gen[fetch_tile.pic];
     sb[next_port].slots[s].state := FILLING;
-    sb[next_port].slots[s].requeue := false;
     next_port := (next_port + 1) % NUM_PORTS;
   end;
 end;
 
 rule "refill skips port without queued column"
-  !fetch_active &
+  !fetch_active & grant_open() &
   (forall s : slot_t do sb[next_port].slots[s].state != QUEUED end) &
   (exists i : port_t do exists s : slot_t do sb[i].slots[s].state = QUEUED end end)
 ==>
@@ -429,6 +513,7 @@ rule "master issues burst"
 begin
   bursts[burst_count].epoch := epoch;
   bursts[burst_count].tile := fetch_tile;
+  bursts[burst_count].gen := fetch_gen;
   bursts[burst_count].stale := false;
   burst_count := burst_count + 1;
   if !ONE_BIT_EPOCH then
@@ -471,29 +556,35 @@ ruleset failed : boolean do
       assert !(ports[fetch_port].read_busy & ports[fetch_port].read_slot = fetch_slot)
         "column written with a read in flight";
       alias slot : sb[fetch_port].slots[fetch_slot] do
-        assert slot.state = FILLING & slot.tag = fetch_tile "fill of a column not filling";
-        slot.word := beat.tile;
-        if failed then
-          slot.state := FAILED;
-        else
-          slot.state := VALID;
-        end;
-        if slot.requeue then
-          slot.requeue := false;
-          slot.tag.pic := sb[fetch_port].pic;
-          slot.tag.strip := sb[fetch_port].tx;
-          if slot_of(sb[fetch_port].tx) != fetch_slot then
-            slot.tag.strip := sb[fetch_port].tx + 1;
+        if slot.state = FILLING then
+          assert slot.tag = fetch_tile "fill of a column not filling";
+          slot.word := beat.tile;
+          slot.word_gen := beat.gen;
+          if failed then
+            slot.state := FAILED;
+          else
+            slot.state := VALID;
           end;
-          slot.state := QUEUED;
-          undefine slot.word;
+          if slot.requeue then
+            slot.requeue := false;
+            slot.tag.pic := sb[fetch_port].pic;
+            slot.tag.strip := sb[fetch_port].tx;
+            if slot_of(sb[fetch_port].tx) != fetch_slot then
+              slot.tag.strip := sb[fetch_port].tx + 1;
+            end;
+            slot.state := QUEUED;
+            undefine slot.word;
+            undefine slot.word_gen;
+          end;
+        else
+          -- Column emptied or retagged under the fetch. Its rows are written
+          -- but no block reads them before a later fetch fills the column,
+          -- so the model keeps no word for them.
+          assert slot.state = EMPTY | slot.state = QUEUED
+            "fetch of an emptied column ends in a column in use";
         end;
       end;
-      fetch_active := false;
-      fetch_issued := false;
-      undefine fetch_port;
-      undefine fetch_slot;
-      undefine fetch_tile;
+      end_fetch();
     end;
   end;
 end;
@@ -541,10 +632,7 @@ begin
     undefine sb[p].tx;
     sb[p].ack := false;
     for s : slot_t do
-      sb[p].slots[s].state := EMPTY;
-      sb[p].slots[s].requeue := false;
-      undefine sb[p].slots[s].tag;
-      undefine sb[p].slots[s].word;
+      empty_slot(p, s);
     end;
 
     -- Back half drops reads and its position
@@ -580,6 +668,84 @@ begin
   end;
 end;
 
+-- rst_coreN_n is a level that may be held for any time. It resets the core
+-- with its port, so the core runs its second program after the release.
+-- The scoreboard drops the position, and a position in flight is lost.
+ruleset p : port_t do
+  rule "rst_coreN_n asserted"
+    core_resets < CORE_RESETS & !ports[p].in_reset
+  ==>
+  begin
+    core_resets := core_resets + 1;
+    ports[p].in_reset := true;
+    ports[p].restarted := true;
+    ports[p].sent := 0;
+
+    -- Front half drops every accepted descriptor
+    for i := 0 to QUEUE_DEPTH - 1 do
+      undefine ports[p].queue[i];
+    end;
+    ports[p].count := 0;
+    ports[p].given := false;
+    undefine ports[p].given_pic;
+    undefine ports[p].given_tx;
+
+    -- Back half
+    ports[p].held := false;
+    undefine ports[p].pic;
+    undefine ports[p].tx;
+    ports[p].toggle := false;
+    ports[p].read_busy := false;
+    undefine ports[p].read_slot;
+    undefine ports[p].read_tile;
+    ports[p].message := false;
+    undefine ports[p].msg_pic;
+    undefine ports[p].msg_tx;
+    undefine ports[p].msg_toggle;
+    clear_view(p);
+
+    -- Scoreboard
+    sb[p].held := false;
+    undefine sb[p].pic;
+    undefine sb[p].tx;
+    sb[p].ack := false;
+    reset_columns(p);
+  end;
+
+  rule "rst_coreN_n released"
+    RESET_RELEASED & ports[p].in_reset
+  ==>
+  begin
+    ports[p].in_reset := false;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Software
+-- ----------------------------------------------------------------------------
+-- A position on picture q held at the scoreboard, on its way or queued
+function holds_picture(p : port_t; q : pic_t) : boolean;
+begin
+  return (sb[p].held & sb[p].pic = q) |
+         (ports[p].message & ports[p].msg_pic = q) |
+         exists i : 0..QUEUE_DEPTH-1 do
+           i < ports[p].count & ports[p].queue[i].kind = POSITION & ports[p].queue[i].pic = q
+         end;
+end;
+
+-- Software rewrites PIC_BASE[q] once no port holds, sends or has queued a
+-- position on q. A fetch takes the generation current at its start.
+ruleset q : pic_t do
+  rule "PIC_BASE rewrite"
+    rebases < REBASES &
+    forall p : port_t do !holds_picture(p, q) end
+  ==>
+  begin
+    rebases := rebases + 1;
+    gen[q] := gen[q] + 1;
+  end;
+end;
+
 -- The scenario ends in a quiet state; this rule keeps that state from
 -- counting as a deadlock.
 rule "quiet"
@@ -595,6 +761,8 @@ end;
 startstate
 begin
   for p : port_t do
+    ports[p].in_reset := false;
+    ports[p].restarted := false;
     for i := 0 to QUEUE_DEPTH - 1 do
       undefine ports[p].queue[i];
     end;
@@ -621,18 +789,11 @@ begin
     undefine sb[p].tx;
     sb[p].ack := false;
     for s : slot_t do
-      sb[p].slots[s].state := EMPTY;
-      sb[p].slots[s].requeue := false;
-      undefine sb[p].slots[s].tag;
-      undefine sb[p].slots[s].word;
+      empty_slot(p, s);
     end;
   end;
 
-  fetch_active := false;
-  fetch_issued := false;
-  undefine fetch_port;
-  undefine fetch_slot;
-  undefine fetch_tile;
+  end_fetch();
   next_port := 0;
   epoch := 0;
   epoch_ready := true;
@@ -645,6 +806,11 @@ begin
   burst_count := 0;
   noc_resets := 0;
   swc_resets := 0;
+  core_resets := 0;
+  for q : pic_t do
+    gen[q] := 0;
+  end;
+  rebases := 0;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -660,5 +826,20 @@ invariant "one column in fill"
     sb[p].slots[s].state = FILLING -> fetch_active & fetch_port = p & fetch_slot = s
   end end;
 
+-- Every column that is not EMPTY belongs to the area of its port's held
+-- position, which POSITION[N] shows.
+invariant "every column carries a tag of its port's position"
+  !TAG_CHECK |
+  forall p : port_t do forall s : slot_t do
+    sb[p].slots[s].state != EMPTY ->
+      (sb[p].held & sb[p].slots[s].tag.pic = sb[p].pic &
+       (sb[p].slots[s].tag.strip = sb[p].tx | sb[p].slots[s].tag.strip = sb[p].tx + 1))
+  end end;
+
 liveness "every accepted descriptor is answered"
   forall p : port_t do ports[p].count = 0 & !ports[p].message end;
+
+liveness "every queued column of a port out of reset is fetched"
+  forall p : port_t do forall s : slot_t do
+    !ports[p].in_reset -> sb[p].slots[s].state != QUEUED
+  end end;
