@@ -321,10 +321,13 @@ two cores on the same rows or the same picture fetch and hold their own
 copies. A column has a tag (pic, strip, ty) and a state: EMPTY, QUEUED,
 FILLING, VALID or FAILED.
 
-When a position arrives, each of its six columns is kept if it is VALID with
-the same tag, and is queued for refill otherwise, FAILED columns included. A
-move from tx to tx + 1 therefore keeps two columns and refills four. Sending
-the same position again refetches the columns that failed.
+When a position arrives, each of its six columns is kept if it is VALID or
+FILLING with the same tag, and is queued for refill otherwise, FAILED columns
+included. A move from tx to tx + 1 therefore keeps two columns and refills
+four. Sending the same position again refetches the columns that failed. A
+column that is FILLING when a position names another tag for it is queued at
+once. Its fetch still runs to its end, but that end changes nothing, so the
+column never shows the old tag's rows as VALID.
 
 Every column of a port therefore carries a tag of the port's last position,
 and a reset of the port (rst_coreN_n) empties all six of them. A column is
