@@ -121,7 +121,7 @@ At power-on all resets are asserted together for at least 20 ns and may be
 released in any order. Each input reaches its synchronizers within 1000 ps
 of the pin (the reset bound of the top's constraints). Timed flat, the
 thinnest of these paths is rst_swc_n to the back-half synchronizer of
-partition 3 with 48.1 ps to spare at SS (run handoff_03).
+partition 3 with 56.8 ps to spare at SS on top_route_11 (run handoff_04).
 
 rst_noc_n is the reset of the AXI read link at both ends. The SoC must
 assert the interconnect port's own reset (ARESETn) together with rst_noc_n,
@@ -167,7 +167,7 @@ value.
 
 Software drives the block as follows:
 
-1. After hresetn, read ID and check 0x5357_4301.
+1. After hresetn, read ID and check 0x5357_4302.
 2. Write STRIP_PITCH, and PIC_BASE_LO and PIC_BASE_HI of each picture
    identifier in use (0 to 3).
 3. Write CTRL.REFILL_EN = 1.
@@ -178,11 +178,28 @@ Software drives the block as follows:
    failed column again.
 
 Columns are kept by tag (picture identifier, strip, CTU row), and the tag
-does not include the base address. PIC_BASE[p] and STRIP_PITCH may therefore
-be changed only while no port's last position names picture p. A port that
-was reset keeps the columns of its last position. Picture identifiers are
-meant to be used in rotation, so that a new reference picture takes an
-identifier that no core is using.
+does not include the base address. PIC_BASE[p] may therefore be changed
+only while no port holds a position on picture p, and STRIP_PITCH only while
+no port holds a position at all. Picture identifiers are used in rotation,
+so that a new reference picture takes an identifier that no core is using.
+A port that is reset empties its columns, so a core held in reset pins no
+picture. Software retires picture identifier p and gives it a new picture
+as follows, while the other cores go on reading:
+
+1. Have every core that reads picture p either send a position on another
+   picture, once all its blocks on picture p have returned, or hold it in
+   reset (rst_coreN_n low).
+2. Read POSITION[N] of every port until none shows bit 31 at 1 with
+   [15:14] equal to p.
+3. Write PIC_BASE_LO[p] and PIC_BASE_HI[p] of the new picture.
+4. Let the cores send positions on picture p again, and release the cores
+   held in reset whenever they are needed.
+
+After step 2 no port holds a column of picture p, so no block returns a
+sample of the retired picture. A core that is only idle keeps its last
+position, which POSITION[N] shows, so step 1 must move it or reset it. The
+ID register tells this behaviour from that of release 1.2 (0x5357_4301),
+whose reset ports kept their columns until rst_swc_n.
 
 5. Scan
 =======
@@ -333,23 +350,48 @@ without their ``set_driving_cell`` lines, which would otherwise count the
 driving cell into every arc. The flow's constraints are the layout role of
 the functional constraints, in which ``scan_en`` is left free and timed as
 a late clk_swc input, so the Liberty views hold neither mode's case
-analysis. The partition's LEF and Liberty are those that the top was laid
-out and signed off with. The top's are written from its routed database
-with sign-off's extraction and the partition's views.
+analysis. The partition's LEF is the one that the top was laid out and
+signed off with, and its Liberty files are the files of that sign-off with
+their reset arcs raised as described below. The top's views are written
+from its routed database with sign-off's extraction and the partition's
+views as signed off, and their reset arcs are then raised in the same way.
 
-The reset inputs of both Liberty views carry setup arcs against their clock
-pins that net the clock insertion behind the pin, as an arc referenced to a
-clock pin must. The block's constraints bound the reset inputs instead with
-``set_max_delay -ignore_clock_latency``, which no Liberty arc can express.
-Timed on the partition's views, the top therefore reads its reset paths into
-the partitions 87 ps (FF) to 163 ps (SS) better than flat timing does (runs
-handoff_03, release_02 and release_03). At func SS the thinnest of them had
-210.9 ps on the views against 48.1 ps flat in run handoff_03, so the top's
-sign-off on views overstates reset slack by that much, and flat timing
-holds the bound.
-An integrator who bounds the block's reset pins the same way on
-``swc_top``'s Liberty gets the same credit and must take the flat figure of
-section 2 instead.
+The block's constraints bound every reset input with ``set_max_delay
+-ignore_clock_latency`` (section 2), which no Liberty arc can express. The
+writer turns the bound into a setup arc against a clock pin and subtracts
+the early clock insertion from that pin to the synchronizer, as an arc
+referenced to a clock pin must. A reader that bounds the pin the same way
+then drops its own clock latency and still gains the block's insertion, so
+the writer's arcs read each reset path 87 ps (partition, FF) to 418 ps
+(top, SS) better than flat timing (run handoff_04). ``make handoff``
+therefore raises every setup arc of a reset pin by the view's own
+``max_clock_tree_path`` of the related clock at the same clock slew, and
+writes the hand-off copy with a comment in each raised arc. The pins and
+their arcs are listed below.
+
+=========  ===============  ==========================================
+Level      Reset pin        Setup arcs against
+=========  ===============  ==========================================
+swc_port   ``rst_core_n``   ``clk_core``, ``clk_swc``
+swc_port   ``rst_swc_n``    ``clk_swc``
+swc_top    ``rst_coreN_n``  ``clk_coreN``, ``clk_swc``
+swc_top    ``rst_swc_n``    ``clk_swc``, ``clk_noc``, ``hclk``
+swc_top    ``rst_noc_n``    ``clk_noc``, ``clk_swc``
+swc_top    ``hresetn``      ``hclk``, ``clk_swc``
+=========  ===============  ==========================================
+
+The raised arcs are pessimistic by the spread of the clock tree behind the
+pin. In run handoff_04 the top timed on the partition's raised views reads
+its reset paths into the partitions 14 ps (FF) to 43 ps (SS) worse than
+flat, and ``swc_top``'s raised Liberty reads its reset ports 12 ps to 70 ps
+worse than flat. The thinnest, rst_swc_n against clk_swc at SS, keeps
+5.7 ps of the 1000 ps bound on ``swc_top``'s Liberty against 56.8 ps flat.
+An integrator bounds the block's reset pins as the block does, and no view
+then reads a reset path better than flat timing. Views handed off before
+this step, those of release 1.2 among them, carry the writer's arcs, and an
+integrator who holds them must take the flat figure of section 2 instead.
+The top was signed off on the partition's views with the writer's arcs, and
+its sign-off is not changed by this step.
 
 The merged GDS handed over is the one that sign-off judged. The layout
 flow's merge writes the DEF's placement regions of the pin strips on a
@@ -377,10 +419,15 @@ Check                      Rule
                            error and gives sign-off's worst slack for each class (setup, output
                            setup, recovery, hold, output hold, removal) and each path group, within
                            the rounding of sign-off's figure and 0.01 ps.
-``handoff-same-views``     The partition's LEF and Liberty files equal, line by line, those that
-                           the top was signed off with.
-``handoff-views``          The top timed on the partition's Liberty reads no register path through
-                           a partition pin more than 5 ps better than flat timing does.
+``handoff-same-views``     The partition's LEF and its Liberty files as written equal, line by line,
+                           those that the top was signed off with, and each hand-off Liberty file
+                           equals the signed-off file after the same raise of its reset arcs.
+``handoff-views``          The top timed on the partition's hand-off Liberty reads no register path
+                           through a partition pin, and no reset path through each reset pin
+                           against each capture clock, more than 5 ps better than flat timing does.
+                           ``swc_top``'s Liberty, timed alone with its reset pins under the bound of
+                           its SDC, reads no reset port against any clock more than 5 ps better
+                           than flat timing in func mode.
 ``handoff-skew``           The skew stated in section 1.1 is within every clk_core to clk_swc
                            margin of the partition, the top and flat timing at SS, TT and FF.
 ``handoff-pins``           The pins of each abstract LEF have the names, layers and rectangles of
@@ -397,8 +444,14 @@ specification. Pulse width and minimum period are not compared, because
 sign-off computes them by its own method. The boundary comparison leaves
 out paths that start or end at a top-level port, because their budgets
 count from the mean register arrival, which includes the partitions'
-registers when the design is timed flat. The reset inputs of the partitions
-are reported without a limit (section 8.2).
+registers when the design is timed flat. Each reset pin is judged on its
+own and against each capture clock, because an arc against one clock pin
+can be wrong while the other is right. At the top the sessions of
+``handoff-timing`` read the partition's views as signed off, so that they
+compare with the top's sign-off, and ``handoff-views`` times the top once
+more on the hand-off views. ``swc_top``'s Liberty holds the functional
+clocks only and is therefore not held to shift mode, in which every clock
+is one scan clock.
 
 8.4 Manifest
 ------------

@@ -30,15 +30,19 @@ endif
 # signed off with, and the whole sign-off runs of both levels, whose
 # extraction and timing reports the views are held to. Each defaults to the
 # build folder's own results, and a kept run is named by these variables.
+# The top is the layout of ECO 1 (flow/eco.mk) with its own sign-off run,
+# and its hold classes read the stage databases of the released top, from
+# which the ECO started.
 HANDOFF_PORT_RESULTS ?= $(PORT_SOURCE_RESULTS)
 HANDOFF_PORT_FINAL   ?= $(BUILD_DIR)/swc_port/final
 HANDOFF_PORT_VIEWS   ?= $(PORT_FINAL_VIEWS)
-HANDOFF_TOP_RESULTS  ?= $(TOP_RESULTS)
-HANDOFF_TOP_FINAL    ?= $(BUILD_DIR)/swc_top/final
+HANDOFF_TOP_RESULTS  ?= $(ECO1_RESULTS)
+HANDOFF_TOP_FINAL    ?= $(ECO1_FINAL)
+HANDOFF_TOP_STAGES   ?= $(TOP_RESULTS)/
 HANDOFF_PORT_SIGNOFF ?= $(BUILD_DIR)/signoff/swc_port
-HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/signoff/swc_top
+HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/signoff/swc_top_eco1
 HANDOFF_PORT_RUN     ?= swc_port_live
-HANDOFF_TOP_RUN      ?= swc_top_live
+HANDOFF_TOP_RUN      ?= swc_top_eco1_live
 
 HANDOFF_DIR      ?= $(BUILD_DIR)/handoff
 HANDOFF_PORT_DIR  = $(HANDOFF_DIR)/swc_port
@@ -52,14 +56,24 @@ HANDOFF_LEVELS  = swc_port swc_top
 HANDOFF_MODES   = func shift
 HANDOFF_CORNERS = SS TT FF
 
+# Timing views as the abstract writer gives them, before their reset arcs
+# are raised. The partition's are those that the top was signed off with,
+# so the top's own sessions read them.
+HANDOFF_PORT_WRITTEN = $(HANDOFF_DIR)/work/port_views
+HANDOFF_TOP_WRITTEN  = $(HANDOFF_DIR)/work/top_views
+
+HANDOFF_PORT_RESETS ?= rst_core_n rst_swc_n
+HANDOFF_TOP_RESETS  ?= rst_swc_n rst_noc_n hresetn rst_core*_n
+HANDOFF_RESET_ARCS   = $(PYTHON) $(HANDOFF_TCL)/reset_arcs.py
+
 # Sign-off's corner names against those of the timing views.
 view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
 # Libraries of one level and corner, as sign-off reads them: the ICG copies
 # without the enable condition, the memories' typical view, and at the top
-# the partition's hand-off view of that corner.
+# the partition's view of that corner as the top was signed off with it.
 handoff_libs = $(call flat_libs,$(2)) \
-  $(if $(filter swc_top,$(1)),$(HANDOFF_PORT_DIR)/swc_port_$(call view_corner,$(2)).lib)
+  $(if $(filter swc_top,$(1)),$(HANDOFF_PORT_WRITTEN)/swc_port_$(call view_corner,$(2)).lib)
 
 HANDOFF_swc_port_DIR = $(HANDOFF_PORT_DIR)
 HANDOFF_swc_top_DIR  = $(HANDOFF_TOP_DIR)
@@ -108,8 +122,8 @@ HANDOFF_PORT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/swc_port/config.mk FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(HANDOFF_PORT_WORK) NUM_CORES=$(HANDOFF_THREADS) ABSTRACT_SOURCE=6_final
 
-$(HANDOFF_PORT_DIR)/swc_port.lef: $(HANDOFF_PORT_RESULTS)/6_final.odb $(HANDOFF_PORT_RESULTS)/6_final.sdc \
-                                  $(HANDOFF_PORT_RESULTS)/6_final.spef
+$(HANDOFF_PORT_WRITTEN)/swc_port.lef: $(HANDOFF_PORT_RESULTS)/6_final.odb $(HANDOFF_PORT_RESULTS)/6_final.sdc \
+                                      $(HANDOFF_PORT_RESULTS)/6_final.spef
 	rm -rf $(HANDOFF_PORT_WORK)
 	mkdir -p $(HANDOFF_PORT_ABSTRACT) $(@D)
 	cp $(HANDOFF_PORT_RESULTS)/6_final.odb $(HANDOFF_PORT_RESULTS)/6_final.spef $(HANDOFF_PORT_ABSTRACT)/
@@ -126,7 +140,26 @@ $(HANDOFF_PORT_DIR)/swc_port.lef: $(HANDOFF_PORT_RESULTS)/6_final.odb $(HANDOFF_
 	done
 	cp $(HANDOFF_PORT_ABSTRACT)/swc_port.lef $@
 
-$(foreach corner,slow typical fast,$(HANDOFF_PORT_DIR)/swc_port_$(corner).lib): $(HANDOFF_PORT_DIR)/swc_port.lef ;
+$(foreach corner,slow typical fast,$(HANDOFF_PORT_WRITTEN)/swc_port_$(corner).lib): $(HANDOFF_PORT_WRITTEN)/swc_port.lef ;
+
+$(HANDOFF_PORT_DIR)/swc_port.lef: $(HANDOFF_PORT_WRITTEN)/swc_port.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+# The reset arcs of every hand-off Liberty are raised by the view's own clock
+# insertion (reset_arcs.py), because the reset bound ignores clock latency
+# and the writer's arcs net out the insertion behind the clock pin.
+# $(call handoff_reset_rule,LEVEL,WRITTEN_DIR,PINS)
+define handoff_reset_rule
+$(HANDOFF_$(1)_DIR)/$(1)_%.lib: $(2)/$(1)_%.lib $(HANDOFF_TCL)/reset_arcs.py
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/work
+	$(HANDOFF_RESET_ARCS) --liberty $$< --pins '$(3)' --out $$@.tmp \
+	  > $(HANDOFF_DIR)/work/$(1)_$$*_reset_arcs.log || { cat $(HANDOFF_DIR)/work/$(1)_$$*_reset_arcs.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/work/$(1)_$$*_reset_arcs.log
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call handoff_reset_rule,swc_port,$(HANDOFF_PORT_WRITTEN),$(HANDOFF_PORT_RESETS)))
 
 # ----------------------------------------------------------------------------
 # Top
@@ -161,7 +194,9 @@ $(HANDOFF_TOP_DIR)/swc_top.gds: $(HANDOFF_TOP_FINAL)/swc_top.gds
 
 # The top's abstract and timing views come from its routed database with
 # sign-off's extraction, one corner a session, from the flow's constraints
-# without set_driving_cell, and read the partition's hand-off views.
+# without set_driving_cell, and read the partition's views as the top was
+# signed off with them. Reading the raised arcs would add the partition's
+# tree twice once the top's own arcs are raised.
 HANDOFF_ABSTRACT_WORK    = $(HANDOFF_DIR)/work/top_abstract
 HANDOFF_ABSTRACT_RESULTS = $(HANDOFF_ABSTRACT_WORK)/results/asap7/swc_top/base
 
@@ -169,18 +204,18 @@ HANDOFF_ABSTRACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/swc_top/config.mk DONT_USE_CELLS="$(TOP_DONT_USE)" \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(HANDOFF_ABSTRACT_WORK) NUM_CORES=$(HANDOFF_THREADS) \
   TOP_NETLIST=$(HANDOFF_TOP_DIR)/swc_top.v TOP_SDC=$(swc_top_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
-  TOP_PORT_LEF=$(HANDOFF_PORT_DIR)/swc_port.lef TOP_PORT_SLOW_LIB=$(HANDOFF_PORT_DIR)/swc_port_slow.lib \
-  TOP_PORT_FAST_LIB=$(HANDOFF_PORT_DIR)/swc_port_fast.lib TOP_MACRO_FAST_LIBS="$(TOP_MACRO_FAST_LIBS)" \
-  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(HANDOFF_PORT_DIR)/swc_port_typical.lib' \
+  TOP_PORT_LEF=$(HANDOFF_PORT_WRITTEN)/swc_port.lef TOP_PORT_SLOW_LIB=$(HANDOFF_PORT_WRITTEN)/swc_port_slow.lib \
+  TOP_PORT_FAST_LIB=$(HANDOFF_PORT_WRITTEN)/swc_port_fast.lib TOP_MACRO_FAST_LIBS="$(TOP_MACRO_FAST_LIBS)" \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(HANDOFF_PORT_WRITTEN)/swc_port_typical.lib' \
   ABSTRACT_SOURCE=6_final
 
 $(HANDOFF_TOP_DIR)/swc_top.lef: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.sdc \
                                 $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_TOP_DIR)/swc_top.v \
                                 $(TOP_MACRO_FAST_LIBS) \
-                                $(foreach corner,slow typical fast,$(HANDOFF_PORT_DIR)/swc_port_$(corner).lib) \
-                                $(HANDOFF_PORT_DIR)/swc_port.lef
+                                $(foreach corner,slow typical fast,$(HANDOFF_PORT_WRITTEN)/swc_port_$(corner).lib) \
+                                $(HANDOFF_PORT_WRITTEN)/swc_port.lef
 	rm -rf $(HANDOFF_ABSTRACT_WORK)
-	mkdir -p $(HANDOFF_ABSTRACT_RESULTS) $(@D)
+	mkdir -p $(HANDOFF_ABSTRACT_RESULTS) $(HANDOFF_TOP_WRITTEN) $(@D)
 	cp $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_ABSTRACT_RESULTS)/
 	cp $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_ABSTRACT_RESULTS)/6_final.spef
 	grep -v '^ *set_driving_cell' $(HANDOFF_TOP_RESULTS)/6_final.sdc > $(HANDOFF_ABSTRACT_RESULTS)/6_final.sdc
@@ -189,12 +224,14 @@ $(HANDOFF_TOP_DIR)/swc_top.lef: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP
 	    > $(HANDOFF_ABSTRACT_WORK)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_ABSTRACT_WORK)/abstract_$$corner.log; exit 1; }; \
 	  sed "s/^\( *library *(\) *swc_top *)/\1swc_top_$$corner)/" \
-	    $(HANDOFF_ABSTRACT_RESULTS)/swc_top_$$corner.lib > $(@D)/swc_top_$$corner.lib; \
-	  grep -q "library *( *swc_top_$$corner *)" $(@D)/swc_top_$$corner.lib || exit 1; \
+	    $(HANDOFF_ABSTRACT_RESULTS)/swc_top_$$corner.lib > $(HANDOFF_TOP_WRITTEN)/swc_top_$$corner.lib; \
+	  grep -q "library *( *swc_top_$$corner *)" $(HANDOFF_TOP_WRITTEN)/swc_top_$$corner.lib || exit 1; \
 	done
 	cp $(HANDOFF_ABSTRACT_RESULTS)/swc_top.lef $@
 
-$(foreach corner,slow typical fast,$(HANDOFF_TOP_DIR)/swc_top_$(corner).lib): $(HANDOFF_TOP_DIR)/swc_top.lef ;
+$(foreach corner,slow typical fast,$(HANDOFF_TOP_WRITTEN)/swc_top_$(corner).lib): $(HANDOFF_TOP_DIR)/swc_top.lef ;
+
+$(eval $(call handoff_reset_rule,swc_top,$(HANDOFF_TOP_WRITTEN),$(HANDOFF_TOP_RESETS)))
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -232,17 +269,19 @@ HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),
 # ----------------------------------------------------------------------------
 # Hold buffers by class
 # ----------------------------------------------------------------------------
-# classes.mk on the hand-off layouts, the top with the partition's hand-off
-# views. The tables are copied beside each level's views.
+# classes.mk on the hand-off layouts, the top with the partition's views as
+# signed off (hold arcs are not raised). The tables are copied beside each
+# level's views.
 HANDOFF_CLASSES_DIR = $(HANDOFF_DIR)/work/classes
 HANDOFF_CLASSES = $(MAKE) --no-print-directory CLASSES_DIR=$(HANDOFF_CLASSES_DIR) CLASSES_THREADS=$(HANDOFF_THREADS) \
   CLASSES_PORT_RUN=$(HANDOFF_PORT_RUN) CLASSES_PORT_DEF=$(HANDOFF_PORT_RESULTS)/6_final.def \
   CLASSES_PORT_NETLIST=$(HANDOFF_PORT_RESULTS)/6_final.v \
   CLASSES_TOP_RUN=$(HANDOFF_TOP_RUN) CLASSES_TOP_DEF=$(HANDOFF_TOP_RESULTS)/6_final.def \
-  CLASSES_TOP_NETLIST=$(HANDOFF_TOP_RESULTS)/6_final.v CLASSES_PORT_VIEWS=$(HANDOFF_PORT_DIR)
+  CLASSES_TOP_NETLIST=$(HANDOFF_TOP_RESULTS)/6_final.v CLASSES_TOP_STAGES=$(HANDOFF_TOP_STAGES) \
+  CLASSES_PORT_VIEWS=$(HANDOFF_PORT_WRITTEN)
 
 .PHONY: handoff-hold
-handoff-hold: $(HANDOFF_PORT_DIR)/swc_port.lef $(HANDOFF_PORT_DIR)/swc_port_fast.lib
+handoff-hold: $(HANDOFF_PORT_WRITTEN)/swc_port.lef $(HANDOFF_PORT_WRITTEN)/swc_port_fast.lib
 	@status=0; \
 	$(HANDOFF_CLASSES) hold-classes-port > $(HANDOFF_DIR)/hold_port.log 2>&1 || status=1; \
 	$(HANDOFF_CLASSES) hold-classes-top > $(HANDOFF_DIR)/hold_top.log 2>&1 || status=1; \
@@ -264,9 +303,9 @@ handoff: handoff-port handoff-top
 # ----------------------------------------------------------------------------
 # Each file is read alone in a clean session with the netlist, the libraries
 # and the SPEF, and must match no warning and give sign-off's worst slack
-# for every class and path group. At the top the same session reads the
-# partition as its hand-off Liberty, so its paths across the partition pins
-# are also compared with flat timing.
+# for every class and path group. At the top the session reads the
+# partition's Liberty as the top was signed off with it, before its reset
+# arcs are raised, and handoff-views times the hand-off Liberty apart.
 # Sign-off prints its figures rounded, so each is compared within half its
 # last digit and this much more.
 HANDOFF_TOLERANCE_PS ?= 0.01
@@ -312,12 +351,26 @@ handoff-timing: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/$(run)/timing.rp
 # ----------------------------------------------------------------------------
 # Partition views against the signed-off views and flat timing
 # ----------------------------------------------------------------------------
-# The partition's hand-off views must be those that the top was signed off
-# with, but for the writer's date line.
+# The partition's views as written must be those that the top was signed
+# off with, but for the writer's date line. The hand-off Liberty files must
+# then equal the signed-off files with their reset arcs raised in the same
+# way, so that they differ from them in those arcs alone.
+HANDOFF_PORT_LIBS  = swc_port_slow.lib swc_port_typical.lib swc_port_fast.lib
+HANDOFF_SAME_DIR   = $(HANDOFF_CHECKS)/same_views
+
 .PHONY: handoff-same-views
-handoff-same-views: $(HANDOFF_PORT_DIR)/swc_port.lef $(foreach corner,slow typical fast,$(HANDOFF_PORT_DIR)/swc_port_$(corner).lib)
-	@$(HANDOFF_CHECK) same $(foreach file,swc_port.lef swc_port_slow.lib swc_port_typical.lib swc_port_fast.lib, \
-	  --pair $(HANDOFF_PORT_DIR)/$(file) $(HANDOFF_PORT_VIEWS)/$(file))
+handoff-same-views: $(HANDOFF_PORT_DIR)/swc_port.lef $(foreach file,$(HANDOFF_PORT_LIBS),$(HANDOFF_PORT_DIR)/$(file) \
+                      $(HANDOFF_PORT_WRITTEN)/$(file))
+	@mkdir -p $(HANDOFF_SAME_DIR)
+	@status=0; \
+	$(foreach file,$(HANDOFF_PORT_LIBS),$(HANDOFF_RESET_ARCS) --liberty $(HANDOFF_PORT_VIEWS)/$(file) \
+	  --pins '$(HANDOFF_PORT_RESETS)' --out $(HANDOFF_SAME_DIR)/$(file) > $(HANDOFF_SAME_DIR)/$(file).log \
+	  || { cat $(HANDOFF_SAME_DIR)/$(file).log; status=1; }; ) \
+	$(HANDOFF_CHECK) same $(foreach file,swc_port.lef $(HANDOFF_PORT_LIBS),--pair $(HANDOFF_PORT_DIR)/$(file) \
+	  $(if $(filter %.lib,$(file)),$(HANDOFF_SAME_DIR),$(HANDOFF_PORT_VIEWS))/$(file)) \
+	  $(foreach file,$(HANDOFF_PORT_LIBS),--pair $(HANDOFF_PORT_WRITTEN)/$(file) $(HANDOFF_PORT_VIEWS)/$(file)) \
+	  || status=1; \
+	exit $$status
 
 # flat.mk times both routed netlists with sign-off's extraction, so that the
 # two sides differ only by the partition's Liberty. The register paths
@@ -346,7 +399,8 @@ $(HANDOFF_FLAT_DIR)/$(1)/$(2)/boundary.rpt: $(HANDOFF_FLAT_INPUTS) $(HANDOFF_TCL
 	@env -u SWC_SDC_ROLE LIB_FILES="$(call flat_libs,$(2))" \
 	  TOP_NETLIST=$(HANDOFF_TOP_DIR)/swc_top.v TOP_SPEF=$(HANDOFF_TOP_DIR)/swc_top_SS.spef \
 	  PORT_NETLIST=$(HANDOFF_PORT_DIR)/swc_port.v PORT_SPEF=$(HANDOFF_PORT_DIR)/swc_port_SS.spef \
-	  PORT_COPIES="$(FLAT_COPIES)" SDC=$(PROJECT_ROOT)/constraints/swc_top/$(1).sdc MODE=$(1) CORNER=$(2) \
+	  PORT_COPIES="$(FLAT_COPIES)" RESET_PORTS="$(HANDOFF_TOP_RESETS)" \
+	  SDC=$(PROJECT_ROOT)/constraints/swc_top/$(1).sdc MODE=$(1) CORNER=$(2) \
 	  REPORT=$$@.tmp $(LAYOUT_TOOL) -threads $(HANDOFF_THREADS) $(HANDOFF_TCL)/flat_boundary.tcl > $$(@D)/boundary.log 2>&1 \
 	  || { tail -5 $$(@D)/boundary.log; echo "FAIL  flat boundary $(1) $(2): session stopped"; exit 1; }
 	mv $$@.tmp $$@
@@ -354,15 +408,60 @@ endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call handoff_boundary_rule,$(mode),$(corner)))))
 
+# The top is timed once more on the partition's hand-off Liberty, as
+# handoff-timing reads the views that the top was signed off with.
+# $(call handoff_views_session_rule,MODE,CORNER)
+define handoff_views_session_rule
+$(HANDOFF_VIEWS_DIR)/$(1)/$(2)/timing.rpt: $(HANDOFF_TOP_DIR)/swc_top_$(1)_$(2).sdc $(HANDOFF_TCL)/time_sdc.tcl \
+    $(HANDOFF_TCL)/clock_pairs.tcl $(HANDOFF_TCL)/boundary.tcl $(HANDOFF_PORT_DIR)/swc_port_$(call view_corner,$(2)).lib
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@echo "time swc_top_$(1)_$(2).sdc on the hand-off views"
+	@env -u SWC_SDC_ROLE LIB_FILES="$(call flat_libs,$(2)) $(HANDOFF_PORT_DIR)/swc_port_$(call view_corner,$(2)).lib" \
+	  DESIGN=swc_top NETLIST=$(HANDOFF_TOP_DIR)/swc_top.v SPEF=$(HANDOFF_TOP_DIR)/swc_top_$(2).spef SDC=$$< \
+	  REPORT=$$@.tmp MODE=$(1) CORNER=$(2) COPIES="$(FLAT_COPIES)" \
+	  $(HANDOFF_TIMER) $(HANDOFF_TCL)/time_sdc.tcl > $$(@D)/timing.log 2>&1 \
+	  || { tail -5 $$(@D)/timing.log; echo "FAIL  views timing $(1) $(2): session stopped"; exit 1; }
+	mv $$@.tmp $$@
+endef
+
+HANDOFF_VIEWS_DIR = $(HANDOFF_CHECKS)/views
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call handoff_views_session_rule,$(mode),$(corner)))))
+
+# The top's own Liberty alone, its reset pins against the flat design's
+# reset ports. The view is written with the functional clocks, so it is
+# held to the func runs, where each clock is timed on its own.
+# $(call handoff_reset_view_rule,CORNER)
+define handoff_reset_view_rule
+$(HANDOFF_VIEWS_DIR)/top_$(1)/resets.rpt: $(HANDOFF_TOP_DIR)/swc_top_$(call view_corner,$(1)).lib \
+    $(HANDOFF_TCL)/reset_view.tcl $(HANDOFF_TCL)/boundary.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@echo "time swc_top_$(call view_corner,$(1)).lib alone"
+	@LIB=$$< CELL=swc_top RESET_PORTS="$(HANDOFF_TOP_RESETS)" WRAPPER=$$(@D)/wrapper.v CORNER=$(1) \
+	  REPORT=$$@.tmp $(HANDOFF_TIMER) $(HANDOFF_TCL)/reset_view.tcl > $$(@D)/resets.log 2>&1 \
+	  || { tail -5 $$(@D)/resets.log; echo "FAIL  reset view $(1): session stopped"; exit 1; }
+	mv $$@.tmp $$@
+endef
+
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call handoff_reset_view_rule,$(corner))))
+
 # $(call handoff_views_check,RUN,VIEWS)
 handoff_views_check = $(HANDOFF_CHECK) views --views $(2) --flat $(HANDOFF_FLAT_DIR)/$(1)/timing.rpt \
   --flat-boundary $(HANDOFF_FLAT_DIR)/$(1)/boundary.rpt --limit $(HANDOFF_VIEW_LIMIT_PS)
 
+# $(call handoff_resets_check,RUN,VIEW_REPORT)
+handoff_resets_check = $(HANDOFF_CHECK) resets --view $(2) --flat-boundary $(HANDOFF_FLAT_DIR)/$(1)/boundary.rpt \
+  --sdc $(HANDOFF_TOP_DIR)/swc_top_$(subst /,_,$(1)).sdc --limit $(HANDOFF_VIEW_LIMIT_PS)
+
 .PHONY: handoff-views
 handoff-views: $(foreach run,$(FLAT_RUNS),$(HANDOFF_FLAT_DIR)/$(run)/timing.rpt $(HANDOFF_FLAT_DIR)/$(run)/boundary.rpt \
-                 $(HANDOFF_CHECKS)/swc_top/$(run)/timing.rpt)
+                 $(HANDOFF_VIEWS_DIR)/$(run)/timing.rpt) \
+               $(foreach corner,$(FLAT_CORNERS),$(HANDOFF_VIEWS_DIR)/top_$(corner)/resets.rpt)
 	@status=0; \
-	$(foreach run,$(FLAT_RUNS),$(call handoff_views_check,$(run),$(HANDOFF_CHECKS)/swc_top/$(run)/timing.rpt) || status=1; ) \
+	$(foreach run,$(FLAT_RUNS),$(call handoff_views_check,$(run),$(HANDOFF_VIEWS_DIR)/$(run)/timing.rpt) || status=1; ) \
+	$(foreach run,$(filter func/%,$(FLAT_RUNS)),$(call handoff_resets_check,$(run),$(HANDOFF_VIEWS_DIR)/top_$(call run_word,$(run),2)/resets.rpt) \
+	  || status=1; ) \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -425,8 +524,9 @@ handoff-check:
 # the DEF, a GDS without the partition copies, the flow's own GDS with its
 # region layer and doubled cells, a boundary path that reads better through
 # the view than flat, a stated pin skew beyond the margins, a merge that may
-# not leave the SRAM cells empty, and the partition's hold buffers against a
-# limit below their share.
+# not leave the SRAM cells empty, the partition's hold buffers against a
+# limit below their share, and a reset arc of the partition's and of the
+# top's Liberty put back as the writer gave it.
 HANDOFF_CASES    = $(HANDOFF_CHECKS)/cases
 HANDOFF_CASE_RUN = swc_port/func/SS
 HANDOFF_CASE_SDC = $(HANDOFF_PORT_DIR)/swc_port_func_SS.sdc
@@ -441,15 +541,27 @@ handoff_case_session = @env -u SWC_SDC_ROLE LIB_FILES="$(call handoff_libs,swc_p
   SDC=$(HANDOFF_CASES)/$(1)/swc_port_func_SS.sdc REPORT=$(HANDOFF_CASES)/$(1)/timing.rpt MODE=func CORNER=SS \
   $(HANDOFF_TIMER) $(HANDOFF_TCL)/time_sdc.tcl > $(HANDOFF_CASES)/$(1)/timing.log 2>&1 || true
 
+# The arc of rst_core_n against clk_core, which the reset class of earlier
+# reports never compared, and the top's thinnest reset, rst_swc_n against
+# clk_swc.
+HANDOFF_CASE_PORT_LIB = swc_port_slow.lib
+HANDOFF_CASE_TOP_LIB  = swc_top_slow.lib
+
 .PHONY: handoff-cases
 handoff-cases: $(HANDOFF_CHECKS)/$(HANDOFF_CASE_RUN)/timing.rpt $(HANDOFF_PORT_DIR)/swc_port.def \
                $(HANDOFF_PORT_DIR)/swc_port.lef $(HANDOFF_PORT_DIR)/swc_port.gds $(HANDOFF_PORT_DIR)/swc_port_fast.lib \
-               $(HANDOFF_CHECKS)/swc_top/func/SS/timing.rpt $(HANDOFF_FLAT_DIR)/func/SS/timing.rpt \
-               $(HANDOFF_FLAT_DIR)/func/SS/boundary.rpt $(HANDOFF_TOP_DIR)/swc_top.def
+               $(HANDOFF_VIEWS_DIR)/func/SS/timing.rpt $(HANDOFF_CHECKS)/swc_top/func/SS/timing.rpt \
+               $(HANDOFF_FLAT_DIR)/func/SS/timing.rpt $(HANDOFF_FLAT_DIR)/func/SS/boundary.rpt $(HANDOFF_TOP_DIR)/swc_top.def \
+               $(HANDOFF_PORT_DIR)/$(HANDOFF_CASE_PORT_LIB) $(HANDOFF_TOP_DIR)/$(HANDOFF_CASE_TOP_LIB) \
+               $(HANDOFF_TOP_DIR)/swc_top_func_SS.sdc
 	@rm -rf $(HANDOFF_CASES)
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_cases.py --sdc $(HANDOFF_CASE_SDC) \
-	  --def $(HANDOFF_PORT_DIR)/swc_port.def --views $(HANDOFF_CHECKS)/swc_top/func/SS/timing.rpt \
-	  --liberty $(HANDOFF_PORT_DIR)/swc_port_fast.lib --out $(HANDOFF_CASES)
+	  --def $(HANDOFF_PORT_DIR)/swc_port.def --views $(HANDOFF_VIEWS_DIR)/func/SS/timing.rpt \
+	  --liberty $(HANDOFF_PORT_DIR)/swc_port_fast.lib --out $(HANDOFF_CASES) \
+	  --restore port_reset $(HANDOFF_PORT_DIR)/$(HANDOFF_CASE_PORT_LIB) $(HANDOFF_PORT_WRITTEN)/$(HANDOFF_CASE_PORT_LIB) \
+	    rst_core_n clk_core \
+	  --restore top_reset $(HANDOFF_TOP_DIR)/$(HANDOFF_CASE_TOP_LIB) $(HANDOFF_TOP_WRITTEN)/$(HANDOFF_CASE_TOP_LIB) \
+	    rst_swc_n clk_swc
 	$(call handoff_case_session,unmatched)
 	$(call handoff_case_session,clock)
 	$(call handoff_case_session,budget)
@@ -477,3 +589,12 @@ handoff-cases: $(HANDOFF_CHECKS)/$(HANDOFF_CASE_RUN)/timing.rpt $(HANDOFF_PORT_D
 	  --def $(HANDOFF_PORT_RESULTS)/6_final.def --lef $(METRICS_CELL_LEFS) $(HANDOFF_PORT_DIR)/swc_port.lef \
 	  --paths func=$(HANDOFF_CLASSES_DIR)/$(HANDOFF_PORT_RUN)/hold_paths_func.tsv --stage routed:func:- \
 	  --limit 4 --run case --csv $(HANDOFF_CASES)/hold.csv --cells-csv $(HANDOFF_CASES)/hold_cells.csv,over 4.0%)
+	@env -u SWC_SDC_ROLE LIB_FILES="$(call flat_libs,SS) $(HANDOFF_CASES)/port_reset/$(HANDOFF_CASE_PORT_LIB)" \
+	  DESIGN=swc_top NETLIST=$(HANDOFF_TOP_DIR)/swc_top.v SPEF=$(HANDOFF_TOP_DIR)/swc_top_SS.spef \
+	  SDC=$(HANDOFF_TOP_DIR)/swc_top_func_SS.sdc REPORT=$(HANDOFF_CASES)/port_reset/timing.rpt MODE=func CORNER=SS \
+	  COPIES="$(FLAT_COPIES)" $(HANDOFF_TIMER) $(HANDOFF_TCL)/time_sdc.tcl > $(HANDOFF_CASES)/port_reset/timing.log 2>&1 || true
+	$(call handoff_expect_failure,kind_port_reset,$(call handoff_views_check,func/SS,$(HANDOFF_CASES)/port_reset/timing.rpt),FAIL  func SS: reset rst_core_n against clk_core setup)
+	@LIB=$(HANDOFF_CASES)/top_reset/$(HANDOFF_CASE_TOP_LIB) CELL=swc_top RESET_PORTS="$(HANDOFF_TOP_RESETS)" \
+	  WRAPPER=$(HANDOFF_CASES)/top_reset/wrapper.v CORNER=SS REPORT=$(HANDOFF_CASES)/top_reset/resets.rpt \
+	  $(HANDOFF_TIMER) $(HANDOFF_TCL)/reset_view.tcl > $(HANDOFF_CASES)/top_reset/resets.log 2>&1 || true
+	$(call handoff_expect_failure,kind_top_reset,$(call handoff_resets_check,func/SS,$(HANDOFF_CASES)/top_reset/resets.rpt),FAIL  func SS: port rst_swc_n against clk_swc setup)

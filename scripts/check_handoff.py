@@ -37,6 +37,16 @@ def fields_of(line):
     return dict(item.split("=", 1) for item in line.split()[1:] if "=" in item)
 
 
+def boundary_key(fields):
+    """Copy, pin class and check of a boundary line. Reset pins go by name and capture clock."""
+    direction = fields["direction"]
+    if "pin" in fields:
+        direction += f" {fields['pin']}"
+    if "clock" in fields:
+        direction += f" against {fields['clock']}"
+    return fields["copy"], direction, fields["check"]
+
+
 def number(text, where):
     try:
         return float(text)
@@ -68,7 +78,7 @@ def read_session(path):
         elif kind == "ends":
             session["ends"][fields["side"]] = int(fields["count"])
         elif kind == "boundary":
-            key = (fields["copy"], fields["direction"], fields["check"])
+            key = boundary_key(fields)
             session["boundary"][key] = None if fields.get("paths") == "0" else number(fields.get("slack"), where)
         elif kind == "pair":
             key = (fields["from"], fields["to"], fields["check"])
@@ -243,7 +253,9 @@ def read_boundary(path):
         if not line.startswith("boundary "):
             continue
         fields = fields_of(line)
-        key = (fields["copy"], fields["direction"], fields["check"])
+        key = boundary_key(fields)
+        if key in boundary:
+            raise CheckError(f"{path}: {' '.join(key)} is reported twice")
         boundary[key] = None if fields.get("paths") == "0" else number(fields.get("slack"), path)
     if not boundary:
         raise CheckError(f"{path}: no boundary section")
@@ -266,6 +278,8 @@ def check_views(args):
         print(f"note  {run}: worst {check} {ours:.2f} ps on the partition's views, {flat_worst[check]:.2f} ps flat")
 
     spread = {}
+    for key in sorted(set(ours_boundary) - set(flat_boundary)):
+        failures.append(f"{run}: {' '.join(key)}: in the view's report only")
     for key, flat in sorted(flat_boundary.items()):
         copy, direction, check = key
         if key not in ours_boundary:
@@ -278,18 +292,103 @@ def check_views(args):
         if ours is None:
             continue
         gap = ours - flat
-        spread.setdefault((direction, check), []).append(gap)
-        if direction != "reset" and gap > args.limit:
+        spread.setdefault((re.sub(r"\bclk_core\d+\b", "clk_core", direction), check), []).append(gap)
+        if gap > args.limit:
             failures.append(f"{run}: {copy} {direction} {check}: {ours:.2f} ps through the view, "
                             f"{flat:.2f} ps flat, {gap:.2f} ps better than flat (limit {args.limit} ps)")
+    if not spread:
+        raise CheckError(f"{args.flat_boundary}: no boundary path on both sides")
     for (direction, check), gaps in sorted(spread.items()):
         span = f"view less flat {min(gaps):+.2f} to {max(gaps):+.2f} ps over {len(gaps)} copies"
-        if direction == "reset":
-            print(f"note  {run}: reset {check}: {span}, not judged")
-        elif max(gaps) <= args.limit:
-            print(f"PASS  {run}: {direction} {check}: {span}")
+        verdict = "PASS" if max(gaps) <= args.limit else "FAIL"
+        print(f"{verdict}  {run}: {direction} {check}: {span}")
+    return failures
+
+
+# ----------------------------------------------------------------------------
+# A level's Liberty alone against flat timing at its reset ports
+# ----------------------------------------------------------------------------
+def read_resets(path):
+    lines = read_lines(path)
+    if not lines or not lines[0].startswith("run ") or lines[-1] != "end":
+        raise CheckError(f"{path}: no run line or no end line, the report is cut short")
+    if "section resets" not in lines:
+        raise CheckError(f"{path}: no section resets")
+    resets = {}
+    for line in lines:
+        if line.startswith("reset "):
+            fields = fields_of(line)
+            key = (fields["port"], fields["clock"])
+            if key in resets:
+                raise CheckError(f"{path}: reset {key[0]} against {key[1]} is reported twice")
+            resets[key] = number(fields.get("slack"), path)
+    if not resets:
+        raise CheckError(f"{path}: no reset path")
+    return resets, fields_of(lines[0])
+
+
+def reset_bounds(path):
+    """The set_max_delay -ignore_clock_latency bound of each port that such a statement names whole."""
+    bounds = {}
+    for statement in statements_of(path):
+        words = statement.split()
+        if not words or words[0] != "set_max_delay" or "-ignore_clock_latency" not in words:
+            continue
+        if "-to" in words or "-through" in words:
+            continue
+        value = number(words[-1], path)
+        for port in re.findall(r"get_ports \{?([^}\]\s]+)\}?", statement):
+            if port in bounds and bounds[port] != value:
+                raise CheckError(f"{path}: {port} has the reset bounds {bounds[port]:g} and {value:g} ps")
+            bounds[port] = value
+    if not bounds:
+        raise CheckError(f"{path}: no set_max_delay -ignore_clock_latency from a port")
+    return bounds
+
+
+def statements_of(path):
+    joined = []
+    current = ""
+    for line in read_lines(path):
+        if line.strip().startswith("#"):
+            continue
+        current += " " + line.rstrip().rstrip("\\")
+        if not line.rstrip().endswith("\\"):
+            joined.append(current.strip())
+            current = ""
+    if current.strip():
+        joined.append(current.strip())
+    return joined
+
+
+def check_resets(args):
+    failures = []
+    view, view_run = read_resets(args.view)
+    flat, flat_run = read_resets(args.flat_boundary)
+    bounds = reset_bounds(args.sdc)
+    run = f"{flat_run.get('mode')} {flat_run.get('corner')}"
+    if view_run.get("corner") != flat_run.get("corner"):
+        raise CheckError(f"{args.view} and {args.flat_boundary} are not of one corner")
+    if view_run.get("bound") != "0":
+        raise CheckError(f"{args.view}: the view was not timed against a zero bound")
+    for key in sorted(set(view) - set(flat)):
+        failures.append(f"{run}: port {key[0]} against {key[1]}: in the view's report only")
+    for (port, clock), flat_slack in sorted(flat.items()):
+        label = f"port {port} against {clock} setup"
+        if (port, clock) not in view:
+            failures.append(f"{run}: {label}: not in the view's report")
+            continue
+        if port not in bounds:
+            failures.append(f"{run}: {label}: {args.sdc} gives {port} no reset bound")
+            continue
+        ours = view[(port, clock)] + bounds[port]
+        gap = ours - flat_slack
+        line = (f"{run}: {label}: {ours:.2f} ps on the view, {flat_slack:.2f} ps flat, "
+                f"view less flat {gap:+.2f} ps (limit {args.limit} ps)")
+        if gap > args.limit:
+            failures.append(line)
         else:
-            print(f"FAIL  {run}: {direction} {check}: {span}")
+            print(f"PASS  {line}")
     return failures
 
 
@@ -638,7 +737,8 @@ def check_same(args):
             if len(left) != len(right):
                 failures.append(f"{ours} has {len(left)} lines, {theirs} {len(right)}")
             else:
-                print(f"PASS  {os.path.basename(ours)}: {len(left)} lines as in {theirs}")
+                folder = os.path.basename(os.path.dirname(os.path.abspath(ours)))
+                print(f"PASS  {folder}/{os.path.basename(ours)}: {len(left)} lines as in {theirs}")
     return failures
 
 
@@ -788,6 +888,12 @@ def main():
     gds.add_argument("--source", action="append", default=[])
     gds.add_argument("--reference", default="")
 
+    resets = commands.add_parser("resets")
+    resets.add_argument("--view", required=True)
+    resets.add_argument("--flat-boundary", required=True)
+    resets.add_argument("--sdc", required=True)
+    resets.add_argument("--limit", type=float, required=True)
+
     same = commands.add_parser("same")
     same.add_argument("--pair", nargs=2, action="append", required=True, metavar=("OURS", "THEIRS"))
 
@@ -798,8 +904,8 @@ def main():
     skew.add_argument("--stated", type=float, required=True)
 
     args = parser.parse_args()
-    check = {"timing": check_timing, "views": check_views, "pins": check_pins, "gds": check_gds,
-             "same": check_same, "skew": check_skew}[args.command]
+    check = {"timing": check_timing, "views": check_views, "resets": check_resets, "pins": check_pins,
+             "gds": check_gds, "same": check_same, "skew": check_skew}[args.command]
     try:
         failures = check(args)
     except CheckError as error:

@@ -31,6 +31,23 @@ def write(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
+def restore_arc(ours, written, pin, clock):
+    """The hand-off view with one reset table of PIN against CLOCK as the writer gave it."""
+    tables = []
+    for text in (ours, written):
+        start = text.find(f'pin("{pin}")')
+        end = text.find("\n    pin(", start + 1)
+        related = text.find(f'related_pin : "{clock}"', start, end)
+        if start < 0 or related < 0:
+            sys.exit(f"handoff_cases: no arc of {pin} against {clock}")
+        values = text.index("values(", related)
+        tables.append((values, text.index(");", values) + 2))
+    (first, last), (written_first, written_last) = tables
+    if ours[first:last] == written[written_first:written_last]:
+        sys.exit(f"handoff_cases: the arc of {pin} against {clock} was never raised")
+    return ours[:first] + written[written_first:written_last] + ours[last:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdc", required=True)
@@ -38,6 +55,8 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--restore", nargs=5, action="append", default=[],
+                        metavar=("CASE", "LIBERTY", "WRITTEN", "PIN", "CLOCK"))
     args = parser.parse_args()
     name = os.path.basename(args.sdc)
     with open(args.sdc) as handle:
@@ -97,6 +116,14 @@ def main():
     changed = liberty[:match.start(1)] + f"{float(match.group(1)) + 0.001:.6f}" + liberty[match.end(1):]
     with open(os.path.join(args.out, os.path.basename(args.liberty)), "w") as handle:
         handle.write(changed)
+
+    # One reset arc of a hand-off view put back as the writer gave it
+    for case, path, written_path, pin, clock in args.restore:
+        with open(path) as handle:
+            ours = handle.read()
+        with open(written_path) as handle:
+            written = handle.read()
+        write(os.path.join(args.out, case, os.path.basename(path)), [restore_arc(ours, written, pin, clock)])
     print(f"cases written to {args.out}")
 
 
