@@ -14,7 +14,9 @@ R16. The second review of the plan, made on the plan as the first review had
 fixed it, gave S1 to S5. A third review, made by reading the changed
 architecture, gave T1 to T3, and T4 was found by reading the RTL after it.
 Their fixes set the reset contract of the AXI link and add two registers,
-and they are the reason for the RTL changes after the freeze. Where a later
+and they are the reason for the RTL changes after the freeze. A fourth
+review, made from the requirements and the plan as functional ECO 1 changes
+it, gave U1 to U5 (section 3). Where a later
 fix replaced an earlier one, the earlier row says so. The design as
 *Cliffrose-SWC: Specification* describes it includes every fix.
 
@@ -232,7 +234,74 @@ layout figures                          run, pass: routed utilization 62.36%,
 scan shift test                         run, pass, 6 and 56 chains with every flop's
                                         place against the stitching order
                                         (port_route_07, top_route_11)
+ECO 1 tests (retire cases)              run, pass on the patched RTL in the
+                                        reset_core run and alone; the failing case
+                                        fails on release 1.2's RTL and routed
+                                        netlist and passes on the ECO's
+                                        (``make eco1-case``, eco1_01)
+ECO 1 message model runs                run, pass (``make model``), and the three
+                                        release 1.2 variants and the late retag
+                                        fail as expected
+ECO 1 sign-off                          whole run on the ECO's layout
+                                        (eco1_signoff_01), every group but levels
+                                        passes, faults 3 of 3; levels reads the
+                                        partition's run
 ======================================  ================================================
 
 The results of the models are given in *Protocol and rate models*, and
 those of placement in the run records.
+
+3. Review of functional ECO 1
+=============================
+
+ECO 1 lets software retire a picture identifier while the other ports go on
+reading. A port reset empties the port's six columns, and a port held in
+reset no longer holds up the refills of the others (*Cliffrose-SWC: Ports,
+Registers and Timing*, sections 6 and 10.2). The review read the
+requirements, the changed documents and the patch of the top's RTL. Its
+findings are listed below. The testbench cases named are those of the
+patched testbench, all in the ``reset_core`` run and in ``+test=retire``
+alone, and the faults are those of the ECO's sign-off configuration.
+
+=====  ========================================  =========  ========================================  ==================================
+No.    Failing case                              Severity   Fix                                       Covered by
+=====  ========================================  =========  ========================================  ==================================
+U1     A core held in reset keeps the columns    serious    rst_coreN_n empties all six columns of    retire_powered_down (fails on
+       of its last position while POSITION[N]               port N, so every column that is not       release 1.2's RTL and routed
+       reads 0. Software that rewrites                      EMPTY belongs to a position that          netlist, ``make eco1-case``);
+       PIC_BASE[p] and releases the core gets               POSITION[N] shows.                        fault reset_keeps_columns; message
+       the retired picture's samples back.                                                            model (port_reset_kept fails)
+
+U2     A column FILLING at the port reset        serious    The FILLING column becomes EMPTY at       retire_filling; message model
+       finishes VALID with rows fetched from                once, and the end of its fetch changes    (port_reset_fill fails)
+       the old PIC_BASE, so emptying only the               nothing.
+       VALID columns leaves U1 open.
+
+U3     While any port is held in reset the       serious    A port reset is an event of the refill    retire_held_reset (refills of
+       refill grant waits in every cycle, so                grant only in the cycle before it takes   ports 0 to 3 stall on release
+       the other ports' new positions are                   effect.                                   1.2); fault
+       never fetched and their blocks wait.                                                           held_reset_stalls_refill; message
+                                                                                                      model (port_reset_wait fails)
+
+U4     A core moved off picture p while one of   serious    None needed: the scoreboard queues the    message model (picture_move, and
+       its columns of p is FILLING, and back                column at once when a position names      picture_move_late fails on the
+       after the rewrite: if the column kept                another tag, and ignores the old fetch's  rule of keeping the tag); Ports,
+       its old tag until the fetch ended, it                end. The rule is now stated in section 6  Registers and Timing, section 6
+       would end VALID with the old picture.                of the interface.
+
+U5     Software cannot tell the changed block    minor      ID reads 0x5357_4302.                     +test=ahb and the other runs that
+       from release 1.2, whose reset ports                                                            read ID; fault release_id
+       pin their picture.
+=====  ========================================  =========  ========================================  ==================================
+
+The review also noted three weaknesses, which stand open. Dropping the new
+reset term of the refill grant altogether survives every test: a queued
+column of a resetting port may then be granted up to two cycles later, which
+looks at the pins like a reset that acts two cycles later, and the
+documents give no such latency. The message model assumes that no column
+status from before a port reset reaches the port after it, which rests on
+the back half staying in reset for about six clk_swc cycles after
+``sb_port_reset`` rises, and that length was not checked. The model holds
+one port reset a run and no PIC_BASE rewrite together with rst_noc_n or
+rst_swc_n.
+

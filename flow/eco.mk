@@ -115,6 +115,9 @@ $(ECO1_RESULTS)/eco_netlist.v: $(ECO1_NETLIST) $(TOP_RESULTS)/6_final.v $(ECO1_S
 $(eval $(call stamp_rule,$(ECO1_STAMPS)/eco.stamp,$(PROJECT_ROOT)/flow/swc_top_eco1/eco.tcl $(TOOLS_DIR)/eco.tcl \
   $(TOP_SHIFT_SDC) $(swc_top_SDC) $(PROJECT_ROOT)/flow/swc_top/config.mk,,'ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS)'))
 
+# The released top's database, netlist and constraints come with its GDS.
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc: $(TOP_RESULTS)/6_final.gds ;
+
 # The flow's run step pipes its log, so success is read from the database
 # that the script writes last.
 $(ECO1_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco_netlist.v \
@@ -232,3 +235,18 @@ eco1-case: eco1-case-rtl $(TOP_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.v
 	$(call eco_netlist_files,$(ECO1_DESIGN),$(ECO1_RESULTS)/6_final.v,$(ECO1_CASE_RUNS)/eco_netlist)
 	@$(call eco_case_run,$(ECO1_CASE_RUNS)/release_netlist,fail)
 	@$(call eco_case_run,$(ECO1_CASE_RUNS)/eco_netlist,pass)
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The changed area of the routed top, with the ECO's cells in red.
+ECO1_FIGURE = $(PROJECT_ROOT)/doc/figures/swc_top_eco1.png
+
+$(ECO1_FIGURE): $(ECO1_RESULTS)/6_final.def $(PROJECT_ROOT)/scripts/eco_picture.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/eco_picture.py --def $< \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ECO1_LEFS) \
+	  --changes $(ECO1_WORK)/reports/asap7/swc_top/base/6_0_eco_changes.tsv --width 800 --out $@
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_FIGURE)

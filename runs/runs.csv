@@ -69,3 +69,5 @@ top_signoff_11,2026-12-25,swc_top,signoff,0.0570,,0.0050,,0,5799,47252,whole sig
 margins_04,2026-12-25,both,margins,0.0074,,0.0006,,,,,class margins and hold classes on port_route_07 and top_route_11 with their sign-off parasitics: 360 checks none negative; top setup +57.0 ps and hold +5.0 ps; scan-class hold buffers 2212 to 868; hold buffers 4.46% and 6.43%
 release_03,2026-12-25,both,release,0.0570,,0.0006,0,0,,,make signoff SIGNOFF_ARGS=--release in a clean clone of 7579fe5 beside the lock: swc_port (29) and swc_top (31) SIGNOFF PASS at the release bars and every own check passes in 40 min; DEFs identical to port_route_07 and top_route_11; replica-fit passes on its logs; handoff-check all pass; handoff-cases 14 of 14
 signoff_record_01,2026-12-25,both,signoff,0.0570,,0.0006,,0,,,whole sign-off of both levels with --record in the working build on port_route_07 and top_route_11 (the layouts of release 1.2): swc_port (28) and swc_top (30) SIGNOFF PASS with levels passing; runs/signoff.csv rewritten, top setup 0.056998 ns hold 0.005041 ns
+eco1_01,2026-12-25,swc_top,eco,0.0391,,0.0055,,0,5819,,functional ECO 1 on top_route_11: 165 registers' logic copied into the layout netlist; 47 register inputs changed; 396 cells added 85 removed 0 moved; 872 nets rerouted; 0 DRC; shift hold 0 cells; flow setup 44.5 to 39.1 ps
+eco1_signoff_01,2026-12-25,swc_top_eco1,signoff,0.0570,,0.0050,,0,5819,21573,whole sign-off of swc_top_eco1 with --record in the working build: 30 groups pass (frozen, goals, equiv, rtl, faults 3 of 3); levels fails as the working build's partition run predates its rewritten GDS; runs/signoff.csv gains its rows

@@ -29,3 +29,18 @@ swc_top,setup_slack_ns,0.056998
 swc_top,synth_cells,21555
 swc_top,timed_endpoints,26522
 swc_top,wire_length_um,628793
+swc_top_eco1,bench_peak_port_reads,8
+swc_top_eco1,bench_port_reads_per_kcycle,7940
+swc_top_eco1,cell_area_um2,5818.85
+swc_top_eco1,core_area_um2,88863.6
+swc_top_eco1,die_area_um2,89685.2
+swc_top_eco1,excepted_endpoints,372
+swc_top_eco1,exceptions,14
+swc_top_eco1,hold_slack_ns,0.005041
+swc_top_eco1,max_delays_ns,1
+swc_top_eco1,period_ns,1
+swc_top_eco1,power_mw,169.219
+swc_top_eco1,setup_slack_ns,0.056973
+swc_top_eco1,synth_cells,21573
+swc_top_eco1,timed_endpoints,26522
+swc_top_eco1,wire_length_um,630403
