@@ -283,11 +283,11 @@ U3     While any port is held in reset the       serious    A port reset is an e
        never fetched and their blocks wait.                                                           held_reset_stalls_refill; message
                                                                                                       model (port_reset_wait fails)
 
-U4     A core moved off picture p while one of   serious    None needed: the scoreboard queues the    message model (picture_move, and
-       its columns of p is FILLING, and back                column at once when a position names      picture_move_late fails on the
-       after the rewrite: if the column kept                another tag, and ignores the old fetch's  rule of keeping the tag); Ports,
-       its old tag until the fetch ended, it                end. The rule is now stated in section 6  Registers and Timing, section 6
-       would end VALID with the old picture.                of the interface.
+U4     A core moved off picture p while one of   serious    None needed: the scoreboard queues the    retire_move_filling (passes on
+       its columns of p is FILLING, and back                column at once when a position names      both RTLs, fails on a scoreboard
+       after the rewrite: if the column kept                another tag, and ignores the old fetch's  that keeps the FILLING column);
+       its old tag until the fetch ended, it                end. The rule is now stated in section 6  message model (picture_move, and
+       would end VALID with the old picture.                of the interface.                         picture_move_late fails)
 
 U5     Software cannot tell the changed block    minor      ID reads 0x5357_4302.                     +test=ahb and the other runs that
        from release 1.2, whose reset ports                                                            read ID; fault release_id

@@ -8,7 +8,8 @@ Cliffrose-SWC: Integration Notes
 =================================
 
 The cache is delivered as one hardened block, ``swc_top``, of
-424.22 x 211.41 um in ASAP7 (top_route_11), with the eight ``swc_port``
+424.22 x 211.41 um in ASAP7 (release 1.3: top_route_11 with functional ECO
+1, run eco1_01), with the eight ``swc_port``
 partitions inside it. Its ports,
 registers and protocols are given in *Cliffrose-SWC: Ports, Registers and
 Timing*, and its design in *Cliffrose-SWC: Specification*. These notes give
@@ -456,10 +457,12 @@ is one scan clock.
 8.4 Manifest
 ------------
 
-The views that ``make handoff`` built from the clean checkout of release 1.2
-(run release_03) are listed below. The layouts are identical to the runs
-named. Each row gives the level, corner and mode of a view and the run it
-comes from.
+The views that ``make handoff`` built from the clean checkout of release 1.3
+(run release_04) are listed below. The top is the layout of ECO 1 on
+top_route_11 (run eco1_01), and the partition is that of release 1.2. Each
+row gives the level, corner and mode of a view and the run it comes from.
+Release 1.2's views (run release_03) came from top_route_11 itself, with
+the writer's reset arcs.
 
 =======  ========================  ==========  ==============  =====================================
 Level    View                      Corner      Mode            Run
@@ -468,15 +471,16 @@ port     GDS, DEF, netlist         all         all             port_route_07
 port     SPEF                      SS, TT, FF  all             port_signoff_07 (extraction)
 port     SDC                       SS, TT, FF  func, shift     port_route_07 with port_signoff_07's
                                                                extraction
-port     LEF, Liberty              SS, TT, FF  flow's SDC      port_route_07
+port     LEF, Liberty              SS, TT, FF  flow's SDC      port_route_07, reset arcs raised
 port     hold buffers              FF          func            port_route_07
-top      GDS (merged), DEF,        all         all             top_route_11, with port_route_07
-         netlist                                               merged
-top      SPEF                      SS, TT, FF  all             top_signoff_11 (extraction)
-top      SDC                       SS, TT, FF  func, shift     top_route_11 with top_signoff_11's
+top      GDS (merged), DEF,        all         all             eco1_01, with port_route_07 merged
+         netlist
+top      SPEF                      SS, TT, FF  all             eco1_signoff_01 (extraction)
+top      SDC                       SS, TT, FF  func, shift     eco1_01 with eco1_signoff_01's
                                                                extraction
-top      LEF, Liberty              SS, TT, FF  flow's SDC      top_route_11 with top_signoff_11's
-                                                               extraction and port_route_07's views
-top      hold buffers              FF          func, shift     top_route_11 with port_route_07's
-                                                               fast view
+top      LEF, Liberty              SS, TT, FF  flow's SDC      eco1_01 with eco1_signoff_01's
+                                                               extraction and port_route_07's
+                                                               views, reset arcs raised
+top      hold buffers              FF          func, shift     eco1_01 with port_route_07's fast
+                                                               view
 =======  ========================  ==========  ==============  =====================================

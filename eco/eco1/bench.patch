@@ -111,7 +111,7 @@ diff -ruN a/tb/swc_top_tb.sv b/tb/swc_top_tb.sv
      fork
        core_reset_with_restart(5, 0, 5 % NUM_PICTURES, 15, 6);
        begin
-@@ -2202,6 +2204,589 @@
+@@ -2202,6 +2204,684 @@
    endtask
  
    // ==========================================================================
@@ -576,6 +576,100 @@ diff -ruN a/tb/swc_top_tb.sv b/tb/swc_top_tb.sv
 +    axi_latency_max = 40;
 +  endtask
 +
++  // Port 6 moves within picture 3 under slow bursts and, while the first new
++  // column is FILLING, moves on to picture 1. Software rewrites PIC_BASE[3]
++  // once no port shows picture 3, and the core comes back to picture 3 before
++  // that fetch ends. The end of the fetch must leave the column queued, so
++  // all six columns are fetched from the new base. Ports 1 to 5 read picture
++  // 1 meanwhile. Ports 0 and 7 stay idle, so that a fault that the earlier
++  // cases left on their pictures cannot flood this case.
++  task automatic retire_move_filling();
++    string       what;
++    logic [31:0] value;
++    logic [39:0] old_base;
++    logic [39:0] new_base;
++    int unsigned stale;
++    int unsigned done [8];
++    int          first;
++    int          pic;
++    int          other;
++    int          p;
++    realtime     back;
++    p     = 6;
++    pic   = retire_pic[p];
++    other = 1;
++    what  = "retire: port 6 moved off picture 3 with a column FILLING";
++
++    start_traffic(8'h3E, 100000);
++    wait_area(p, 6'h3F, 8000, what);
++    read_columns(p);
++    wait_idle(8'h40, 8000, what);
++    wait_refill_idle(what);
++    foreach (done[n])
++      done[n] = blocks_done[n];
++    first    = axi_column_address.size();
++    stale    = stale_beats[p];
++    old_base = picture_base[pic];
++    new_base = old_base + 40'h00_1000_0000;
++
++    // Move to tx + 1, then to picture 1 with column 2 FILLING
++    axi_latency_min = 400;
++    axi_latency_max = 410;
++    retire_tx[p]++;
++    send_position(p, pic, retire_tx[p], retire_ty[p]);
++    wait_column_fetch(first, 4000, what);
++    send_position(p, other, retire_tx[p], retire_ty[p]);
++
++    // Steps 2 and 3. POSITION[6] changes in the cycle that retags the
++    // columns, so a fetch still running after it reads picture 1 was
++    // running when the position arrived.
++    value = 32'd0;
++    for (int i = 0; i < 100 && value !== position_value(other, retire_tx[p], retire_ty[p]); i++)
++      ahb_read(REG_POSITION + 12'(4 * p), value);
++    if (value !== position_value(other, retire_tx[p], retire_ty[p]))
++      report_error($sformatf("%s: POSITION[6] reads %h, not picture 1", what, value));
++    if (axi_column_address.size() != first + 1 || axi_outstanding == 0)
++      report_error($sformatf("%s: case not set up (column 2 no longer FILLING when POSITION[6] showed picture 1, %0d fetches since the move)",
++                             what, axi_column_address.size() - first));
++    wait_picture_unused(pic, what);
++    write_picture_base(pic, new_base);
++
++    // Step 4, before the fetch from the old base has ended
++    send_position(p, pic, retire_tx[p], retire_ty[p]);
++    read_columns(p);
++    read_area(p);
++    value = 32'd0;
++    for (int i = 0; i < 100 && value !== position_value(pic, retire_tx[p], retire_ty[p]); i++)
++      ahb_read(REG_POSITION + 12'(4 * p), value);
++    back = $realtime;
++    if (axi_column_address.size() != first + 1 || axi_outstanding == 0)
++      report_error($sformatf("%s: case not set up (fetch from the old base ended before POSITION[6] showed picture 3 again, %0d fetches since the move)",
++                             what, axi_column_address.size() - first));
++    axi_latency_min = 20;
++    axi_latency_max = 40;
++
++    wait_idle(8'h40, 20000, what);
++    wait_area(p, 6'h3F, 4000, what);
++    wait_refill_idle(what);
++    expect_no_stale(p, stale, what);
++    if (axi_column_address[first] != column_address_from(old_base, 4 * retire_tx[p] + 2, retire_ty[p]))
++      report_error($sformatf("%s: first fetch at %h, expected column 2 from the old base", what,
++                             axi_column_address[first]));
++    if (axi_column_address.size() != first + 7)
++      report_error($sformatf("%s: %0d columns fetched after the one from the old base, expected 6", what,
++                             axi_column_address.size() - first - 1));
++    expect_area_fetched(p, pic, retire_tx[p], retire_ty[p], first + 1, what);
++    if (axi_column_address.size() > first + 1)
++      $display("%s: POSITION[6] showed picture 3 again %0.1f ns before the next column fetch started",
++               what, axi_column_time[first + 1] - back);
++
++    for (int n = 1; n < 6; n++)
++      if (blocks_done[n] == done[n] || generator_blocks[n] == 0)
++        report_error($sformatf("%s: port %0d not reading meanwhile", what, n));
++    stop_traffic(8'h3E);
++    wait_idle(8'hFF, 20000, what);
++  endtask
++
 +  // rst_core0_n from the instant of other resets, with a column of port 0
 +  // FILLING. The position is offered from the first cycle after the port's
 +  // reset, but with rst_noc_n the port stays in reset for 400 ns first.
@@ -685,6 +779,7 @@ diff -ruN a/tb/swc_top_tb.sv b/tb/swc_top_tb.sv
 +    retire_error();
 +    retire_held_reset();
 +    retire_base_sweep();
++    retire_move_filling();
 +
 +    // The other ports hold no position from here on, so that rst_swc_n
 +    // fetches the columns of port 0 alone
@@ -701,7 +796,7 @@ diff -ruN a/tb/swc_top_tb.sv b/tb/swc_top_tb.sv
    // Run control
    // ==========================================================================
    string test_name   = "workload";
-@@ -2252,6 +2837,8 @@
+@@ -2252,6 +2932,8 @@
        "random":      watchdog_ns = 80000.0;
        "reset_phase": watchdog_ns = 100000.0;
        "reset_swc":   watchdog_ns = 80000.0;
@@ -710,7 +805,7 @@ diff -ruN a/tb/swc_top_tb.sv b/tb/swc_top_tb.sv
        default:       watchdog_ns = 60000.0;
      endcase
  
-@@ -2262,7 +2849,15 @@
+@@ -2262,7 +2944,15 @@
        "conflicts":   test_conflicts();
        "refill":      test_refill();
        "ahb":         test_ahb();
