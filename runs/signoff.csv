@@ -39,7 +39,7 @@ swc_top_eco1,exceptions,14
 swc_top_eco1,hold_slack_ns,0.005041
 swc_top_eco1,max_delays_ns,1
 swc_top_eco1,period_ns,1
-swc_top_eco1,power_mw,169.219
+swc_top_eco1,power_mw,192.615
 swc_top_eco1,setup_slack_ns,0.056973
 swc_top_eco1,synth_cells,21573
 swc_top_eco1,timed_endpoints,26522
