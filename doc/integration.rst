@@ -57,7 +57,9 @@ The clocks arrive skewed at the block pins as a shift of every clk_coreN
 edge against clk_swc. A late clk_coreN costs clk_core to clk_swc setup and
 clk_swc to clk_core hold, and an early one costs the other two. The worst
 slacks of these paths in the released layouts are listed below in ps, in
-functional mode, from ``make handoff-check`` of run release_03. The
+functional mode, from ``make handoff-check`` of run release_03. Run
+release_04, on the layout of ECO 1, gave the same margins at the block
+pins (14.29 and 15.22 ps at FF). The
 partition rows are timed on the partition's own constraints, which still
 hold the full 80 ps and 60 ps, with the extraction of port_signoff_07. The
 top rows are the paths between the partition pins and the top's registers,
