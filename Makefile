@@ -41,7 +41,6 @@ include $(PROJECT_ROOT)/flow/top.mk
 include $(PROJECT_ROOT)/flow/flat.mk
 include $(PROJECT_ROOT)/flow/metrics.mk
 include $(PROJECT_ROOT)/flow/classes.mk
-include $(PROJECT_ROOT)/flow/eco.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/corr.mk
 include $(PROJECT_ROOT)/flow/faults.mk
@@ -75,8 +74,7 @@ model rate model-self-test:
 # CI
 # ----------------------------------------------------------------------------
 CI_STEPS = bench-top bench-port model-self-test rate xcheck xcheck-case ci-port early-top \
-           flat-cases metrics-case mutant-proofs mutant-proofs-cases replica-fit-cases \
-           bench-eco1 eco1-case-rtl
+           flat-cases metrics-case mutant-proofs mutant-proofs-cases replica-fit-cases
 
 .PHONY: ci ci-steps
 ci-steps:
@@ -94,10 +92,9 @@ all: port-place top-place
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Both levels to GDS and the ECO on the routed top, the whole sign-off of
-# each (the partition first, as the top's levels check reads its run), then
-# the project's own checks on the released layouts and on the ECO's. Every
-# step runs, and the target fails if any did. Outside CI.
+# Both levels to GDS, the whole sign-off of each (the partition first, as
+# the top's levels check reads its run), then the project's own checks on
+# the layouts. Every step runs, and the target fails if any did. Outside CI.
 SIGNOFF_ARGS  ?=
 SIGNOFF_CHECKS = flat-timing clock-report metrics-port metrics-top scan-shift-port scan-shift-top
 
@@ -107,16 +104,13 @@ SIGNOFF_CHECKS = flat-timing clock-report metrics-port metrics-top scan-shift-po
 SIGNOFF_MAKE = $(MAKE)
 
 .PHONY: signoff layouts
-layouts: port-final top-port-final-views top-final eco1-layout
+layouts: port-final top-port-final-views top-final
 
 signoff: layouts
 	status=0; \
 	signoff run signoff/swc_port.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/swc_top.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/swc_top_eco1.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(SIGNOFF_MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(SIGNOFF_MAKE) --no-print-directory eco1-checks || { echo "signoff: eco1-checks failed"; status=1; }; \
-	$(SIGNOFF_MAKE) --no-print-directory eco1-case || { echo "signoff: eco1-case failed"; status=1; }; \
 	exit $$status

@@ -30,19 +30,16 @@ endif
 # signed off with, and the whole sign-off runs of both levels, whose
 # extraction and timing reports the views are held to. Each defaults to the
 # build folder's own results, and a kept run is named by these variables.
-# The top is the layout of ECO 1 (flow/eco.mk) with its own sign-off run,
-# and its hold classes read the stage databases of the released top, from
-# which the ECO started.
 HANDOFF_PORT_RESULTS ?= $(PORT_SOURCE_RESULTS)
 HANDOFF_PORT_FINAL   ?= $(BUILD_DIR)/swc_port/final
 HANDOFF_PORT_VIEWS   ?= $(PORT_FINAL_VIEWS)
-HANDOFF_TOP_RESULTS  ?= $(ECO1_RESULTS)
-HANDOFF_TOP_FINAL    ?= $(ECO1_FINAL)
+HANDOFF_TOP_RESULTS  ?= $(TOP_RESULTS)
+HANDOFF_TOP_FINAL    ?= $(BUILD_DIR)/swc_top/final
 HANDOFF_TOP_STAGES   ?= $(TOP_RESULTS)/
 HANDOFF_PORT_SIGNOFF ?= $(BUILD_DIR)/signoff/swc_port
-HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/signoff/swc_top_eco1
+HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/signoff/swc_top
 HANDOFF_PORT_RUN     ?= swc_port_live
-HANDOFF_TOP_RUN      ?= swc_top_eco1_live
+HANDOFF_TOP_RUN      ?= swc_top_live
 
 HANDOFF_DIR      ?= $(BUILD_DIR)/handoff
 HANDOFF_PORT_DIR  = $(HANDOFF_DIR)/swc_port

@@ -40,7 +40,7 @@ module swc_reg_bank
   input  logic [NUM_PORTS-1:0][6:0] position_ty
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5357_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5357_4302;
 
   // Word indexes
   localparam logic [9:0] INDEX_ID           = 10'd0;

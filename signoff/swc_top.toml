@@ -191,3 +191,21 @@ says    = "pipeline             pass     fail"
 name  = "refill_cross_reset_removed"
 patch = "tests/faults/refill_cross_reset_removed.patch"
 fails = "bench"
+
+# The retirement fix of release 1.3 (Design Review, section 3, rows U1, U3
+# and U5): a port reset keeps its columns, a held reset stalls every refill,
+# and the ID of release 1.2.
+[[fault]]
+name  = "reset_keeps_columns"
+patch = "tests/faults/reset_keeps_columns.patch"
+fails = "bench:run/test=reset_core,seed=1"
+
+[[fault]]
+name  = "held_reset_stalls_refill"
+patch = "tests/faults/held_reset_stalls_refill.patch"
+fails = "bench:run/test=reset_core,seed=1"
+
+[[fault]]
+name  = "release_id"
+patch = "tests/faults/release_id.patch"
+fails = "bench:run/test=ahb,seed=1"

@@ -159,7 +159,7 @@ module swc_core_agent
     return 0;
   endfunction
 
-  function automatic logic [127:0] expected_beat(block_t b);
+  function automatic logic [127:0] expected_beat(block_t b, logic [39:0] base);
     logic [127:0] beat;
     int row;
     int column;
@@ -169,7 +169,7 @@ module swc_core_agent
     column  = b.done % beats_per_row(b.width);
     samples = (b.width < 16) ? b.width : 16;
     for (int i = 0; i < samples; i++)
-      beat[8*i +: 8] = area_sample(b.pic, b.tx, b.ty, b.ax + 16 * column + i, b.ay + row);
+      beat[8*i +: 8] = area_sample_from(base, b.tx, b.ty, b.ax + 16 * column + i, b.ay + row);
     return beat;
   endfunction
 
@@ -224,10 +224,24 @@ module swc_core_agent
       return;
     end
 
-    want = expected_beat(b);
-    if (data !== want)
-      report_error($sformatf("%s: block ax %0d ay %0d w %0d h %0d position (%0d,%0d,%0d) beat %0d: data %h, expected %h",
-                             name, b.ax, b.ay, b.width, b.height, b.pic, b.tx, b.ty, b.done, data, want));
+    want = expected_beat(b, picture_base[b.pic]);
+    if (data !== want) begin
+      int earlier;
+      earlier = -1;
+      for (int i = 0; i < base_history[b.pic].size(); i++)
+        if (earlier < 0 && base_history[b.pic][i] !== picture_base[b.pic]
+            && data === expected_beat(b, base_history[b.pic][i]))
+          earlier = i;
+      if (earlier >= 0) begin
+        stale_beats[PORT]++;
+        report_error($sformatf("%s: block ax %0d ay %0d w %0d h %0d position (%0d,%0d,%0d) beat %0d holds samples of the old PIC_BASE[%0d] %h, not of %h",
+                               name, b.ax, b.ay, b.width, b.height, b.pic, b.tx, b.ty, b.done, b.pic,
+                               base_history[b.pic][earlier], picture_base[b.pic]));
+      end
+      else
+        report_error($sformatf("%s: block ax %0d ay %0d w %0d h %0d position (%0d,%0d,%0d) beat %0d: data %h, expected %h",
+                               name, b.ax, b.ay, b.width, b.height, b.pic, b.tx, b.ty, b.done, data, want));
+    end
     if (data_last !== (b.done == b.beats - 1))
       report_error($sformatf("%s: block ax %0d ay %0d w %0d h %0d beat %0d of %0d: last %0b",
                              name, b.ax, b.ay, b.width, b.height, b.done, b.beats, data_last));

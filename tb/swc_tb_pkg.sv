@@ -40,7 +40,7 @@ package swc_tb_pkg;
   localparam logic [11:0] REG_PIC_BASE_HI  = 12'h024;
   localparam logic [11:0] REG_POSITION     = 12'h080;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5357_4301;
+  localparam logic [31:0] ID_VALUE         = 32'h5357_4302;
 
   localparam logic [31:0] MASK_CTRL        = 32'h0000_0001;
   localparam logic [31:0] MASK_STRIP_PITCH = 32'h00FF_FF00;
@@ -159,6 +159,7 @@ package swc_tb_pkg;
   int unsigned beats_taken      [NUM_PORTS];
   bit          offering         [NUM_PORTS];
   int unsigned reads_accepted   [NUM_PORTS];
+  int unsigned stale_beats      [NUM_PORTS];
 
   // Last position accepted on each channel, and beat times while logged
   int          held_pic         [NUM_PORTS];
@@ -295,13 +296,17 @@ package swc_tb_pkg;
   endfunction
 
   // Sample at area coordinates (ax, ay) of position (pic, tx, ty)
-  function automatic logic [7:0] area_sample(int pic, int tx, int ty, int ax, int ay);
+  function automatic logic [7:0] area_sample_from(logic [39:0] base, int tx, int ty, int ax, int ay);
     logic [39:0] address;
-    address = picture_base[pic]
+    address = base
             + 40'(4 * tx + ax / 16) * 40'(strip_pitch)
             + 40'(64 * ty + ay) * 40'd16
             + 40'(ax % 16);
     return image_byte(address);
+  endfunction
+
+  function automatic logic [7:0] area_sample(int pic, int tx, int ty, int ax, int ay);
+    return area_sample_from(picture_base[pic], tx, ty, ax, ay);
   endfunction
 
   function automatic int column_tag(int pic, int strip, int ty);
