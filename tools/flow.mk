@@ -25,9 +25,6 @@ export ROUTED_HOLD_ARGS = -hold_missed_only
 # partition's output hook (flow/common/post_grt.tcl).
 export LAYOUT_TRIAL_TCL = $(TOOLS_DIR)/trial.tcl
 
-# The procedure by which a functional ECO has the routed top take on a new
-# netlist (flow/swc_top_eco1/eco.tcl).
-export LAYOUT_ECO_TCL = $(TOOLS_DIR)/eco.tcl
 LAYOUT_TOOL          = $(LAYPNR) -exit -no_init
 
 # ----------------------------------------------------------------------------
@@ -45,20 +42,6 @@ $(BUILD_DIR)/$(1)/synth/$(1).v: $(BUILD_DIR)/$(1)/stamps/synth.stamp
 	  $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $$(dir $$@) $$($(1)_SDC) $$($(1)_RTL) \
 	  > $$(dir $$@)synth.log 2>&1 || (tail -30 $$(dir $$@)synth.log; exit 1)
 	grep -E "FLOW-040|ERROR" $$(dir $$@)synth.log || true
-endef
-
-# $(call synthesis_copy_rule,TOP,DIR,RTL,SDC): builds DIR/TOP.v from the
-# files RTL of a patched copy, as synthesis_rule does for a level.
-define synthesis_copy_rule
-$(call stamp_rule,$(2)/synth.stamp,$(4) $(TOOLS_DIR)/synth.tcl,$(3), \
-  'PLATFORM_DIR=$(PLATFORM_DIR)' 'GATESYN=$(GATESYN)')
-
-$(2)/$(1).v: $(2)/synth.stamp
-	mkdir -p $(2)
-	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	  $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(2)/ $(4) $(3) \
-	  > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
-	grep -E "FLOW-040|ERROR" $(2)/synth.log || true
 endef
 
 # ----------------------------------------------------------------------------
