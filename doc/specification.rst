@@ -307,6 +307,20 @@ keeps a round-robin pointer over the eight ports, which grants one of
 several reads and then moves past it. The turns leave it with a single
 read to grant.
 
+Each macro clock pin is driven by a clock gate of its own in the macro's
+wrapper, because a macro's clock pin draws its energy on every edge, enabled
+or not (1.345 pJ an edge for ``fakeram_256x64``). A bank macro's gate opens
+on its chip enable (ce_in), and each side of a FIFO macro opens on that
+side's enable (wen_in, ren_in), so a macro is clocked in exactly the cycles
+that read or write it. The enable is the access itself and not a superset,
+because the chip enable meets the gate's setup at SS (section 9), so no
+cycle is clocked in vain. In scan shift, scan_en opens every gate through
+its test enable, as it does the other clock gates. A macro's output is
+defined only in the cycle after a read, and the bank's output register
+loads only then, so the held output of an unclocked macro is never read.
+An assertion in each wrapper fails when a macro is read or written in a
+cycle in which its gate's enable and test enable are both low.
+
 The scoreboard sits in the west column. Its link to each port has at most
 two register stages in each direction, which the models include as delays.
 
@@ -597,9 +611,14 @@ because in shift mode the core outputs are held against the test clock's
 mean. On top_route_07 clk_coreN arrives 0 to 19 ps after clk_swc at the
 partition pins at SS, TT and FF, within the 25 ps.
 
-The macros' clock pins are taken off before clock tree synthesis and hung
-on the register tree after it, so they sit at the registers' latency and
-count in the skew limits. No macro input is driven straight from a register
+The macros' clock gates are taken off the tree before clock tree synthesis
+and hung on the register tree after it, each fed from the input of the
+leaf buffer nearest its macro. The gate then takes that leaf buffer's place
+in the delay (an ICGx8DC drives the 25 fF pin in 36 ps at SS, a BUFx12 in
+37 ps), so the macros sit at the registers' latency and count in the skew
+limits. The gate's clock input arrives one leaf buffer ahead of the
+registers, and its enable is timed against it as a clock-gating check with
+the ICG's setup of 78 ps, the uncertainty and the derates. No macro input is driven straight from a register
 beside it. Addresses, controls and write data pass through the arbitration
 and select logic and the broadcast wires, whose delay covers the macros'
 50 ps hold (an estimate on the typical-only view). A short path that still
@@ -718,7 +737,8 @@ The drops of the two levels add, so the specification's 3% is shared out as
 1.0% inside a partition and 2.0% at the top up to the partition pins. The
 macro powers are estimates, 1.5 mW for each ``fakeram_256x64`` and 0.8 mW for
 each ``fakeregfile_64x64``, 49.6 mW for the 34 macros. The cell power comes
-from the sustained workload's activity.
+from the sustained workload's activity. The macros' clock pins are counted
+with the cells, at the gated clock's activity.
 
 12. Scan
 ========

@@ -113,6 +113,7 @@ module swc_bank
 
   swc_sram_256x64 u_macro0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (chip_enable[0]),
     .write_enable (write_macro[0]),
     .address      (macro_addr[0]),
@@ -122,6 +123,7 @@ module swc_bank
 
   swc_sram_256x64 u_macro1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (chip_enable[1]),
     .write_enable (write_macro[1]),
     .address      (macro_addr[1]),

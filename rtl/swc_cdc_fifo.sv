@@ -6,6 +6,8 @@
 module swc_cdc_fifo
   import swc_pkg::*;
 (
+  input  logic                 scan_en,
+
   // Write side, clk_noc
   input  logic                 write_clk,
   input  logic                 write_rst_n,
@@ -100,6 +102,7 @@ module swc_cdc_fifo
   // Storage
   // --------------------------------------------------------------------------
   swc_sram_64x64_2clk u_storage_low (
+    .test_enable   (scan_en),
     .write_clk     (write_clk),
     .write_enable  (write_valid),
     .write_address (write_pointer[5:0]),
@@ -111,6 +114,7 @@ module swc_cdc_fifo
   );
 
   swc_sram_64x64_2clk u_storage_high (
+    .test_enable   (scan_en),
     .write_clk     (write_clk),
     .write_enable  (write_valid),
     .write_address (write_pointer[5:0]),

@@ -901,6 +901,7 @@ module swc_top
   );
 
   swc_cdc_fifo u_cdc_fifo (
+    .scan_en          (scan_en),
     .write_clk        (clk_noc),
     .write_rst_n      (refill_noc_rst_n),
     .write_valid      (fifo_write),

@@ -46,6 +46,16 @@ gds  = "build/swc_port/final/swc_port.gds"
 lib  = { slow = "$port_views/swc_port_slow.lib", typical = "$port_views/swc_port_typical.lib", fast = "$port_views/swc_port_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Workload power at TT with the SRAMs' clock gates. Release 1.3 drew
+# 192.6 mW, almost half of it in the macros' clock pins in cycles that do not
+# access them.
+[[goal]]
+figure = "power_mw"
+max    = 135
+
+# ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
 # Scan chain ends pass through the top from the partitions' registers, so
@@ -209,3 +219,9 @@ fails = "bench:run/test=reset_core,seed=1"
 name  = "release_id"
 patch = "tests/faults/release_id.patch"
 fails = "bench:run/test=ahb,seed=1"
+
+# The SRAM clock gates: a bank macro's gate stays closed in its write cycles.
+[[fault]]
+name  = "macro_write_unclocked"
+patch = "tests/faults/macro_write_unclocked.patch"
+fails = "bench:run/test=refill,seed=1"
