@@ -72,3 +72,4 @@ signoff_record_01,2026-12-25,both,signoff,0.0570,,0.0006,,0,,,whole sign-off of 
 eco1_01,2026-12-25,swc_top,eco,0.0391,,0.0055,,0,5819,,functional ECO 1 on top_route_11: 165 registers' logic copied into the layout netlist; 47 register inputs changed; 396 cells added 85 removed 0 moved; 872 nets rerouted; 0 DRC; shift hold 0 cells; flow setup 44.5 to 39.1 ps
 eco1_signoff_01,2026-12-25,swc_top_eco1,signoff,0.0570,,0.0050,,0,5819,21573,whole sign-off of swc_top_eco1 with --record in the working build: 30 groups pass (frozen, goals, equiv, rtl, faults 3 of 3); levels fails as the working build's partition run predates its rewritten GDS; runs/signoff.csv gains its rows
 release_04,2026-12-25,all,release,0.0570,,0.0006,0,0,,,clean clone of 182f953: make signoff --release gives swc_port (29) and swc_top (31) SIGNOFF PASS and every own check passes on both tops in 61 min; swc_top_eco1 fails only record on the working build's power; at 1b7c4d6 (power recorded from this build; one bench case more) swc_top_eco1 SIGNOFF PASS (32) and eco1-case passes; DEFs equal port_route_07 top_route_11 eco1_01; handoff-check 303 pass; handoff-cases 16 of 16
+power_01,2026-12-25,swc_top,power,,,,,,,,power split of release 1.3 (release_04) by class: 192.615 mW closes to 0.0 uW; bank macro clock pins 86.1 mW and FIFO clock pins 8.2 mW of which 72.4 mW in cycles that access nothing; register gating at most 3.5 mW (scoreboard 1.26; crossbar 0.84); sign-off counts no power on the macros' bus pins (2.9 mW)
