@@ -12,7 +12,7 @@ release_04, the clean release build of release 1.3 (sign-off of
 swc_top_eco1 and of swc_port). ``scripts/power_split.py`` reads the
 sign-off's power table, pin activity, run log and report, the Liberty files
 that its power step read, the routed netlist of ECO 1, the partition's own
-sign-off and the per-macro estimates of the limits file. It ran in 7 s on
+sign-off and the per-macro estimates of the limits file. It ran in 12 s on
 one thread.
 
 .. code-block:: text
@@ -26,6 +26,8 @@ The classes add up to the report's power_mw with no difference at 0.1 uW,
 and each group of the report is matched to 1 uW. The bank macros' clock
 pins and their fixed estimates make up 69.6% of the top's power, and 76.7%
 of the macros' clock-pin power is drawn in cycles that access nothing.
+Ideal gating of every register would save 3.5 mW at the top and 5.1 mW in
+the eight partitions together.
 
 1. Power by class
 -----------------
@@ -121,6 +123,38 @@ partition report's clock_power_mw and sequential_power_mw. The top counts
 u_port0's 2.925 mW for all eight copies, although the other copies ran
 other traffic (xb_req_valid is high 83% of the time on u_port7, 96% on
 u_port0).
+
+2.1 Registers of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers of one partition copy are listed below by unit in mW, with
+the rules of section 4. They come from the partition's sign-off (its power
+table, activity, routed netlist and report) and from the Liberty files of
+its power step. The last row counts the copy eight times, as the top does.
+
+=============  =========  =====  ==========  ======  =======  ============
+Unit           Registers  Gated  Clock pins  Total   Holding  Ideal saving
+=============  =========  =====  ==========  ======  =======  ============
+u_rob          2417       2072   0.416       1.111   0.550    0.314
+u_ingress      198        0      0.115       0.116   0.996    0.115
+u_ctl          98         0      0.108       0.109   0.998    0.108
+u_align        139        0      0.077       0.117   0.672    0.052
+u_agu          48         0      0.054       0.076   0.795    0.043
+all            2900       2072   0.770       1.528   0.605    0.631
+all, 8 copies  23200      16576  6.164       12.226  0.605    5.050
+=============  =========  =====  ==========  ======  =======  ============
+
+The ingress and control registers keep their value in nearly every cycle.
+The reorder buffer's registers, of which 2,072 are already behind the
+partition's clock gates, keep theirs in at least 55% of the edges that
+reach them, in the mean. An ideal gate would save 0.631 mW per copy, half
+of it in u_rob, and 5.05 mW in all eight copies, more than on the top's
+own registers. The registers' 1.528 mW equals the partition report's
+sequential_power_mw, and the script fails on a gap above 1 uW. The
+clock-pin model was held against the 76 registers of the partition whose
+other pins never toggle (ratio 0.9994 in the mean, 0.9868 to 1.0005). At
+10 and 40 ps the clock pins come to 0.781 and 0.771 mW per copy, against
+0.770 mW at 20 ps.
 
 3. Macro accesses
 -----------------
@@ -254,9 +288,9 @@ position once, at its start).
 5. Failing inputs
 -----------------
 
-The script was run on a copy of the sign-off folder with one input spoiled
-at a time, and exited with status 2 and the message below each time
-(paths shortened), printing no table.
+The script was run on a copy of the top's or the partition's sign-off
+folder with one input spoiled at a time, and exited with status 2 and the
+message below each time (paths shortened), printing no table.
 
 .. code-block:: text
 
@@ -267,6 +301,9 @@ at a time, and exited with status 2 and the message below each time
    report.json missing:                     missing file .../report.json
    power_mw raised by 1 mW:                 the classes sum to 192.615 mW, the report states 193.615 mW
    limits file of the partition:            signoff/swc_port.limits.toml: no [power] macro_mw
+   partition's activity.tcl cut short:      the file is cut short (no closing foreach)
+   partition's activity.tcl, a CLK removed: no activity for u_rob.alloc_index_q[0]$_DFF_P_.CLK
+   partition's sequential_power_mw +0.01:   the partition's registers sum to 1.528 mW, its report's sequential_power_mw is 1.538
 
 6. Not read or estimated
 ------------------------
@@ -315,4 +352,6 @@ write and read clocks 2.0 and 4.5 mW, 72.4 mW in all or 37.6% of the top's
 36 new gates would cost about 0.05 mW. Ideal gating of the top's registers
 would save 3.5 mW, most of it in the scoreboard (1.26 mW), the crossbar
 (0.84 mW) and the register bank (0.40 mW). Each bank saves 0.04 mW on its
-82 registers.
+82 registers. Ideal gating of the partition's registers would save a
+further 5.05 mW in the eight copies (0.63 mW each, as counted with
+u_port0's run).

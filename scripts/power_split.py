@@ -888,14 +888,14 @@ def print_accesses(top):
     return savings
 
 
-def print_registers(top, slew_ps):
+def register_units(level, slew_ps):
     units = collections.defaultdict(lambda: {"count": 0, "gated": 0, "clock_w": 0.0, "total_w": 0.0,
                                              "holding": 0.0, "saving_w": 0.0})
     above_one = 0
-    for name, (cell, values) in top.rows.items():
+    for name, (cell, values) in level.rows.items():
         if kind_of(cell) != "register":
             continue
-        data = register_clock(top.design, name, top.cells, slew_ps * 1e-12)
+        data = register_clock(level.design, name, level.cells, slew_ps * 1e-12)
         if data["edges"] <= 0:
             raise InputError(f"register {name} has no clock edges")
         holding = 1.0 - data["output_toggles"] / data["edges"]
@@ -907,23 +907,23 @@ def print_registers(top, slew_ps):
         unit["total_w"] += values[3]
         unit["holding"] += holding
         unit["saving_w"] += data["clock_w"] * max(holding, 0.0)
+    if not units:
+        raise InputError(f"{level.folder}: no registers in instances.tsv")
     ranked = sorted(units.items(), key=lambda item: -item[1]["saving_w"])
-
-    print("Registers of the top by unit. Holding is the mean of 1 - Q toggles per clock edge at the register's "
-          "own clock pin, a lower bound on the share of cycles in which it keeps its value. The ideal gate "
-          "saves the clock-pin power in those cycles (mW). Clock-pin power is the Liberty CLK energy at "
-          f"{slew_ps:g} ps, weighted by the when conditions, times the CLK toggle rate.")
-    print()
-    body = [[unit, data["count"], data["gated"], mw(data["clock_w"]), mw(data["total_w"]),
-             f"{data['holding'] / data['count']:.3f}", mw(data["saving_w"])] for unit, data in ranked]
     totals = {key: sum(data[key] for data in units.values()) for key in next(iter(units.values()))}
-    body.append(["all", totals["count"], totals["gated"], mw(totals["clock_w"]), mw(totals["total_w"]),
-                 f"{totals['holding'] / totals['count']:.3f}", mw(totals["saving_w"])])
-    table(["Unit", "Registers", "Gated", "Clock pins", "Total", "Holding", "Ideal saving"], body)
+    return ranked, totals, above_one
+
+
+def unit_row(label, data, copies=1):
+    return [label, data["count"] * copies, data["gated"] * copies, mw(data["clock_w"] * copies),
+            mw(data["total_w"] * copies), f"{data['holding'] / data['count']:.3f}", mw(data["saving_w"] * copies)]
+
+
+def print_register_checks(level, slew_ps, above_one):
     if above_one:
         print(f"{above_one} registers toggle more than once per clock edge (asynchronous set or reset), "
               "so their holding share is negative and they save nothing here.")
-    quiet = quiet_registers(top, slew_ps * 1e-12)
+    quiet = quiet_registers(level, slew_ps * 1e-12)
     if quiet is None:
         print("Not checked: no register with a quiet data side to hold the clock-pin model against.")
     else:
@@ -931,7 +931,44 @@ def print_registers(top, slew_ps):
               f"table's internal power is the clock pin's alone: model/table {quiet[1]:.4f} in the mean, "
               f"{quiet[2]:.4f} to {quiet[3]:.4f}.")
     print()
+
+
+REGISTER_HEADER = ["Unit", "Registers", "Gated", "Clock pins", "Total", "Holding", "Ideal saving"]
+
+
+def print_registers(top, slew_ps):
+    ranked, totals, above_one = register_units(top, slew_ps)
+    print("Registers of the top by unit. Holding is the mean of 1 - Q toggles per clock edge at the register's "
+          "own clock pin, a lower bound on the share of cycles in which it keeps its value. The ideal gate "
+          "saves the clock-pin power in those cycles (mW). Clock-pin power is the Liberty CLK energy at "
+          f"{slew_ps:g} ps, weighted by the when conditions, times the CLK toggle rate.")
+    print()
+    body = [unit_row(unit, data) for unit, data in ranked]
+    body.append(unit_row("all", totals))
+    table(REGISTER_HEADER, body)
+    print_register_checks(top, slew_ps, above_one)
     return ranked
+
+
+def partition_registers(port, slew_ps):
+    ranked, totals, above_one = register_units(port, slew_ps)
+    if abs(totals["total_w"] * 1e3 - port.figure("sequential_power_mw")) > 0.001:
+        raise InputError(f"the partition's registers sum to {totals['total_w'] * 1e3:.3f} mW, its report's "
+                         f"sequential_power_mw is {port.figure('sequential_power_mw'):.3f}")
+    return ranked, totals, above_one
+
+
+def print_partition_registers(top, port, slew_ps):
+    ranked, totals, above_one = port.registers
+    copies = len(top.partitions)
+    print(f"Registers of one {port.cell} copy by unit, from the partition's own sign-off, with the same rules "
+          f"as for the top (mW). The last row counts the copy {copies} times, as the top does.")
+    print()
+    body = [unit_row(unit, data) for unit, data in ranked]
+    body.append(unit_row("all", totals))
+    body.append(unit_row(f"all, {copies} copies", totals, copies))
+    table(REGISTER_HEADER, body)
+    print_register_checks(port, slew_ps, above_one)
 
 
 def print_savings(top, savings, ranked):
@@ -1051,9 +1088,14 @@ def main():
         top.cells = read_liberty(read_liberty_list(os.path.join(args.signoff, "power", "power.tcl")),
                                  wanted | {BANK_MACRO, FIFO_MACRO})
         top.macros = macro_pins(top.design, top.rows, top.cells, args.clock_slew_ps * 1e-12)
+        wanted = {cell for cell, _ in port.design.instances.values() if kind_of(cell) == "register"}
+        port_libraries = read_liberty_list(os.path.join(args.partition, "power", "power.tcl"))
+        port.cells = read_liberty(port_libraries, wanted)
+        port.registers = partition_registers(port, args.clock_slew_ps)
 
         print_classes(top, port)
         print_partition(top, port)
+        print_partition_registers(top, port, args.clock_slew_ps)
         savings = print_accesses(top)
         ranked = print_registers(top, args.clock_slew_ps)
         print_savings(top, savings, ranked)
