@@ -91,10 +91,11 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# The tree is of BUFx12 on M5 wire; the SRAMs' clock pins hang on the
-# register tree, and the short roots are delayed to match clk_swc
-# (pre_cts.tcl, post_cts.tcl).
+# The tree is of BUFx12 on M5 wire; the SRAMs' clock gates hang on the
+# register tree as this cell, and the short roots are delayed to match
+# clk_swc (pre_cts.tcl, post_cts.tcl).
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_GATE_CELL  = ICGx8DC_ASAP7_75t_L
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

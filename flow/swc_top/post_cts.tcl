@@ -7,12 +7,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ----------------------------------------------------------------------------
-# Each pin taken off in pre_cts.tcl gets a buffer of its own beside the
-# nearest leaf buffer of its clock that drives registers, fed from that
-# buffer's input: an SRAM clock pin is 25 fF, and two of them on a leaf net
-# took its slew to 100 ps.
+# Each gate taken off in pre_cts.tcl is fed from the input of the nearest
+# leaf buffer of its clock that drives registers, and takes the leaf
+# buffer's place in the delay: at the slow corner an ICGx8DC drives the 25 fF
+# SRAM clock pin in about the time of a BUFx12 (36 against 37 ps), and the
+# ICGx1 of synthesis in 160 ps.
 proc register_leaf_nets {root} {
   set leaves {}
   set nets [list $root]
@@ -41,12 +42,12 @@ proc register_leaf_nets {root} {
   return $leaves
 }
 
-foreach entry $::macro_clock_pins {
-  lassign $entry iterm root_name
+foreach entry $::macro_clock_gates {
+  lassign $entry gate root_name macro_pin
   if {![info exists leaves($root_name)]} {
     set leaves($root_name) [register_leaf_nets [$block findNet $root_name]]
   }
-  lassign [$iterm getAvgXY] found x y
+  lassign [$macro_pin getAvgXY] found x y
   set nearest ""
   set best 1e18
   foreach net $leaves($root_name) {
@@ -59,13 +60,12 @@ foreach entry $::macro_clock_pins {
       set nearest $driver
     }
   }
-  set feed [[[$nearest getInst] findITerm A] getNet]
-  $iterm connect $feed
-  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx12_ASAP7_75t_L \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name macro_clock -net_name macro_clock
-  puts "macro clock: $pin beside [[$nearest getInst] getName]"
+  if {$nearest eq ""} {
+    error "no register leaf of $root_name for [$gate getName]"
+  }
+  $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE_CELL)]
+  [$gate findITerm CLK] connect [[[$nearest getInst] findITerm A] getNet]
+  puts "SRAM clock gate: [$gate getName] beside [[$nearest getInst] getName]"
 }
 
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 # ============================================================================
 # post_drt.tcl
-# Replica trim and shift-mode hold on extracted wires
+# Replica trim, hold and power recovery on extracted wires
 # ============================================================================
 
 # The replicas are fitted and shift-mode hold is repaired at the global
@@ -232,3 +232,8 @@ route_again [touched_nets $changed]
 extract_wires
 report_worst_slack -max
 report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+source $::env(TOP_FLOW_DIR)/power_recovery.tcl
