@@ -656,7 +656,10 @@ Reorder buffer to align register    50 clock to Q, 300 three 28:1 selects, 200 s
 
 Stage 2 has the least slack, and its hold buffers cannot be moved into
 another stage, so the 340 ps must also hold any hold repair on the macro
-inputs. The reorder-buffer to align path (clk_swc to clk_core, 1000 ps) is
+inputs. The chip enable also ends at the macro's clock gate, whose setup
+of 77 to 92 ps at SS (ICGx8DC) is taken one leaf buffer, about 37 ps,
+ahead of the macro's clock, which leaves that branch of stage 2 about 270
+ps of slack. The reorder-buffer to align path (clk_swc to clk_core, 1000 ps) is
 held to 920 ps of data path, the period less the 80 ps inter-clock setup
 uncertainty. Inside a partition, a path from a boundary register to its pin,
 or from a pin to its first register, takes at most 200 ps.

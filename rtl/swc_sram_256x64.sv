@@ -34,11 +34,27 @@ module swc_sram_256x64 (
     .ce_in   (chip_enable)
   );
 
-  // Access with the gate closed
-  property access_clocked;
-    @(posedge clk) chip_enable || write_enable |-> u_clock_gate.enable || u_clock_gate.test_enable;
-  endproperty
+`ifndef SYNTHESIS
+  // Gated edges against accesses
+  // Every access and no other cycle must reach the macro as an edge. The
+  // counts are compared on the falling edge, once both have moved.
+  int unsigned access_edges = 0;
+  int unsigned macro_edges  = 0;
 
-  assert property (access_clocked);
+  always @(posedge clk) begin
+    if (chip_enable || write_enable || test_enable) begin
+      access_edges <= access_edges + 1;
+    end
+  end
+
+  always @(posedge macro_clk) begin
+    macro_edges <= macro_edges + 1;
+  end
+
+  always @(negedge clk) begin
+    assert (macro_edges == access_edges)
+      else $error("macro clocked %0d times in %0d access cycles", macro_edges, access_edges);
+  end
+`endif
 
 endmodule

@@ -48,16 +48,44 @@ module swc_sram_64x64_2clk (
     .wclk      (macro_write_clk)
   );
 
-  // Access with the gate closed
-  property write_clocked;
-    @(posedge write_clk) write_enable |-> u_write_gate.enable || u_write_gate.test_enable;
-  endproperty
+`ifndef SYNTHESIS
+  // Gated edges against accesses
+  // Every access of a side and no other cycle must reach that side as an
+  // edge. The counts are compared on the falling edge, once both have moved.
+  int unsigned write_accesses = 0;
+  int unsigned write_edges    = 0;
+  int unsigned read_accesses  = 0;
+  int unsigned read_edges     = 0;
 
-  property read_clocked;
-    @(posedge read_clk) read_enable |-> u_read_gate.enable || u_read_gate.test_enable;
-  endproperty
+  always @(posedge write_clk) begin
+    if (write_enable || test_enable) begin
+      write_accesses <= write_accesses + 1;
+    end
+  end
 
-  assert property (write_clocked);
-  assert property (read_clocked);
+  always @(posedge macro_write_clk) begin
+    write_edges <= write_edges + 1;
+  end
+
+  always @(negedge write_clk) begin
+    assert (write_edges == write_accesses)
+      else $error("write side clocked %0d times in %0d write cycles", write_edges, write_accesses);
+  end
+
+  always @(posedge read_clk) begin
+    if (read_enable || test_enable) begin
+      read_accesses <= read_accesses + 1;
+    end
+  end
+
+  always @(posedge macro_read_clk) begin
+    read_edges <= read_edges + 1;
+  end
+
+  always @(negedge read_clk) begin
+    assert (read_edges == read_accesses)
+      else $error("read side clocked %0d times in %0d read cycles", read_edges, read_accesses);
+  end
+`endif
 
 endmodule

@@ -49,8 +49,8 @@ lib  = { slow = "$port_views/swc_port_slow.lib", typical = "$port_views/swc_port
 # Goals
 # ----------------------------------------------------------------------------
 # Workload power at TT with the SRAMs' clock gates. Release 1.3 drew
-# 192.6 mW, almost half of it in the macros' clock pins in cycles that do not
-# access them.
+# 192.6 mW, 72.4 mW of it in the macros' clock pins in cycles that do not
+# access them (run power_01).
 [[goal]]
 figure = "power_mw"
 max    = 135
@@ -220,8 +220,14 @@ name  = "release_id"
 patch = "tests/faults/release_id.patch"
 fails = "bench:run/test=ahb,seed=1"
 
-# The SRAM clock gates: a bank macro's gate stays closed in its write cycles.
+# The SRAM clock gates: a bank macro's gate stays closed in its write
+# cycles, or open in every cycle.
 [[fault]]
 name  = "macro_write_unclocked"
 patch = "tests/faults/macro_write_unclocked.patch"
 fails = "bench:run/test=refill,seed=1"
+
+[[fault]]
+name  = "macro_clock_open"
+patch = "tests/faults/macro_clock_open.patch"
+fails = "bench:run/test=workload,seed=1"

@@ -19,6 +19,8 @@ module fakeram_256x64 (
   // Read and write on the rising edge
   // The output is defined only after a read. A write, a disabled cycle or an
   // unknown control drives it unknown, so no user can rely on a held value.
+  // Behind the wrapper's clock gate a cycle without an access has no edge,
+  // and the output then holds, which no user reads.
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b0 && ^addr_in !== 1'bx) begin
       rd_out <= mem[addr_in];

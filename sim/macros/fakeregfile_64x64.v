@@ -32,6 +32,8 @@ module fakeregfile_64x64 (
 
   // Read port
   // The output is defined only after a read; a disabled cycle drives it unknown.
+  // Behind the wrapper's clock gate a cycle without a read has no edge, and
+  // the output then holds, which no user reads.
   always @(posedge rclk) begin
     if (ren_in === 1'b1 && ^raddr_in !== 1'bx) begin
       rdata_out <= mem[raddr_in];

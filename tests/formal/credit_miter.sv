@@ -130,6 +130,7 @@ module credit_miter (
   logic [127:0] read_data;
 
   swc_cdc_fifo u_fifo (
+    .scan_en          (1'b0),
     .write_clk        (clk_noc),
     .write_rst_n      (refill_noc_rst_n),
     .write_valid      (fifo_write[0]),
