@@ -16,8 +16,9 @@ architecture, gave T1 to T3, and T4 was found by reading the RTL after it.
 Their fixes set the reset contract of the AXI link and add two registers,
 and they are the reason for the RTL changes after the freeze. A fourth
 review, made from the requirements and the plan as functional ECO 1 changes
-it, gave U1 to U5 (section 3). Where a later
-fix replaced an earlier one, the earlier row says so. The design as
+it, gave U1 to U5 (section 3). A fifth review, of the SRAM clock gates of
+release 2.0, gave G1 to G5 (section 4). Where a later fix replaced an
+earlier one, the earlier row says so. The design as
 *Cliffrose-SWC: Specification* describes it includes every fix.
 
 1. Findings
@@ -305,3 +306,51 @@ the back half staying in reset for about six clk_swc cycles after
 one port reset a run and no PIC_BASE rewrite together with rst_noc_n or
 rst_swc_n.
 
+
+4. Review of the SRAM clock gates
+=================================
+
+Release 2.0 clocks each SRAM macro only in the cycles that access it
+(*Cliffrose-SWC: Specification*, sections 5 and 9). The review read the
+changed RTL, the macros' simulation models, the clock tree scripts, both
+modes' constraints, the sign-off configuration and release 1.3's sign-off
+activity, and ran short elaborations of the formal proofs. It found no
+cycle in which a value that the design or a user reads differs from the
+ungated design. Its findings are listed below.
+
+=====  ========================================  =========  ========================================  ==================================
+No.    Failing case                              Severity   Fix                                       Covered by
+=====  ========================================  =========  ========================================  ==================================
+G1     The credit proof of the FIFO read count   serious    The proof reads the clock gate, and its   ``make mutant-proofs`` (4 of 4 as
+       no longer elaborates: it did not read                miter ties the FIFO's scan_en low. The    expected) and
+       the clock gate, and the wrappers'                    wrappers' checks stand behind             ``mutant-proofs-cases``
+       properties stopped the reader.                       ``ifndef SYNTHESIS``.
+
+G2     The wrappers' assertions never looked at  serious    Each wrapper counts its gated clock's     faults macro_clock_open and
+       the gated clock, so a gate left open in              edges against its access cycles in        macro_write_unclocked (each fails
+       every cycle passed every run and cost                simulation and compares them on every     every bench run); ``make
+       about 2 mW a macro.                                  falling edge. The sign-off's activity     power-split`` on the sign-off's
+                                                            is checked likewise on the final          activity, which fails on release
+                                                            netlist.                                  1.3's
+
+G3     Stage 2's budget still ended the chip     minor      Section 10.1 gives the gate's setup of    setup at SS on the routed layout
+       enable at the macro, while it now ends               77 to 92 ps and its early clock, which    (release 2.0's sign-off); no hold
+       at the gate's enable, one leaf buffer                leave that branch about 270 ps.           or margin class ends at the gates'
+       earlier and with a larger setup.                                                               enables
+
+G4     The macro models drove the output         minor      None in the design: no user reads a       the read tests of every run
+       unknown on a cycle without access.                   macro's output but in the cycle after a
+       Behind the gate such a cycle has no edge             read. The models' comments say so.
+       and the output holds, so a later user
+       that read a held value would pass
+       simulation.
+
+G5     The goal's comment gave half of release   minor      The comment gives 72.4 mW (power_01),     power_01 and power_02
+       1.3's power as idle clock pins, and part             and the saving is read from the
+       of the fall in total power comes from                clock-pin split, not from the totals
+       the models' unknown outputs, which count             alone.
+       as switching.
+=====  ========================================  =========  ========================================  ==================================
+
+Rows G3 and G4 leave two weaknesses open: no class of the hold margins ends
+at the gates' enables, and no simulation masks a macro's held output.
