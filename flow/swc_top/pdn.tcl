@@ -39,8 +39,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_pitch
 # ----------------------------------------------------------------------------
 # The macros' supply pins are horizontal M4 stripes on a 0.768 um pitch.
 # M5 straps every 2.7 um cross them, and M6 straps above join the M7 grid.
+# The core grid comes within 0.2 um of a macro's bottom and top edges, so
+# that the rails of the rows beside the macro keep their vias to the core's
+# M5 straps. At 0.5 um those rails were fed only from the ends of each macro
+# pair, and a clock buffer below one pair dropped VSS by 2.95%.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells {fakeram_256x64 fakeregfile_64x64} -halo {1.0 0.5 1.0 0.5}
+  -cells {fakeram_256x64 fakeregfile_64x64} -halo {1.0 0.2 1.0 0.2}
 add_pdn_stripe -grid memories -layer M5 -width 0.12  -pitch 2.7 -offset 1.0 -spacing 0.072
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -pitch 5.4 -offset 1.0 -spacing 0.096
 add_pdn_connect -grid memories -layers {M4 M5}

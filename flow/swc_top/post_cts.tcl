@@ -65,6 +65,18 @@ foreach entry $::macro_clock_gates {
   }
   $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE_CELL)]
   [$gate findITerm CLK] connect [[[$nearest getInst] findITerm A] getNet]
+
+  # The placer does not pull a gate towards the clock pin that it drives,
+  # and left some 140 um away, so each one goes beside its pin, outside the
+  # macro edge that holds the pin, and is legalized with the moves below.
+  set macro_box [[$macro_pin getInst] getBBox]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set gate_x [expr {[$macro_box xMin] - [[$gate getMaster] getWidth] - $dbu}]
+  } else {
+    set gate_x [expr {[$macro_box xMax] + $dbu}]
+  }
+  $gate setLocation $gate_x $y
+  $gate setPlacementStatus PLACED
   puts "SRAM clock gate: [$gate getName] beside [[$nearest getInst] getName]"
 }
 
