@@ -41,6 +41,7 @@ include $(PROJECT_ROOT)/flow/top.mk
 include $(PROJECT_ROOT)/flow/flat.mk
 include $(PROJECT_ROOT)/flow/metrics.mk
 include $(PROJECT_ROOT)/flow/classes.mk
+include $(PROJECT_ROOT)/flow/power.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/corr.mk
 include $(PROJECT_ROOT)/flow/faults.mk
@@ -96,7 +97,8 @@ all: port-place top-place
 # the top's levels check reads its run), then the project's own checks on
 # the layouts. Every step runs, and the target fails if any did. Outside CI.
 SIGNOFF_ARGS  ?=
-SIGNOFF_CHECKS = flat-timing clock-report metrics-port metrics-top scan-shift-port scan-shift-top
+SIGNOFF_CHECKS = flat-timing clock-report metrics-port metrics-top scan-shift-port scan-shift-top \
+                 power-split power-split-case
 
 # The checks are called through SIGNOFF_MAKE and not $(MAKE) itself. A
 # recipe line that names $(MAKE) runs under make -n, and this one would then

@@ -14,6 +14,9 @@ import re
 import sys
 import tomllib
 
+# The data-flow walk recurses once for each cell on a combinational path.
+sys.setrecursionlimit(20000)
+
 BANK_MACRO = "fakeram_256x64"
 FIFO_MACRO = "fakeregfile_64x64"
 PHYSICAL = ("DECAP", "FILLER", "TAPCELL")
@@ -421,7 +424,7 @@ def read_netlist(path):
         text = stream.read()
     text = re.sub(r"//[^\n]*", "", text)
     instances = {}
-    ports = set()
+    ports = {}
     aliases = {}
     modules = 0
     for statement in text.split(";"):
@@ -439,7 +442,7 @@ def read_netlist(path):
         if declaration:
             names = re.sub(r"\[[^\]]*\]", " ", body[declaration.end():]).replace(",", " ").split()
             if declaration.group(1) != "wire":
-                ports.update(name.lstrip("\\") for name in names)
+                ports.update((name.lstrip("\\"), declaration.group(1)) for name in names)
             continue
         if body.startswith("assign "):
             left, _, right = body[len("assign "):].partition("=")
@@ -473,6 +476,8 @@ class Design:
 
     def __init__(self, instances, ports, aliases, clocks, activity):
         self.instances = instances
+        self.ports = ports
+        self.aliases = aliases
         self.activity = activity
         self.loads = collections.defaultdict(list)
         for name, (cell, pins) in instances.items():
@@ -671,6 +676,216 @@ def macro_pins(design, rows, cells, slew_s):
         if not any(data["cell"] == cell for data in macros.values()):
             raise InputError(f"no {cell} in the netlist")
     return macros
+
+
+# ----------------------------------------------------------------------------
+# Layout views
+# ----------------------------------------------------------------------------
+def read_lef_list(folder):
+    path = os.path.join(folder, "layout", "export.tcl")
+    with opened(path) as stream:
+        text = stream.read()
+    match = re.search(r"^set ::so::lefs \[list (.*)\]$", text, re.M)
+    if not match:
+        raise InputError(f"{path}: no list of LEF files")
+    return re.findall(r'"([^"]+)"', match.group(1))
+
+
+def read_areas(paths, wanted):
+    """Area of each wanted master in um2 from its LEF SIZE, and the LEF files not found."""
+    areas = {}
+    missing = []
+    for path in paths:
+        if wanted <= set(areas):
+            break
+        if not os.path.isfile(path):
+            missing.append(path)
+            continue
+        macro = None
+        with open(path) as stream:
+            for number, line in enumerate(stream, 1):
+                fields = line.split()
+                if len(fields) == 2 and fields[0] == "MACRO":
+                    macro = fields[1]
+                elif macro and fields[:1] == ["SIZE"]:
+                    try:
+                        if fields[2] != "BY":
+                            raise ValueError
+                        areas.setdefault(macro, float(fields[1]) * float(fields[3]))
+                    except (IndexError, ValueError):
+                        raise InputError(f"{path}:{number}: unparsed line: {line.strip()}")
+                elif macro and fields == ["END", macro]:
+                    macro = None
+    return areas, missing
+
+
+# ----------------------------------------------------------------------------
+# Data flow
+# ----------------------------------------------------------------------------
+STD_OUTPUTS = frozenset(("Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L"))
+SINK_PINS = {"SI": "scan in", "SE": "scan enable", "RESETN": "set and reset", "SETN": "set and reset"}
+
+
+def group_name(name):
+    return re.sub(r"\d+", "*", name.split(".")[0])
+
+
+def listing(labels, most=3):
+    names = sorted(labels, key=natural)
+    if len(names) > most:
+        return ", ".join(names[:most]) + f" and {len(names) - most} more"
+    return ", ".join(names)
+
+
+class DataFlow:
+    """Registers, macros, partitions and ports at either end of each data net."""
+
+    def __init__(self, design, cells, partition):
+        self.design = design
+        self.partition = partition
+        directions = {}
+        self.outputs = {}
+        self.drivers = {}
+        for name, (cell, pins) in design.instances.items():
+            if cell not in directions:
+                directions[cell] = self.output_pins(cell, cells, partition)
+            self.outputs[name] = directions[cell]
+            for pin in directions[cell] & pins.keys():
+                for net in pins[pin]:
+                    if net is None:
+                        continue
+                    net = design.aliases.get(net, net)
+                    if net in self.drivers:
+                        raise InputError(f"net {net} is driven by {self.drivers[net][0]} and {name}")
+                    self.drivers[net] = (name, pin)
+        self.port_of = {}
+        for net in design.loads:
+            if net.split("[")[0] in design.ports:
+                self.port_of[net] = net.split("[")[0]
+        for alias, net in design.aliases.items():
+            if alias and alias.split("[")[0] in design.ports:
+                self.port_of[net] = alias.split("[")[0]
+        self.source_memo = {}
+        self.sink_memo = {}
+
+    @staticmethod
+    def output_pins(cell, cells, partition):
+        if "_ASAP7" in cell:
+            return STD_OUTPUTS
+        if cell in cells:
+            return frozenset(pin for pin, data in cells[cell].pins.items() if data["direction"] == "output")
+        if cell == partition.cell:
+            return frozenset(pin for pin, direction in partition.design.ports.items() if direction == "output")
+        raise InputError(f"no pin directions for {cell}")
+
+    def driver(self, net):
+        return self.drivers.get(net)
+
+    def passes(self, name):
+        cell = self.design.instances[name][0]
+        return "_ASAP7" in cell and kind_of(cell) in ("buffer", "inverter", "logic")
+
+    def endpoint(self, name, cell):
+        if cell == self.partition.cell:
+            return group_name(name)
+        unit = group_name(name) if "." in name else "(top level)"
+        if cell in (BANK_MACRO, FIFO_MACRO):
+            return f"{unit} SRAM"
+        if kind_of(cell) == "clock gate":
+            return f"{unit} clock gates"
+        return unit
+
+    def nets_of(self, name, pins):
+        aliases = self.design.aliases
+        return [aliases.get(net, net) for pin in pins for net in self.design.instances[name][1].get(pin, [])
+                if net is not None]
+
+    def sources(self, net):
+        memo = self.source_memo
+        if net in memo:
+            if memo[net] is None:
+                raise InputError(f"combinational loop through net {net}")
+            return memo[net]
+        memo[net] = None
+        driver = self.drivers.get(net)
+        if net in self.design.clock_of_net:
+            result = frozenset([f"clock {self.design.clock_of_net[net]}"])
+        elif driver is None:
+            port = self.port_of.get(net)
+            result = frozenset([f"port {group_name(port)}" if port else "undriven"])
+        elif self.passes(driver[0]):
+            name = driver[0]
+            pins = [pin for pin in self.design.instances[name][1] if pin not in self.outputs[name]]
+            inputs = self.nets_of(name, pins)
+            if inputs:
+                result = frozenset().union(*(self.sources(other) for other in inputs))
+            else:
+                result = frozenset(["constant"])
+        else:
+            result = frozenset([self.endpoint(driver[0], self.design.instances[driver[0]][0])])
+        memo[net] = result
+        return result
+
+    def sinks(self, net):
+        memo = self.sink_memo
+        if net in memo:
+            if memo[net] is None:
+                raise InputError(f"combinational loop through net {net}")
+            return memo[net]
+        memo[net] = None
+        result = set()
+        port = self.port_of.get(net)
+        if port and self.design.ports[port] == "output":
+            result.add(f"port {group_name(port)}")
+        for name, pin in self.design.loads.get(net, []):
+            if pin in self.outputs[name]:
+                continue
+            cell = self.design.instances[name][0]
+            if self.passes(name):
+                for other in self.nets_of(name, self.outputs[name]):
+                    result |= self.sinks(other)
+            elif kind_of(cell) in ("register", "clock gate") and pin in SINK_PINS:
+                result.add(SINK_PINS[pin])
+            else:
+                result.add(self.endpoint(name, cell))
+        memo[net] = frozenset(result or ["unloaded"])
+        return memo[net]
+
+
+# ----------------------------------------------------------------------------
+# Buffer causes
+# ----------------------------------------------------------------------------
+# Instance names that the layout steps give their buffers. A name that no
+# rule places stands as its own row under its leading letters.
+BUFFER_CAUSES = (
+    (r"hold\d+", "hold*", "hold repair"),
+    (r"output_hold\d*", "output_hold*", "output hold buffers after global routing"),
+    (r"load_slew\d+", "load_slew*", "design repair, load slew"),
+    (r"max_length\d+", "max_length*", "design repair, wire length"),
+    (r"wire\d+", "wire*", "design repair, long wire"),
+    (r"max_cap\d+", "max_cap*", "design repair, capacitance"),
+    (r"max_fanout\d+", "max_fanout*", "design repair, fanout"),
+    (r"rebuffer\d+", "rebuffer*", "setup repair, rebuffered"),
+    (r"split\d+", "split*", "setup repair, load split"),
+    (r"input\d+", "input*", "input port buffers"),
+    (r"output\d+", "output*", "output port buffers"),
+    (r"port_buffer\d*", "port_buffer*", "port buffers after the clock tree"),
+    (r"(clk_noc|hclk)_match\d*", "*_match*", "clock-match buffers"),
+    (r"clk_core\d+_replica\d*", "clk_core*_replica*", "clk_core replica buffers"),
+    (r"macro_clock\d*", "macro_clock*", "SRAM clock buffers"),
+    (r"clkbuf_.*", "clkbuf_*", "clock tree synthesis"),
+    (r"eco\d+", "eco*", "functional ECO"),
+    (r"_\d+_", "_<n>_", "synthesis"),
+)
+
+
+def buffer_cause(name):
+    for pattern, names, cause in BUFFER_CAUSES:
+        if re.fullmatch(pattern, name):
+            return cause, names
+    if "." in name:
+        return "synthesis, named in a unit", f"{group_name(name)}.*"
+    return "not placed", re.match(r"\D*", name).group(0).rstrip("_") + "*"
 
 
 # ----------------------------------------------------------------------------
@@ -984,10 +1199,221 @@ def print_savings(top, savings, ranked):
                      f"{data['saving_w'] / data['clock_w'] * 100:.1f}%"])
     table(["Clock or unit", "Count", "Clock pins", "Saving", "Share"], body)
     gates = [values[3] for cell, values in top.rows.values() if kind_of(cell) == "clock gate"]
-    if gates:
+    design = top.design
+    macro_gates = {top.flow.driver(design.net_of(name, pin))[0] for name, data in top.macros.items()
+                   for pin in data["clock_w"] if top.flow.driver(design.net_of(name, pin))}
+    macro_gates = [name for name in macro_gates if kind_of(design.instances[name][0]) == "clock gate"]
+    if macro_gates:
+        print(f"{len(macro_gates)} of the {count} macro clock pins are driven by a clock gate of their own, and "
+              f"those gates draw {sum(top.rows[name][1][3] for name in macro_gates) * 1e3:.3f} mW in all.")
+    elif gates:
         mean = sum(gates) / len(gates)
         print(f"The {len(gates)} clock gates of the top draw {mean * 1e6:.2f} uW each in the mean, so {count} more "
               f"for the macro clocks would cost about {mean * count * 1e3:.3f} mW.")
+    print()
+
+
+def print_buffers(top):
+    design = top.design
+    causes = collections.OrderedDict()
+    cells = []
+    for name, (cell, values) in top.rows.items():
+        if name not in design.instances or kind_of(cell) not in ("buffer", "inverter") or name in design.clock_cells:
+            continue
+        cause, names = buffer_cause(name)
+        entry = causes.setdefault((cause, names), {"count": 0, "masters": collections.Counter(),
+                                                   "parts": [0.0, 0.0, 0.0, 0.0]})
+        entry["count"] += 1
+        entry["masters"][cell] += 1
+        for index in range(4):
+            entry["parts"][index] += values[index]
+        cells.append((name, cell, values[3], (cause, names)))
+    if not causes:
+        raise InputError("no data-path buffers or inverters in the top")
+
+    wanted = {cell for _, cell, _, _ in cells}
+    lefs = read_lef_list(top.folder)
+    areas, missing = read_areas(lefs, wanted)
+    unsized = sorted(wanted - set(areas))
+
+    print("Data-path buffers and inverters of the top by the cause that their instance names give (mW). "
+          + ("Area is the masters' LEF size (um2)." if not unsized else "Area is left out (see below)."))
+    print()
+    ranked = sorted(causes.items(), key=lambda item: -item[1]["parts"][3])
+    total = sum(entry["parts"][3] for entry in causes.values())
+    header = ["Cause", "Names", "Cells"] + ([] if unsized else ["Area"]) + ["Internal", "Switching", "Total",
+                                                                             "Share"]
+    body = []
+    for (cause, names), entry in ranked:
+        area = [] if unsized else [f"{sum(areas[cell] * count for cell, count in entry['masters'].items()):.2f}"]
+        body.append([cause, names, entry["count"]] + area + [mw(entry["parts"][0]), mw(entry["parts"][1]),
+                                                            mw(entry["parts"][3]),
+                                                            f"{entry['parts'][3] / total * 100:.1f}%" if total else ""])
+    all_area = [] if unsized else [f"{sum(areas[cell] for _, cell, _, _ in cells):.2f}"]
+    body.append(["all", "", len(cells)] + all_area
+                + [mw(sum(entry["parts"][index] for entry in causes.values())) for index in (0, 1, 3)] + [""])
+    table(header, body)
+    unplaced = [names for (cause, names) in causes if cause == "not placed"]
+    if unplaced:
+        print(f"Names that no rule places, each listed as its own row: {', '.join(unplaced)}.")
+    if unsized:
+        print(f"No LEF size for {', '.join(unsized[:5])} in the LEF files of layout/export.tcl"
+              + (f" ({len(missing)} of them not found, e.g. {missing[0]})" if missing else "") + ".")
+    print()
+
+    # Nets of the largest causes
+    flow = top.flow
+    groups = collections.defaultdict(lambda: [0, 0.0])
+    for name, cell, power, key in cells:
+        source = listing(set().union(*(flow.sources(net) for net in flow.nets_of(name, ["A"]))))
+        sink = listing(set().union(*(flow.sinks(net) for net in flow.nets_of(name, ["Y"]))))
+        for group in (key, ("all causes", "")):
+            entry = groups[(group, source, sink)]
+            entry[0] += 1
+            entry[1] += power
+    largest = [key for key, _ in ranked[:3]] + [("all causes", "")]
+    print("Nets of the three largest causes and of all, by the units at either end. From is the set of "
+          "registers, SRAMs, partitions and ports at the start of the buffer's combinational cone, To the set "
+          "at its end. The copies of a bank or partition go as one (u_bank*, u_port*). Rows are by power, the "
+          "rest of each cause in one row (mW).")
+    print()
+    body = []
+    for key in largest:
+        rows = sorted(((source, sink, data) for (group, source, sink), data in groups.items() if group == key),
+                      key=lambda row: -row[2][1])
+        shown = rows[:6 if key[0] == "all causes" else 5]
+        for source, sink, (count, power) in shown:
+            body.append([key[0], source, sink, count, mw(power)])
+        rest = rows[len(shown):]
+        if rest:
+            body.append([key[0], f"{len(rest)} other pairs", "", sum(row[2][0] for row in rest),
+                         mw(sum(row[2][1] for row in rest))])
+    table(["Cause", "From", "To", "Cells", "Total"], body)
+
+
+def print_clock_tree(top):
+    design = top.design
+    order = {clock: index for index, clock in enumerate(top.clocks)}
+    cells = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    origins = collections.defaultdict(lambda: [0, 0.0])
+    gates = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    clocks = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
+    for name in design.clock_cells:
+        cell, pins = design.instances[name]
+        values = top.rows[name][1]
+        kind = kind_of(cell)
+        net = design.net_of(name, "CLK" if kind == "clock gate" else "A")
+        clock = design.clock_of_net[net]
+        if kind == "clock gate":
+            entry = gates[(re.sub(r"\d+", "*", name), clock, cell)]
+        else:
+            entry = cells[(clock, cell)]
+            origin = origins[(clock, buffer_cause(name)[1])]
+            origin[0] += 1
+            origin[1] += values[3]
+        entry[0] += 1
+        for index in range(3):
+            entry[index + 1] += values[index if index < 2 else 3]
+        summary = clocks[clock]
+        summary[0 if kind != "clock gate" else 1] += 1
+        summary[2] += values[0]
+        summary[3] += values[1]
+        summary[4] += values[3]
+
+    print("Clock buffers and inverters of the top by clock and cell (mW). Switching is the power of the clock "
+          "nets that the cells drive, which instances.tsv gives on each net's driver.")
+    print()
+    body = []
+    for (clock, cell), (count, internal, switching, total) in sorted(
+            cells.items(), key=lambda item: (order.get(item[0][0], 99), -item[1][3])):
+        body.append([clock, cell, count, mw(internal), mw(switching), mw(total)])
+    body.append(["all", "", sum(entry[0] for entry in cells.values())]
+                + [mw(sum(entry[index] for entry in cells.values())) for index in (1, 2, 3)])
+    table(["Clock", "Cell", "Count", "Internal", "Switching", "Total"], body)
+
+    print("The same cells by clock and by the names that the clock steps gave them (mW).")
+    print()
+    body = [[clock, names, count, mw(total)] for (clock, names), (count, total) in sorted(
+        origins.items(), key=lambda item: (order.get(item[0][0], 99), -item[1][1]))]
+    table(["Clock", "Names", "Count", "Total"], body)
+
+    print("Clock gates of the top, by name with the copies' numbers left out (mW). Switching is that of the "
+          "gated clock net that each gate drives.")
+    print()
+    body = [[names, clock, cell, count, mw(internal), mw(switching), mw(total)]
+            for (names, clock, cell), (count, internal, switching, total) in sorted(
+                gates.items(), key=lambda item: (order.get(item[0][1], 99), -item[1][3]))]
+    body.append(["all", "", "", sum(entry[0] for entry in gates.values())]
+                + [mw(sum(entry[index] for entry in gates.values())) for index in (1, 2, 3)])
+    table(["Gates", "Clock", "Cell", "Count", "Internal", "Switching", "Total"], body)
+
+    print("The clock tree by clock (mW). Net switching is that of every net that a buffer, inverter or gate "
+          "of the tree drives. The nets from the clock ports to the first cell have no driver row and are not "
+          "counted, and the clock pins' own power is in the macro and register rows.")
+    print()
+    body = [[clock, buffers, count, mw(internal), mw(switching), mw(total)]
+            for clock, (buffers, count, internal, switching, total) in sorted(
+                clocks.items(), key=lambda item: order.get(item[0], 99))]
+    tree = sum(entry[4] for entry in clocks.values())
+    body.append(["all", sum(entry[0] for entry in clocks.values()), sum(entry[1] for entry in clocks.values()),
+                 mw(sum(entry[2] for entry in clocks.values())), mw(sum(entry[3] for entry in clocks.values())),
+                 mw(tree)])
+    body.append(["report clock_power_mw", "", "", "", "", f"{top.figure('clock_power_mw'):.3f}"])
+    table(["Clock", "Buffers and inverters", "Gates", "Internal", "Net switching", "Total"], body)
+
+
+# ----------------------------------------------------------------------------
+# Gating check
+# ----------------------------------------------------------------------------
+GATED_PINS = {BANK_MACRO: (("clk", "ce_in"),), FIFO_MACRO: (("wclk", "wen_in"), ("rclk", "ren_in"))}
+GATING_EDGES = 1.0
+GATING_SHARE = 0.001
+
+
+def gating_results(top):
+    design = top.design
+    results = []
+    for name, data in sorted(top.macros.items(), key=lambda item: (item[1]["cell"], natural(item[0]))):
+        for pin, enable in GATED_PINS[data["cell"]]:
+            net = design.net_of(name, pin)
+            clock = design.clock_of_net.get(net)
+            if clock is None:
+                raise InputError(f"{name}.{pin}: clock net {net} is not reached from a clock port")
+            cycles = top.clocks[clock][1]
+            if cycles <= 0:
+                raise InputError(f"run.log: no cycles of {clock}")
+            edges = design.pin_activity(name, pin)[0] * top.workload_s / 2.0
+            duty = design.pin_activity(name, enable)[1]
+            accesses = duty * cycles
+            allowed = GATING_EDGES + GATING_SHARE * cycles
+            driver = top.flow.driver(net)
+            if driver is None:
+                raise InputError(f"{name}.{pin}: clock net {net} has no driver")
+            source = f"{driver[0]} ({master(design.instances[driver[0]][0])})"
+            passed = abs(edges - accesses) <= allowed
+            results.append((passed, f"{'PASS' if passed else 'FAIL'} gating {name} {pin}: {edges:.1f} rising "
+                                    f"edges, {accesses:.1f} access cycles ({enable} duty {duty:.6f} of {cycles} "
+                                    f"{clock} cycles), difference {edges - accesses:+.1f} against {allowed:.1f} "
+                                    f"allowed, clock pin driven by {source}"))
+    return results
+
+
+def print_gating(top, results):
+    scan = top.design.activity.get("scan_en")
+    if scan is None:
+        raise InputError("no activity for the port scan_en")
+    failed = sum(1 for passed, _ in results if not passed)
+    print(f"Gating check of the {len(results)} macro clock pins. Rising edges are the pin's toggle rate times "
+          f"workload_ns over 2, access cycles the enable's duty times the clock's cycles in run.log, and they "
+          f"must agree within {GATING_EDGES:g} edge plus {GATING_SHARE * 100:g}% of the cycles. scan_en, which "
+          f"opens every gate, has duty {scan[1]:g} and {scan[0]:g} toggles per second in the run.")
+    print()
+    for _, line in results:
+        print(line)
+    print()
+    print(f"gating: {failed} of {len(results)} macro clock pins fail" if failed else
+          f"gating: all {len(results)} macro clock pins pass")
+    return failed
 
 
 def read_count_bounds(design, workload_s):
@@ -1072,6 +1498,8 @@ def main():
     parser.add_argument("--limits", required=True, help="limits file with [power] macro_mw")
     parser.add_argument("--clock-slew-ps", type=float, default=20.0,
                         help="slew at the registers' clock pins for their Liberty energy")
+    parser.add_argument("--check-gating", action="store_true",
+                        help="fail unless each macro clock pin's rising edges equal its access cycles")
     args = parser.parse_args()
     try:
         top = Level(args.signoff, args.netlist)
@@ -1092,6 +1520,8 @@ def main():
         port_libraries = read_liberty_list(os.path.join(args.partition, "power", "power.tcl"))
         port.cells = read_liberty(port_libraries, wanted)
         port.registers = partition_registers(port, args.clock_slew_ps)
+        top.flow = DataFlow(top.design, top.cells, port)
+        gating = gating_results(top) if args.check_gating else None
 
         print_classes(top, port)
         print_partition(top, port)
@@ -1099,10 +1529,13 @@ def main():
         savings = print_accesses(top)
         ranked = print_registers(top, args.clock_slew_ps)
         print_savings(top, savings, ranked)
+        print_buffers(top)
+        print_clock_tree(top)
+        failed = print_gating(top, gating) if gating is not None else 0
     except InputError as error:
         print(f"power_split.py: {error}", file=sys.stderr)
         return 2
-    return 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
