@@ -127,10 +127,11 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
              3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
 
+# A netlist that synthesis wrote again unchanged, as after a change of the
+# RTL's simulation-only checks, keeps the layout's stages.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(@D)
-	cp $< $@
-	rm -f $(TOP_RESULTS)/1_synth.odb
+	cmp -s $< $@ || { cp $< $@; rm -f $(TOP_RESULTS)/1_synth.odb; }
 
 # Input stamps by stage
 TOP_STAMPS   = $(TOP_BUILD)/stamps

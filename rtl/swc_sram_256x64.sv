@@ -37,11 +37,15 @@ module swc_sram_256x64 (
 `ifndef SYNTHESIS
   // Gated edges against accesses
   // Every access and no other cycle must reach the macro as an edge. The
-  // counts are compared on the falling edge, once both have moved.
+  // counts are compared on the falling edge, once both have moved. A cycle
+  // with an unknown enable, before reset, sets the offset between them.
   int unsigned access_edges = 0;
   int unsigned macro_edges  = 0;
+  int          edge_offset  = 0;
+  logic        access_known = 1'b0;
 
   always @(posedge clk) begin
+    access_known <= (chip_enable || write_enable || test_enable) !== 1'bx;
     if (chip_enable || write_enable || test_enable) begin
       access_edges <= access_edges + 1;
     end
@@ -52,8 +56,12 @@ module swc_sram_256x64 (
   end
 
   always @(negedge clk) begin
-    assert (macro_edges == access_edges)
-      else $error("macro clocked %0d times in %0d access cycles", macro_edges, access_edges);
+    if (!access_known) begin
+      edge_offset <= macro_edges - access_edges;
+    end else begin
+      assert (macro_edges - access_edges == edge_offset)
+        else $error("macro clocked %0d times in %0d access cycles", macro_edges, access_edges);
+    end
   end
 `endif
 

@@ -52,12 +52,19 @@ module swc_sram_64x64_2clk (
   // Gated edges against accesses
   // Every access of a side and no other cycle must reach that side as an
   // edge. The counts are compared on the falling edge, once both have moved.
+  // A cycle with an unknown enable, before reset, sets the offset between
+  // them.
   int unsigned write_accesses = 0;
   int unsigned write_edges    = 0;
+  int          write_offset   = 0;
+  logic        write_known    = 1'b0;
   int unsigned read_accesses  = 0;
   int unsigned read_edges     = 0;
+  int          read_offset    = 0;
+  logic        read_known     = 1'b0;
 
   always @(posedge write_clk) begin
+    write_known <= (write_enable || test_enable) !== 1'bx;
     if (write_enable || test_enable) begin
       write_accesses <= write_accesses + 1;
     end
@@ -68,11 +75,16 @@ module swc_sram_64x64_2clk (
   end
 
   always @(negedge write_clk) begin
-    assert (write_edges == write_accesses)
-      else $error("write side clocked %0d times in %0d write cycles", write_edges, write_accesses);
+    if (!write_known) begin
+      write_offset <= write_edges - write_accesses;
+    end else begin
+      assert (write_edges - write_accesses == write_offset)
+        else $error("write side clocked %0d times in %0d write cycles", write_edges, write_accesses);
+    end
   end
 
   always @(posedge read_clk) begin
+    read_known <= (read_enable || test_enable) !== 1'bx;
     if (read_enable || test_enable) begin
       read_accesses <= read_accesses + 1;
     end
@@ -83,8 +95,12 @@ module swc_sram_64x64_2clk (
   end
 
   always @(negedge read_clk) begin
-    assert (read_edges == read_accesses)
-      else $error("read side clocked %0d times in %0d read cycles", read_edges, read_accesses);
+    if (!read_known) begin
+      read_offset <= read_edges - read_accesses;
+    end else begin
+      assert (read_edges - read_accesses == read_offset)
+        else $error("read side clocked %0d times in %0d read cycles", read_edges, read_accesses);
+    end
   end
 `endif
 
