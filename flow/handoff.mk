@@ -349,9 +349,10 @@ handoff-timing: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/$(run)/timing.rp
 # Partition views against the signed-off views and flat timing
 # ----------------------------------------------------------------------------
 # The partition's views as written must be those that the top was signed
-# off with, but for the writer's date line. The hand-off Liberty files must
-# then equal the signed-off files with their reset arcs raised in the same
-# way, so that they differ from them in those arcs alone.
+# off with as written (their written/ copies), but for the writer's date
+# line. The hand-off Liberty files must then equal those copies with their
+# reset arcs raised in the same way, and so the signed-off files, whose arcs
+# were raised by the same script.
 HANDOFF_PORT_LIBS  = swc_port_slow.lib swc_port_typical.lib swc_port_fast.lib
 HANDOFF_SAME_DIR   = $(HANDOFF_CHECKS)/same_views
 
@@ -360,12 +361,13 @@ handoff-same-views: $(HANDOFF_PORT_DIR)/swc_port.lef $(foreach file,$(HANDOFF_PO
                       $(HANDOFF_PORT_WRITTEN)/$(file))
 	@mkdir -p $(HANDOFF_SAME_DIR)
 	@status=0; \
-	$(foreach file,$(HANDOFF_PORT_LIBS),$(HANDOFF_RESET_ARCS) --liberty $(HANDOFF_PORT_VIEWS)/$(file) \
+	$(foreach file,$(HANDOFF_PORT_LIBS),$(HANDOFF_RESET_ARCS) --liberty $(HANDOFF_PORT_VIEWS)/written/$(file) \
 	  --pins '$(HANDOFF_PORT_RESETS)' --out $(HANDOFF_SAME_DIR)/$(file) > $(HANDOFF_SAME_DIR)/$(file).log \
 	  || { cat $(HANDOFF_SAME_DIR)/$(file).log; status=1; }; ) \
 	$(HANDOFF_CHECK) same $(foreach file,swc_port.lef $(HANDOFF_PORT_LIBS),--pair $(HANDOFF_PORT_DIR)/$(file) \
 	  $(if $(filter %.lib,$(file)),$(HANDOFF_SAME_DIR),$(HANDOFF_PORT_VIEWS))/$(file)) \
-	  $(foreach file,$(HANDOFF_PORT_LIBS),--pair $(HANDOFF_PORT_WRITTEN)/$(file) $(HANDOFF_PORT_VIEWS)/$(file)) \
+	  $(foreach file,$(HANDOFF_PORT_LIBS),--pair $(HANDOFF_PORT_WRITTEN)/$(file) $(HANDOFF_PORT_VIEWS)/written/$(file)) \
+	  $(foreach file,$(HANDOFF_PORT_LIBS),--pair $(HANDOFF_SAME_DIR)/$(file) $(HANDOFF_PORT_VIEWS)/$(file)) \
 	  || status=1; \
 	exit $$status
 

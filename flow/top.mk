@@ -52,11 +52,21 @@ TOP_MACRO_FAST_LIBS = $(TOP_BUILD)/macro_views/fakeram_256x64_fast.lib \
 PORT_ABSTRACT_SOURCE ?= 4_cts
 PORT_SOURCE_RESULTS   = $(BUILD_DIR)/swc_port/results/asap7/swc_port/base
 
+# The writer's reset arcs net out the clock insertion behind the clock pin,
+# while the reset bound ignores clock latency, so they read the partition's
+# reset pins some 230 ps kinder at SS than flat timing. They are raised by the
+# view's own insertion (reset_arcs.py) for the layout and sign-off, and the
+# views as written stay in written/.
+PORT_RESET_PINS = rst_core_n rst_swc_n
+PORT_VIEW_STAMP = $(BUILD_DIR)/flow_top/stamps/views.stamp
+
+$(eval $(call stamp_rule,$(PORT_VIEW_STAMP),$(PROJECT_ROOT)/flow/handoff/reset_arcs.py,,'PORT_RESET_PINS=$(PORT_RESET_PINS)'))
+
 # $(call port_views_rule,SOURCE,WORK,VIEWS): views from the partition's
 # database SOURCE, written below WORK into the folder VIEWS. A routed
 # source brings its SPEF.
 define port_views_rule
-$(3)/swc_port.lef: $(PORT_SOURCE_RESULTS)/$(1).odb
+$(3)/swc_port.lef: $(PORT_SOURCE_RESULTS)/$(1).odb $(PORT_VIEW_STAMP)
 	mkdir -p $(2)/results/asap7/swc_port/base $$(@D)
 	cp $$< $(2)/results/asap7/swc_port/base/
 	if [ -f $(PORT_SOURCE_RESULTS)/$(1).spef ]; then \
@@ -69,11 +79,17 @@ $(3)/swc_port.lef: $(PORT_SOURCE_RESULTS)/$(1).odb
 	    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(2) NUM_CORES=$(NUM_CORES) \
 	    ABSTRACT_SOURCE=$(1) CORNERS=$$$$corner do-generate_abstract || exit 1; \
 	done
-	cp $(2)/results/asap7/swc_port/base/swc_port_slow.lib $$(@D)/swc_port_slow.lib
+	mkdir -p $$(@D)/written
+	cp $(2)/results/asap7/swc_port/base/swc_port_slow.lib $$(@D)/written/swc_port_slow.lib
 	for corner in fast typical; do \
 	  sed "s/^\( *library *(\) *swc_port *)/\1swc_port_$$$$corner)/" \
-	    $(2)/results/asap7/swc_port/base/swc_port_$$$$corner.lib > $$(@D)/swc_port_$$$$corner.lib; \
-	  grep -q "library *( *swc_port_$$$$corner *)" $$(@D)/swc_port_$$$$corner.lib || exit 1; \
+	    $(2)/results/asap7/swc_port/base/swc_port_$$$$corner.lib > $$(@D)/written/swc_port_$$$$corner.lib; \
+	  grep -q "library *( *swc_port_$$$$corner *)" $$(@D)/written/swc_port_$$$$corner.lib || exit 1; \
+	done
+	for corner in slow fast typical; do \
+	  $(PYTHON) $(PROJECT_ROOT)/flow/handoff/reset_arcs.py --liberty $$(@D)/written/swc_port_$$$$corner.lib \
+	    --pins '$(PORT_RESET_PINS)' --out $$(@D)/swc_port_$$$$corner.lib > $$(@D)/written/reset_arcs_$$$$corner.log \
+	    || { cat $$(@D)/written/reset_arcs_$$$$corner.log; exit 1; }; \
 	done
 	cp $(2)/results/asap7/swc_port/base/swc_port.lef $$@
 
