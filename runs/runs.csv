@@ -73,3 +73,6 @@ eco1_01,2026-12-25,swc_top,eco,0.0391,,0.0055,,0,5819,,functional ECO 1 on top_r
 eco1_signoff_01,2026-12-25,swc_top_eco1,signoff,0.0570,,0.0050,,0,5819,21573,whole sign-off of swc_top_eco1 with --record in the working build: 30 groups pass (frozen, goals, equiv, rtl, faults 3 of 3); levels fails as the working build's partition run predates its rewritten GDS; runs/signoff.csv gains its rows
 release_04,2026-12-25,all,release,0.0570,,0.0006,0,0,,,clean clone of 182f953: make signoff --release gives swc_port (29) and swc_top (31) SIGNOFF PASS and every own check passes on both tops in 61 min; swc_top_eco1 fails only record on the working build's power; at 1b7c4d6 (power recorded from this build; one bench case more) swc_top_eco1 SIGNOFF PASS (32) and eco1-case passes; DEFs equal port_route_07 top_route_11 eco1_01; handoff-check 303 pass; handoff-cases 16 of 16
 power_01,2026-12-25,swc_top,power,,,,,,,,power split of release 1.3 (release_04) by class: 192.615 mW closes to 0.0 uW; bank macro clock pins 86.1 mW and FIFO clock pins 8.2 mW of which 72.4 mW in cycles that access nothing; register gating at most 3.5 mW (scoreboard 1.26; crossbar 0.84); sign-off counts no power on the macros' bus pins (2.9 mW)
+top_route_12,2026-12-25,swc_top,6_final,0.0299,,0.0056,0,0,5826,47729,SRAM clock gates hung on the register tree beside their macros; core grid 0.2 um from the macros (layout A dropped VSS 2.95%); partition views with raised reset arcs (layout B was 112 ps late on rst_swc_n to u_port3 flat); threshold recovery 6567 cells SLVT to LVT at no setup cost; flat setup +9.37 hold +5.51 ps; hold buffers 8.08%; SLVT 1.10%
+top_signoff_12,2026-12-25,swc_top,signoff,0.0415,,0.0054,,0,5826,21729,layout A fails ir (VSS 2.95%); layout B passes all but levels and record; layout C passes bench size placement routing power slack constrained exceptions sdc clocks ir with --record; power 119.08 mW; IR 0.52%; the power goal fails on release 1.3's layout (192.62 mW)
+power_02,2026-12-25,swc_top,power,,,,,,,,power split of layout C against release 1.3: 192.615 to 119.082 mW; macro clock pins 94.33 to 21.96 mW (72.37 mW saved as expected); gates cost 0.189 mW; every macro clocked exactly in its access cycles (make power-split); no register gating
