@@ -200,8 +200,8 @@ testbench, twelve runs                  run, pass, in CI and in top_signoff_10; 
                                         the rule of T1 to T4 that it checks
 four-state check after reset            run, pass (``make xcheck``), and the case
                                         without reset fails as it must
-design faults                           run, caught at both levels, 8 at the top
-                                        (top_signoff_10) and 6 in the partition
+design faults                           run, caught at both levels, 13 at the top
+                                        (top_signoff_12) and 6 in the partition
                                         once the inter-clock fault was refitted to
                                         the layout's hold margin (port_signoff_07)
 inter-clock uncertainty check           run, pass (``make interclock-uncertainty``),
@@ -211,42 +211,48 @@ partition sign-off                      whole run on port_route_07 (port_signoff
                                         passes alone with the refitted fault; the
                                         same layout passed at the release bars
                                         from a clean checkout (release_02, release_03)
-top sign-off                            whole run on top_route_11 (top_signoff_11),
-                                        every group but levels passes, which reads
-                                        the partition's run; every group passes
-                                        after the partition's run again
-                                        (signoff_record_01) and at the release
-                                        bars from a clean checkout (release_03)
+top sign-off                            whole run on top_route_12 (top_signoff_12),
+                                        every group but levels and record passes,
+                                        and the release run signs it off whole at
+                                        the release bars from a clean checkout
+                                        (release_05)
 flat timing script                      run, pass at SS, FF and TT in both modes
-                                        (top_route_11)
+                                        (top_route_12)
 clock skew and slew script              run, pass at every corner and mode, clk_coreN
-                                        9.9 to 17.3 ps after clk_swc at the pins at
-                                        SS (top_route_11)
+                                        8.0 ps before to 15.9 ps after clk_swc at the
+                                        pins at SS (top_route_12)
 replica fit check                       run, pass on top_route_11, fails 13 checks
                                         on top_route_10, and its six bad cases fail
                                         (``make replica-fit-cases``)
 hold-buffer report                      run, pass, 4.46% in the partition
-                                        (port_route_07) and 6.43% at the top
-                                        (top_route_11)
+                                        (port_route_07) and 8.08% at the top
+                                        (top_route_12)
 layout figures                          run, pass: routed utilization 62.36%,
-                                        channels 4.21 um, SLVT 1.30% and 15.99%,
+                                        channels 4.21 um, SLVT 1.30% and 1.10%,
                                         chains at most 649 flops (port_route_07,
-                                        top_route_11)
+                                        top_route_12)
 scan shift test                         run, pass, 6 and 56 chains with every flop's
                                         place against the stitching order
-                                        (port_route_07, top_route_11)
-ECO 1 tests (retire cases)              run, pass on the patched RTL in the
-                                        reset_core run and alone; the failing case
-                                        fails on release 1.2's RTL and routed
-                                        netlist and passes on the ECO's
-                                        (``make eco1-case``, eco1_01)
+                                        (port_route_07, top_route_11; release_05
+                                        on top_route_12)
+ECO 1 tests (retire cases)              run, pass in the locked testbench's
+                                        reset_core run and alone; at release 1.3
+                                        the failing case failed on release 1.2's RTL
+                                        and routed netlist and passed on the ECO's
+                                        (``make eco1-case`` of commit 1b7c4d6,
+                                        eco1_01)
 ECO 1 message model runs                run, pass (``make model``), and the three
                                         release 1.2 variants and the late retag
                                         fail as expected
-ECO 1 sign-off                          whole run on the ECO's layout
-                                        (eco1_signoff_01), every group but levels
-                                        passes, faults 3 of 3; levels reads the
-                                        partition's run
+ECO 1 sign-off                          at release 1.3, whole run on the ECO's
+                                        layout (eco1_signoff_01); its three faults
+                                        are now the top's
+SRAM clock gate checks                  run: faults macro_write_unclocked and
+                                        macro_clock_open fail every bench run,
+                                        ``make power-split`` passes on top_route_12
+                                        and fails on release 1.3's activity on all
+                                        36 clock pins, and its kept case fails on
+                                        its one macro (power_02)
 ======================================  ================================================
 
 The results of the models are given in *Protocol and rate models*, and
@@ -262,7 +268,8 @@ Registers and Timing*, sections 6 and 10.2). The review read the
 requirements, the changed documents and the patch of the top's RTL. Its
 findings are listed below. The testbench cases named are those of the
 patched testbench, all in the ``reset_core`` run and in ``+test=retire``
-alone, and the faults are those of the ECO's sign-off configuration.
+alone. The faults were those of the ECO's sign-off configuration and are
+now the top's.
 
 =====  ========================================  =========  ========================================  ==================================
 No.    Failing case                              Severity   Fix                                       Covered by

@@ -8,9 +8,8 @@ Cliffrose-SWC: Integration Notes
 =================================
 
 The cache is delivered as one hardened block, ``swc_top``, of
-424.22 x 211.41 um in ASAP7 (release 1.3: top_route_11 with functional ECO
-1, run eco1_01), with the eight ``swc_port``
-partitions inside it. Its ports,
+424.22 x 211.41 um in ASAP7 (release 2.0: top_route_12, run release_05),
+with the eight ``swc_port`` partitions inside it. Its ports,
 registers and protocols are given in *Cliffrose-SWC: Ports, Registers and
 Timing*, and its design in *Cliffrose-SWC: Specification*. These notes give
 what the SoC must provide, how software drives the block and the views that
@@ -248,13 +247,15 @@ M7          straps 0.544 um wide at a pitch of 10.752 um, the block's  swc_top
 The SoC grid must land on the M7 pins of the block. The 3% static IR drop
 of the specification is shared out as 1.0% inside a partition and 2.0% at
 the top up to the partition pins. The SoC grid's own drop to the block pins
-comes on top of these. The signed-off drops are listed below.
+comes on top of these. The block draws 119.1 mW at TT on the sustained
+workload (run power_02), with each SRAM clocked only in its access cycles.
+The signed-off drops are listed below.
 
 ==========  =======  ========  ========  ==============
 Level       Share    VDD       VSS       Run
 ==========  =======  ========  ========  ==============
 swc_port    1.0%     0.20%     0.15%     port_signoff_07
-swc_top     2.0%     0.77%     1.33%     top_signoff_11
+swc_top     2.0%     0.52%     0.51%     top_signoff_12
 ==========  =======  ========  ========  ==============
 
 7. Pin sides and layers
@@ -459,12 +460,11 @@ is one scan clock.
 8.4 Manifest
 ------------
 
-The views that ``make handoff`` built from the clean checkout of release 1.3
-(run release_04) are listed below. The top is the layout of ECO 1 on
-top_route_11 (run eco1_01), and the partition is that of release 1.2. Each
-row gives the level, corner and mode of a view and the run it comes from.
-Release 1.2's views (run release_03) came from top_route_11 itself, with
-the writer's reset arcs.
+The views that ``make handoff`` built from the clean checkout of release 2.0
+(run release_05) are listed below. The top is top_route_12, and the
+partition is that of release 1.2. Each row gives the level, corner and mode
+of a view and the run it comes from. Release 1.3's views (run release_04)
+came from the layout of ECO 1 on top_route_11.
 
 =======  ========================  ==========  ==============  =====================================
 Level    View                      Corner      Mode            Run
@@ -475,14 +475,14 @@ port     SDC                       SS, TT, FF  func, shift     port_route_07 wit
                                                                extraction
 port     LEF, Liberty              SS, TT, FF  flow's SDC      port_route_07, reset arcs raised
 port     hold buffers              FF          func            port_route_07
-top      GDS (merged), DEF,        all         all             eco1_01, with port_route_07 merged
-         netlist
-top      SPEF                      SS, TT, FF  all             eco1_signoff_01 (extraction)
-top      SDC                       SS, TT, FF  func, shift     eco1_01 with eco1_signoff_01's
+top      GDS (merged), DEF,        all         all             top_route_12, with port_route_07
+         netlist                                                merged
+top      SPEF                      SS, TT, FF  all             release_05 (extraction)
+top      SDC                       SS, TT, FF  func, shift     top_route_12 with release_05's
                                                                extraction
-top      LEF, Liberty              SS, TT, FF  flow's SDC      eco1_01 with eco1_signoff_01's
+top      LEF, Liberty              SS, TT, FF  flow's SDC      top_route_12 with release_05's
                                                                extraction and port_route_07's
                                                                views, reset arcs raised
-top      hold buffers              FF          func, shift     eco1_01 with port_route_07's fast
-                                                               view
+top      hold buffers              FF          func, shift     top_route_12 with port_route_07's
+                                                               fast view
 =======  ========================  ==========  ==============  =====================================

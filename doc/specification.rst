@@ -343,6 +343,9 @@ swc_ahb_regs        303
 swc_cdc_fifo        149
 ==================  ======
 
+With the SRAM clock gates of release 2.0 the top synthesizes to 21,771
+cells (21,729 by the sign-off's count).
+
 The whole cache has about 92,000 cells against the estimate of 193,000.
 After placement the top holds 34,418 standard cells (top_place_07), 418
 over the specification's planned 34,000, before the clock tree and hold
