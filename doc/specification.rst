@@ -888,8 +888,10 @@ after reset, flat timing across the hierarchy at SS, FF and TT (hold at TT
 included), clock skew, insertion delay and clock slew at each corner and
 mode, the hold-buffer report by crossing, macro and scan path, and a
 floorplan and scan check of utilization, keep-outs, pin sides, macro
-orientation, chain lengths, channel widths, routing layers and SLVT share.
-The tools that run each step are listed in ``tools/README.rst``.
+orientation, chain lengths, channel widths, routing layers and SLVT share,
+and the workload power split by class with the check that every SRAM clock
+pin rises in exactly its access cycles. The tools that run each step are
+listed in ``tools/README.rst``.
 
 The models, the rate run, the testbench, both levels' layouts, their
 sign-off and the project's own scripts have been run, and their status is
