@@ -89,6 +89,12 @@ SLVT share of logic cells                   15.9%            1.10%
 Router violations                           0                0
 ==========================================  ===============  ===============
 
+The SRAM gates' enables meet their clock-gating check at SS by 46.1 ps or
+more, with the uncertainty and the derates, in a timing session on the
+routed database with the flow's extraction (u_bank0.u_macro1's gate is the
+thinnest; 79 ps after the tree, before the gates moved beside their
+macros). Sign-off times the same checks in both modes at every corner.
+
 The skew and insertion figures are the largest over every corner of the
 clock report, which counts the macros' clock pins behind their gates as
 sinks. The macro figures come from a timing session on the routed database
