@@ -1,3 +1,8 @@
+.. ============================================================================
+.. models.rst
+.. Protocol, pipeline and rate models of the cache
+.. ============================================================================
+
 ==============================
 Protocol and rate models
 ==============================
