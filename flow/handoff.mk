@@ -68,9 +68,10 @@ view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
 # Libraries of one level and corner, as sign-off reads them: the ICG copies
 # without the enable condition, the memories' typical view, and at the top
-# the partition's view of that corner as the top was signed off with it.
+# the partition's view of that corner as the top was signed off with it,
+# which has its reset arcs raised.
 handoff_libs = $(call flat_libs,$(2)) \
-  $(if $(filter swc_top,$(1)),$(HANDOFF_PORT_WRITTEN)/swc_port_$(call view_corner,$(2)).lib)
+  $(if $(filter swc_top,$(1)),$(HANDOFF_PORT_DIR)/swc_port_$(call view_corner,$(2)).lib)
 
 HANDOFF_swc_port_DIR = $(HANDOFF_PORT_DIR)
 HANDOFF_swc_top_DIR  = $(HANDOFF_TOP_DIR)
@@ -311,7 +312,7 @@ HANDOFF_ALLOWED      ?=
 # $(call handoff_timing_rule,LEVEL,MODE,CORNER)
 define handoff_timing_rule
 $(HANDOFF_CHECKS)/$(1)/$(2)/$(3)/timing.rpt: $(HANDOFF_$(1)_DIR)/$(1)_$(2)_$(3).sdc $(HANDOFF_TCL)/time_sdc.tcl \
-    $(HANDOFF_TCL)/clock_pairs.tcl $(HANDOFF_TCL)/boundary.tcl
+    $(HANDOFF_TCL)/clock_pairs.tcl $(HANDOFF_TCL)/boundary.tcl $(call handoff_libs,$(1),$(3))
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@echo "time $(1)_$(2)_$(3).sdc"
