@@ -95,6 +95,18 @@ if {$level eq "port"} {
     -filter "direction == output"]
   lappend classes "macro inputs through hold buffers" \
     [list -through $hold_outputs -to [checked_inputs $macro_clocks]]
+  # The chip enable also ends at the enable of the macro's own clock gate,
+  # which is clocked one leaf buffer ahead of the registers.
+  set gate_enables {}
+  foreach pin $macro_clocks {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set gate [get_cells -of_objects $driver]
+      if {[string match ICG* [get_property $gate ref_name]]} {
+        lappend gate_enables [get_pins "[get_full_name $gate]/ENA"]
+      }
+    }
+  }
+  lappend classes "SRAM clock gate enables" [list -to $gate_enables]
   lappend classes "AXI ports"          [list -through [get_ports axi_*]]
   lappend classes "AHB ports"          [list -through [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp}]]
   set pairs {clk_core clk_swc clk_swc clk_core clk_noc clk_swc clk_swc clk_noc hclk clk_swc clk_swc hclk}
