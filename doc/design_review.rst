@@ -341,9 +341,10 @@ G2     The wrappers' assertions never looked at  serious    Each wrapper counts 
                                                             netlist.                                  1.3's
 
 G3     Stage 2's budget still ended the chip     minor      Section 10.1 gives the gate's setup of    setup at SS on the routed layout
-       enable at the macro, while it now ends               77 to 92 ps and its early clock, which    (release 2.0's sign-off); no hold
-       at the gate's enable, one leaf buffer                leave that branch about 270 ps.           or margin class ends at the gates'
-       earlier and with a larger setup.                                                               enables
+       enable at the macro, while it now ends               77 to 92 ps and its early clock, which    (release 2.0's sign-off), and the
+       at the gate's enable, one leaf buffer                leave that branch about 270 ps. The       margin class of the gates'
+       earlier and with a larger setup.                     margins time the gates' enables as a      enables (margins_05: +44.7 ps at
+                                                            class of their own.                       SS, hold +96.5 ps at FF)
 
 G4     The macro models drove the output         minor      None in the design: no user reads a       the read tests of every run
        unknown on a cycle without access.                   macro's output but in the cycle after a
@@ -359,5 +360,4 @@ G5     The goal's comment gave half of release   minor      The comment gives 72
        as switching.
 =====  ========================================  =========  ========================================  ==================================
 
-Rows G3 and G4 leave two weaknesses open: no class of the hold margins ends
-at the gates' enables, and no simulation masks a macro's held output.
+Row G4 leaves a weakness open: no simulation masks a macro's held output.

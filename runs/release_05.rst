@@ -104,6 +104,6 @@ all (share of cells)      4,635 (6.43%)    5,829 (8.08%)
 
 The macro inputs' rise came with the macros' clocks moving behind their
 gates, and neither it nor the scan paths' 536 more was traced path by
-path. Not run here: ``make
-replica-fit``, ``make margins`` and the correlation targets, so the class
-margins were not timed on the new layout.
+path. ``make margins`` ran afterwards on the same clone at commit
+24103d7, which adds the class of the SRAM gates' enables (run margins_05).
+Not run here: ``make replica-fit`` and the correlation targets.

@@ -77,3 +77,4 @@ top_route_12,2026-12-25,swc_top,6_final,0.0299,,0.0056,0,0,5826,47729,SRAM clock
 top_signoff_12,2026-12-25,swc_top,signoff,0.0415,,0.0054,,0,5826,21729,layout A fails ir (VSS 2.95%); layout B passes all but levels and record; layout C passes bench size placement routing power slack constrained exceptions sdc clocks ir with --record; power 119.08 mW; IR 0.52%; the power goal fails on release 1.3's layout (192.62 mW)
 power_02,2026-12-25,swc_top,power,,,,,,,,power split of layout C against release 1.3: 192.615 to 119.082 mW; macro clock pins 94.33 to 21.96 mW (72.37 mW saved as expected); gates cost 0.189 mW; every macro clocked exactly in its access cycles (make power-split); no register gating
 release_05,2026-12-25,all,release,0.0415,,0.0006,0,0,,,clean clone of efc432b: make signoff --release built both levels in 8 min; the partition's faults stopped on a full disk; a second call on the same clone rebuilt nothing and gave swc_port (29) and swc_top (31) SIGNOFF PASS with every own check passing in 28 min; DEFs equal port_route_07 and top_route_12; make handoff 7 min; handoff-check failed the top's timing on unraised views; at af5e300 handoff-check 306 pass and handoff-cases 16 of 16; CI 13 steps 16.2 min
+margins_05,2026-12-25,all,margins,0.0415,,0.0054,,,,,class margins on port_route_07 and top_route_12 in the release build: 372 class checks none negative; SRAM clock gate enables +44.7 ps setup at SS and +96.5 ps hold at FF; macro inputs +98.3 to +46.9 ps setup at SS

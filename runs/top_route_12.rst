@@ -56,7 +56,10 @@ The threshold recovery is the route stage's last step
 to LVT in bands of setup slack from 150 ps down to 55 ps, times each band
 at SS, and takes back the swaps on any path that falls under the worst
 slack of the start. None was taken back, and the worst slack rose by
-1.2 ps because the LVT cells load their drivers less. The two flavours
+1.2 ps because the LVT cells load their drivers less. The stage spends the
+slack of the paths above the worst. Together with the gated macro clocks
+it took the macro inputs' class from +98.3 to +46.9 ps of setup at SS
+(run margins_05). The two flavours
 share their footprint, so no wire was routed again.
 
 The project's checks on layout C gave the lines below.
