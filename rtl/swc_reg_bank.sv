@@ -9,6 +9,7 @@ module swc_reg_bank
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      swc_rst_n,
+  input  logic                      scan_en,
 
   // Request from the hclk side
   input  logic                      access_request,
@@ -96,8 +97,22 @@ module swc_reg_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (armed && request_synced && !access_ack && !captured) begin
+  // The access registers load only in the capture and the perform cycle of
+  // an access.
+  logic capture;
+  logic access_clk;
+
+  assign capture = armed && request_synced && !access_ack && !captured;
+
+  swc_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (capture || perform),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (capture) begin
       index <= access_index;
       write <= access_write;
       wdata <= access_wdata;
@@ -123,6 +138,17 @@ module swc_reg_bank
   assign write_pitch  = perform && write && index == INDEX_STRIP_PITCH;
   assign new_error    = column_done && column_failed;
 
+  // The settings, the error capture and the fetch count change only in
+  // reset, on a register write or at the end of a column.
+  logic settings_clk;
+
+  swc_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (!handshake_rst_n || (perform && write) || column_done),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       write_base_low[p]  = perform && write && index == INDEX_PIC_BASE + 10'(2 * p);
@@ -130,7 +156,7 @@ module swc_reg_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       refill_enable <= 1'b0;
       strip_pitch   <= '0;
@@ -156,7 +182,7 @@ module swc_reg_bank
   // Error capture
   // The first failed column after a clear is kept; a new failure in the
   // cycle of the clear is kept too.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       axi_error  <= 1'b0;
       err_valid  <= 1'b0;
@@ -173,7 +199,7 @@ module swc_reg_bank
   end
 
   // Columns fetched since the last reset of either kind
-  always_ff @(posedge clk) begin
+  always_ff @(posedge settings_clk) begin
     if (!handshake_rst_n) begin
       refill_count <= '0;
     end else if (column_done) begin
@@ -255,7 +281,7 @@ module swc_reg_bank
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (perform) begin
       access_rdata <= read_value;
     end

@@ -8,6 +8,7 @@ module swc_scoreboard
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // Ports
   input  logic [NUM_PORTS-1:0]                   pos_valid,
@@ -82,11 +83,33 @@ module swc_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The position fields are read only beside their valid, so each stage
+  // loads them only in a cycle in which some port's valid enters it.
+  logic stage_a_clk;
+  logic stage_b_clk;
+
+  swc_clock_gate u_stage_a_gate (
+    .clk         (clk),
+    .enable      (pos_valid != '0),
+    .test_enable (scan_en),
+    .gated_clk   (stage_a_clk)
+  );
+
+  swc_clock_gate u_stage_b_gate (
+    .clk         (clk),
+    .enable      (in_valid_a != '0),
+    .test_enable (scan_en),
+    .gated_clk   (stage_b_clk)
+  );
+
+  always_ff @(posedge stage_a_clk) begin
     in_pic_a    <= pos_pic;
     in_tx_a     <= pos_tx;
     in_ty_a     <= pos_ty;
     in_toggle_a <= pos_toggle;
+  end
+
+  always_ff @(posedge stage_b_clk) begin
     in_pic_b    <= in_pic_a;
     in_tx_b     <= in_tx_a;
     in_ty_b     <= in_ty_a;
@@ -219,15 +242,29 @@ module swc_scoreboard
   end
 
   // Candidate
+  // Its fields are read only while candidate_valid is set, so they load
+  // only with it.
+  logic candidate_next;
+  logic candidate_clk;
+
+  assign candidate_next = quiet && port_queued != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= quiet && port_queued != '0;
+      candidate_valid <= candidate_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  swc_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (candidate_next),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
     candidate_port   <= choice_port;
     candidate_column <= choice_column;
     candidate_slot   <= area_slot[choice_port][choice_column];
@@ -244,7 +281,33 @@ module swc_scoreboard
                && (candidate & queued) != '0;
 
   // Slot and position update
-  always_ff @(posedge clk) begin
+  // The slot states, positions and priority change only on a port event, a
+  // grant, a finished fetch or a fetch that the refill path dropped, so
+  // their clock is gated on these events, each a superset of its own update.
+  logic any_filling;
+  logic state_update;
+  logic state_clk;
+
+  always_comb begin
+    any_filling = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int c = 0; c < SLOTS; c++) begin
+        any_filling = any_filling || slot_state[p][c] == FILLING;
+      end
+    end
+  end
+
+  assign state_update = !rst_n || in_reset_b != '0 || in_valid_b != '0 || select || fill_done
+                     || (any_filling && !fill_active && !fill_start);
+
+  swc_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_update),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         for (int c = 0; c < SLOTS; c++) begin
@@ -293,7 +356,7 @@ module swc_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       position_pic <= '0;
       position_tx  <= '0;
@@ -322,7 +385,7 @@ module swc_scoreboard
 
   logic [2:0] fill_column;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (select) begin
       fill_port   <= candidate_port;
       fill_slot   <= candidate_slot;
@@ -353,18 +416,50 @@ module swc_scoreboard
     end
   end
 
+  // The status follows the state registers alone, so each output stage
+  // loads only in the cycle after the stage ahead of it could change.
+  logic state_updated;
+  logic out_updated;
+  logic out_a_clk;
+  logic out_b_clk;
+
   always_ff @(posedge clk) begin
+    state_updated <= state_update;
+    out_updated   <= state_updated;
+  end
+
+  swc_clock_gate u_out_a_gate (
+    .clk         (clk),
+    .enable      (!rst_n || state_updated),
+    .test_enable (scan_en),
+    .gated_clk   (out_a_clk)
+  );
+
+  swc_clock_gate u_out_b_gate (
+    .clk         (clk),
+    .enable      (!rst_n || out_updated),
+    .test_enable (scan_en),
+    .gated_clk   (out_b_clk)
+  );
+
+  always_ff @(posedge out_a_clk) begin
     if (!rst_n) begin
       out_valid_a  <= '0;
       out_failed_a <= '0;
       out_toggle_a <= '0;
-      col_valid    <= '0;
-      col_failed   <= '0;
-      ack_toggle   <= '0;
     end else begin
       out_valid_a  <= status_valid;
       out_failed_a <= status_failed;
       out_toggle_a <= toggle;
+    end
+  end
+
+  always_ff @(posedge out_b_clk) begin
+    if (!rst_n) begin
+      col_valid    <= '0;
+      col_failed   <= '0;
+      ack_toggle   <= '0;
+    end else begin
       col_valid    <= out_valid_a;
       col_failed   <= out_failed_a;
       ack_toggle   <= out_toggle_a;

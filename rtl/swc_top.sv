@@ -549,6 +549,7 @@ module swc_top
   swc_xbar u_xbar (
     .clk            (clk_swc),
     .rst_n          (swc_rst_n),
+    .scan_en        (scan_en),
     .port_req_valid (port_req_valid),
     .port_req_bank  (port_req_bank),
     .port_req_addr  (port_req_addr),
@@ -813,6 +814,7 @@ module swc_top
   swc_scoreboard u_scoreboard (
     .clk           (clk_swc),
     .rst_n         (swc_rst_n),
+    .scan_en       (scan_en),
     .pos_valid     (pos_valid),
     .pos_pic       (pos_pic),
     .pos_tx        (pos_tx),
@@ -982,6 +984,7 @@ module swc_top
     .clk            (clk_swc),
     .rst_n          (swc_hreset_sync_n),
     .swc_rst_n      (swc_rst_n),
+    .scan_en        (scan_en),
     .access_request (access_request),
     .access_index   (access_index),
     .access_write   (access_write),

@@ -8,6 +8,7 @@ module swc_xbar
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   // Partition side
   input  logic [NUM_PORTS-1:0]                 port_req_valid,
@@ -101,11 +102,6 @@ module swc_xbar
     access_bank <= request_bank;
     access_tag  <= request_tag;
     select_tag  <= access_tag;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        select_bank[p][b] <= access_valid[p] && access_bank[p] == 4'(b);
-      end
-    end
   end
 
   // --------------------------------------------------------------------------
@@ -134,8 +130,29 @@ module swc_xbar
   end
 
   always_ff @(posedge clk) begin
-    port_rsp_tag  <= select_tag;
-    port_rsp_data <= select_data;
+    port_rsp_tag <= select_tag;
+  end
+
+  // Bank select and response data
+  // Both are zero while a port has no read in these stages, so each port's
+  // registers load only from its access cycle up to the cycle after its
+  // response, and in reset, and hold their zero in between.
+  logic [NUM_PORTS-1:0] response_clk;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_response
+    swc_clock_gate u_response_gate (
+      .clk         (clk),
+      .enable      (!rst_n || access_valid[p] || select_valid[p] || port_rsp_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (response_clk[p])
+    );
+
+    always_ff @(posedge response_clk[p]) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        select_bank[p][b] <= access_valid[p] && access_bank[p] == 4'(b);
+      end
+      port_rsp_data[p] <= select_data[p];
+    end
   end
 
   // --------------------------------------------------------------------------
