@@ -231,3 +231,28 @@ fails = "bench:run/test=refill,seed=1"
 name  = "macro_clock_open"
 patch = "tests/faults/macro_clock_open.patch"
 fails = "bench:run/test=workload,seed=1"
+
+# The register clock gates: a missed grant leaves the slot states behind,
+# a port's response register misses its read, and the register bank stops
+# counting fetched columns.
+[[fault]]
+name  = "state_gate_misses_grant"
+patch = "tests/faults/state_gate_misses_grant.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+name  = "response_gate_misses_select"
+patch = "tests/faults/response_gate_misses_select.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+name  = "settings_gate_misses_column_end"
+patch = "tests/faults/settings_gate_misses_column_end.patch"
+fails = "bench:run/test=ahb,seed=1"
+
+# Every clock gate counts its edges against its open cycles in simulation:
+# a cell whose enable pin is tied high passes edges that no output shows.
+[[fault]]
+name  = "clock_gate_pin_open"
+patch = "tests/faults/clock_gate_pin_open.patch"
+fails = "bench:run/test=workload,seed=1"
