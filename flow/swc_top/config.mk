@@ -66,7 +66,9 @@ export POST_FLOORPLAN_TCL    = $(COMMON_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS           = 48 49 50 51 52 53 54 55
 export SCAN_MAX_LENGTH       = 700
-export SCAN_NOT_LAST         = *u_sync*stage_q?0?*
+# No chain may end on a synchronizer's first stage. Every synchronizer of
+# the top keeps its stages in stage_q, and *u_sync* missed all of them.
+export SCAN_NOT_LAST         = *stage_q?0?*
 
 # ----------------------------------------------------------------------------
 # Placement
