@@ -16,7 +16,7 @@ CLASSES = {
              "all paths"),
     "top": ("core inputs", "core outputs", "crossbar into partitions", "crossbar from partitions",
             "scoreboard from partitions", "macro inputs", "macro outputs", "macro inputs through hold buffers",
-            "SRAM clock gate enables", "AXI ports", "AHB ports",
+            "SRAM clock gate enables", "register clock gate enables", "AXI ports", "AHB ports",
             "clk_core to clk_swc", "clk_swc to clk_core", "clk_noc to clk_swc", "clk_swc to clk_noc",
             "hclk to clk_swc", "clk_swc to hclk", "reset bounds", "scan chains", "all paths"),
 }

@@ -107,6 +107,16 @@ if {$level eq "port"} {
     }
   }
   lappend classes "SRAM clock gate enables" [list -to $gate_enables]
+  # Every other clock gate of the top's own cells.
+  set sram_gate_names [lmap pin $gate_enables { get_full_name $pin }]
+  set register_gate_enables {}
+  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    set enable [get_pins "[get_full_name $gate]/ENA"]
+    if {[get_full_name $enable] ni $sram_gate_names} {
+      lappend register_gate_enables $enable
+    }
+  }
+  lappend classes "register clock gate enables" [list -to $register_gate_enables]
   lappend classes "AXI ports"          [list -through [get_ports axi_*]]
   lappend classes "AHB ports"          [list -through [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp}]]
   set pairs {clk_core clk_swc clk_swc clk_core clk_noc clk_swc clk_swc clk_noc hclk clk_swc clk_swc hclk}
