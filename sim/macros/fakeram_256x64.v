@@ -4,7 +4,7 @@
 // ============================================================================
 
 module fakeram_256x64 (
-  output reg  [63:0] rd_out,
+  output wire [63:0] rd_out,
   input  wire [7:0]  addr_in,
   input  wire        we_in,
   input  wire [63:0] wd_in,
@@ -13,6 +13,7 @@ module fakeram_256x64 (
 );
 
   reg [63:0] mem [0:255];
+  reg [63:0] read_q;
 
   integer i;
 
@@ -23,12 +24,12 @@ module fakeram_256x64 (
   // and the output then holds, which no user reads.
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b0 && ^addr_in !== 1'bx) begin
-      rd_out <= mem[addr_in];
+      read_q <= mem[addr_in];
     end else if (ce_in === 1'b1 && we_in === 1'b1 && ^addr_in !== 1'bx) begin
       mem[addr_in] <= wd_in;
-      rd_out       <= {64{1'bx}};
+      read_q       <= {64{1'bx}};
     end else if (ce_in === 1'b0) begin
-      rd_out <= {64{1'bx}};
+      read_q <= {64{1'bx}};
     end else begin
       // Unknown enable or address: any word may have been written
       if (we_in !== 1'b0) begin
@@ -36,8 +37,40 @@ module fakeram_256x64 (
           mem[i] <= {64{1'bx}};
         end
       end
-      rd_out <= {64{1'bx}};
+      read_q <= {64{1'bx}};
     end
   end
+
+`ifdef SWC_POISON_HELD
+  // Held-output poison
+  // From 1.25 periods after an edge on, until the next, a held output reads
+  // inverted, so that a user that reads it between accesses fails. The
+  // output is looked at eight times a period.
+  real poison_period_ns;
+  real last_edge_ns = 0.0;
+  reg  poisoned     = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", poison_period_ns)) begin
+      poison_period_ns = 1.0;
+    end
+  end
+
+  always @(posedge clk) begin
+    last_edge_ns = $realtime;
+    poisoned     = 1'b0;
+  end
+
+  always begin
+    #(poison_period_ns / 8.0);
+    if ($realtime - last_edge_ns >= 1.25 * poison_period_ns) begin
+      poisoned = 1'b1;
+    end
+  end
+
+  assign rd_out = poisoned ? ~read_q : read_q;
+`else
+  assign rd_out = read_q;
+`endif
 
 endmodule
