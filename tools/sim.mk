@@ -34,6 +34,49 @@ xcheck-case: $(XCHECK_BUILD)/files.f
 	grep "^XCHECK FAIL" $(XCHECK_BUILD)/case.log
 
 # ============================================================================
+# Held macro outputs
+# ============================================================================
+# The locked bench runs with the macro models' held outputs poisoned
+# (SWC_POISON_HELD), so that any user of a value that a macro holds between
+# accesses fails. The case is a bank that takes a held output for a repeated
+# read: it passes on the plain models and must fail on the poisoned ones.
+HELD_BUILD    = $(BUILD_DIR)/held_output
+HELD_CASE     = $(PROJECT_ROOT)/tests/held_output/repeat_read_held.patch
+HELD_PLUSARGS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(PROJECT_ROOT)/design.json'))['bench']['plusargs']))")
+HELD_SIM      = $(POPPY) sim -v $(XCHECK_CELLS) --top swc_top_tb --timescale 1ns/1ps -nospecify --threads 2 +period_ns=1.0
+
+$(HELD_BUILD)/files.f: $(XCHECK_BUILD)/files.f
+	mkdir -p $(@D)
+	cat $< > $@
+	python3 -c "import json; print('\n'.join(json.load(open('$(PROJECT_ROOT)/design.json'))['bench']['files']))" >> $@
+
+$(HELD_BUILD)/case/files.f: $(HELD_BUILD)/files.f $(HELD_CASE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(PROJECT_ROOT)/rtl $(@D)/rtl
+	cd $(@D) && patch --quiet -p1 < $(HELD_CASE)
+	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
+
+# Arguments: file list, plusargs, defines, log.
+held_run = cd $(PROJECT_ROOT) && $(HELD_SIM) -f $(1) $(2) $(3) > $(4) 2>&1; \
+  tail -1 $(4) | grep -q "^BENCH"
+
+.PHONY: held-output held-output-case
+held-output: $(HELD_BUILD)/files.f
+	@status=0; for run in $(HELD_PLUSARGS); do \
+	  log=$(HELD_BUILD)/$$(echo $$run | tr -d '+=' | tr ',' '_').log; \
+	  $(call held_run,$<,$$(echo $$run | tr ',' ' '),-D SWC_POISON_HELD,$$log) || { echo "held-output: $$run did not finish"; status=1; continue; }; \
+	  result=$$(tail -1 $$log); echo "held-output: $$run: $$result"; \
+	  test "$$result" = "BENCH PASS" || status=1; \
+	done; exit $$status
+
+held-output-case: $(HELD_BUILD)/case/files.f
+	$(call held_run,$<,+test=workload +seed=1,,$(HELD_BUILD)/case/plain.log)
+	test "$$(tail -1 $(HELD_BUILD)/case/plain.log)" = "BENCH PASS"
+	$(call held_run,$<,+test=workload +seed=1,-D SWC_POISON_HELD,$(HELD_BUILD)/case/poisoned.log)
+	tail -1 $(HELD_BUILD)/case/poisoned.log | grep -q "^BENCH FAIL"
+	@echo "held-output-case: the repeated read passes on the plain models and fails on the poisoned ones"
+
+# ============================================================================
 # Scan shift on the routed netlists
 # ============================================================================
 
