@@ -1,6 +1,6 @@
 # ============================================================================
 # formal.mk
-# Kept proofs of the two surviving mutants
+# Kept mutant proofs and the register clock gate proofs
 # ============================================================================
 
 FORMAL_DIR      ?= $(BUILD_DIR)/formal
@@ -19,3 +19,21 @@ mutant-proofs:
 .PHONY: mutant-proofs-cases
 mutant-proofs-cases:
 	$(FORMAL_RUN) credit:length_dropped:fail strip:crossbar_dropped:fail strip:reset_kept:fail
+
+# ----------------------------------------------------------------------------
+# Register clock gates
+# ----------------------------------------------------------------------------
+# Each proof holds a gated unit beside its committed ungated copy, which
+# make_ungated.py writes from the last commit before the gates. The reach
+# runs show that the reset rules still allow ordinary traffic.
+.PHONY: gating-proofs
+gating-proofs:
+	$(FORMAL_RUN) xbar_gating:prove:pass scoreboard_gating:prove:pass reg_bank_gating:prove:pass \
+	              xbar_gating:reach:pass scoreboard_gating:reach:pass reg_bank_gating:reach:pass
+
+# Each bad case drops one term of one gate's enable, or the crossbar's
+# reset length, and must end in a counterexample on an output.
+.PHONY: gating-proofs-cases
+gating-proofs-cases:
+	$(FORMAL_RUN) xbar_gating:response_dropped:fail scoreboard_gating:done_dropped:fail \
+	              reg_bank_gating:column_dropped:fail xbar_gating:reset_short:fail

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # run_proof.py
-# Runs mutant proofs and bad cases and judges each
+# Runs formal proofs and bad cases and judges each
 # ============================================================================
 import argparse
 import os
@@ -23,6 +23,11 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 JOBS = {
     "credit": ("credit_miter.sv", "rtl/swc_axi_rd.sv", "swc_axi_rd_mutant.sv"),
     "strip": ("strip_miter.sv", "rtl/swc_agu.sv", "swc_agu_mutant.sv"),
+    "xbar_gating": ("xbar_gating_miter.sv", "rtl/swc_xbar.sv", "swc_xbar_mutant.sv"),
+    "scoreboard_gating": ("scoreboard_gating_miter.sv", "rtl/swc_scoreboard.sv",
+                          "swc_scoreboard_mutant.sv"),
+    "reg_bank_gating": ("reg_bank_gating_miter.sv", "rtl/swc_reg_bank.sv",
+                        "swc_reg_bank_mutant.sv"),
 }
 
 
@@ -117,7 +122,7 @@ def run(job, task, expect, work, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Runs mutant proofs and bad cases side by side.")
+    parser = argparse.ArgumentParser(description="Runs formal proofs and bad cases side by side.")
     parser.add_argument("runs", nargs="+", metavar="JOB:TASK:EXPECT",
                         help="for example credit:prove:pass or strip:reset_kept:fail")
     parser.add_argument("--dir", required=True, help="folder for the runs")
