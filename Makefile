@@ -75,7 +75,8 @@ model rate model-self-test:
 # CI
 # ----------------------------------------------------------------------------
 CI_STEPS = bench-top bench-port model-self-test rate xcheck xcheck-case ci-port early-top \
-           flat-cases metrics-case mutant-proofs mutant-proofs-cases replica-fit-cases
+           flat-cases metrics-case mutant-proofs mutant-proofs-cases replica-fit-cases \
+           gating-proofs gating-proofs-cases held-output held-output-case
 
 .PHONY: ci ci-steps
 ci-steps:
