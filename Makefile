@@ -99,7 +99,7 @@ all: port-place top-place
 # the layouts. Every step runs, and the target fails if any did. Outside CI.
 SIGNOFF_ARGS  ?=
 SIGNOFF_CHECKS = flat-timing clock-report metrics-port metrics-top scan-shift-port scan-shift-top \
-                 power-split power-split-case
+                 power-split power-split-case power-split-register-case
 
 # The checks are called through SIGNOFF_MAKE and not $(MAKE) itself. A
 # recipe line that names $(MAKE) runs under make -n, and this one would then

@@ -1,6 +1,6 @@
 # ============================================================================
 # power.mk
-# Workload power split and SRAM gating check of the top
+# Workload power split and clock gating checks of the top
 # ============================================================================
 
 PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -75,3 +75,35 @@ power-split-case:
 	fi; \
 	grep -F 'FAIL gating $(POWER_CASE_MACRO) clk:' $(POWER_CASE_LOG); \
 	echo "power-split-case: status 1 with the one FAIL gating line on $(POWER_CASE_MACRO) clk"
+
+# One register gate passes an edge in every cycle, as a gate whose enable
+# were held high would, so the register gate check must fail with status 1
+# on that gate alone, and every macro pin must still pass.
+POWER_GATE_CASE_DIR  = $(POWER_DIR)/gate_case
+POWER_GATE_CASE_GATE = u_scoreboard.u_state_gate.u_icg
+POWER_GATE_CASE_KEY  = ::so::activity($(POWER_GATE_CASE_GATE).GCLK)
+POWER_GATE_CASE_LOG  = $(POWER_GATE_CASE_DIR)/power_split.log
+
+.PHONY: power-split-register-case
+power-split-register-case:
+	rm -rf $(POWER_GATE_CASE_DIR)
+	mkdir -p $(POWER_GATE_CASE_DIR)/activity
+	ln -s $(POWER_TOP_SIGNOFF)/report.json $(POWER_TOP_SIGNOFF)/power $(POWER_TOP_SIGNOFF)/layout $(POWER_GATE_CASE_DIR)/
+	cp $(POWER_TOP_SIGNOFF)/activity/run.log $(POWER_GATE_CASE_DIR)/activity/
+	sed 's/^\(set "$(subst .,\.,$(POWER_GATE_CASE_KEY))" {\)[^ ]*/\12e+09/' \
+	  $(POWER_TOP_SIGNOFF)/activity/activity.tcl > $(POWER_GATE_CASE_DIR)/activity/activity.tcl
+	@if [ "$$(grep -c '^set "$(subst .,\.,$(POWER_GATE_CASE_KEY))" {2e+09 ' $(POWER_GATE_CASE_DIR)/activity/activity.tcl)" != 1 ]; then \
+	  echo "power-split-register-case: $(POWER_GATE_CASE_GATE).GCLK was not raised once in the copy of activity.tcl"; exit 1; \
+	fi
+	@status=0; \
+	timeout $(POWER_TIMEOUT) $(PYTHON) $(POWER_SCRIPT) $(POWER_GATE_CASE_DIR) $(POWER_PORT_SIGNOFF) $(POWER_TOP_NETLIST) \
+	  --limits $(POWER_LIMITS) --check-gating > $(POWER_GATE_CASE_LOG) 2>&1 || status=$$?; \
+	fails=$$(grep -cE ' FAIL$$' $(POWER_GATE_CASE_LOG)); \
+	if [ $$status -ne 1 ] || [ $$fails -ne 1 ] || ! grep -qE '^$(subst .,\.,$(POWER_GATE_CASE_GATE)) .* FAIL$$' $(POWER_GATE_CASE_LOG) \
+	   || ! grep -q '^gating: all 36 macro clock pins pass' $(POWER_GATE_CASE_LOG); then \
+	  grep -E '( FAIL$$|^register gates:|^gating:|^power_split.py:)' $(POWER_GATE_CASE_LOG); \
+	  echo "power-split-register-case: status $$status with $$fails failing gates, not 1 with one on $(POWER_GATE_CASE_GATE)"; \
+	  exit 1; \
+	fi; \
+	grep -E '^register gates:' $(POWER_GATE_CASE_LOG); \
+	echo "power-split-register-case: status 1 with the one failing gate $(POWER_GATE_CASE_GATE)"

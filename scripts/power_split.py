@@ -1398,6 +1398,68 @@ def gating_results(top):
     return results
 
 
+def register_gate_results(top):
+    """Each clock gate that drives no macro: its edges against its open cycles."""
+    design = top.design
+    macro_nets = {design.net_of(name, pin) for name, data in top.macros.items()
+                  for pin, _ in GATED_PINS[data["cell"]]}
+    results = []
+    for name, (cell, pins) in sorted(design.instances.items(), key=lambda item: natural(item[0])):
+        if kind_of(cell) != "clock gate":
+            continue
+        gated = design.net_of(name, "GCLK")
+        registers = 0
+        macros = 0
+        queue = [gated]
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if net in macro_nets:
+                macros += 1
+            for load, pin in design.loads[net]:
+                kind = kind_of(design.instances[load][0])
+                if kind in ("buffer", "inverter") and pin == "A":
+                    queue.extend(design.instances[load][1].get("Y", []))
+                elif kind == "register" and pin == "CLK":
+                    registers += 1
+        if macros:
+            continue
+        clock = design.clock_of_net.get(design.net_of(name, "CLK"))
+        if clock is None:
+            raise InputError(f"{name}.CLK is not reached from a clock port")
+        cycles = top.clocks[clock][1]
+        edges = design.pin_activity(name, "GCLK")[0] * top.workload_s / 2.0
+        enable = design.pin_activity(name, "ENA")[1]
+        test = design.pin_activity(name, "SE")[1]
+        opened_cycles = min(1.0, enable + test) * cycles
+        allowed = GATING_EDGES + GATING_SHARE * cycles
+        passed = abs(edges - opened_cycles) <= allowed
+        results.append((passed, name, registers, edges / cycles, enable, edges - opened_cycles, allowed))
+    if not results:
+        raise InputError("no register clock gate in the netlist")
+    return results
+
+
+def print_register_gates(results):
+    print("Register clock gates. Open is the share of the clock's cycles in which the gate passes an edge "
+          "(rising edges of GCLK over the run's cycles), ENA the enable's duty, and the gate passes when its "
+          f"edges equal the cycles with ENA or SE high within {GATING_EDGES:g} edge plus "
+          f"{GATING_SHARE * 100:g}% of the cycles.")
+    print()
+    rows = [[name, str(registers), f"{share:.3f}", f"{enable:.3f}", f"{difference:+.1f}",
+             "pass" if passed else "FAIL"]
+            for passed, name, registers, share, enable, difference, _ in results]
+    table(["Gate", "Registers", "Open", "ENA", "Edges less open cycles", "Check"], rows)
+    failed = sum(1 for result in results if not result[0])
+    print(f"register gates: {failed} of {len(results)} fail" if failed else
+          f"register gates: all {len(results)} pass")
+    print()
+    return failed
+
+
 def print_gating(top, results):
     scan = top.design.activity.get("scan_en")
     if scan is None:
@@ -1522,6 +1584,7 @@ def main():
         port.registers = partition_registers(port, args.clock_slew_ps)
         top.flow = DataFlow(top.design, top.cells, port)
         gating = gating_results(top) if args.check_gating else None
+        register_gates = register_gate_results(top)
 
         print_classes(top, port)
         print_partition(top, port)
@@ -1531,7 +1594,8 @@ def main():
         print_savings(top, savings, ranked)
         print_buffers(top)
         print_clock_tree(top)
-        failed = print_gating(top, gating) if gating is not None else 0
+        failed = print_register_gates(register_gates)
+        failed += print_gating(top, gating) if gating is not None else 0
     except InputError as error:
         print(f"power_split.py: {error}", file=sys.stderr)
         return 2
