@@ -17,7 +17,8 @@ Their fixes set the reset contract of the AXI link and add two registers,
 and they are the reason for the RTL changes after the freeze. A fourth
 review, made from the requirements and the plan as functional ECO 1 changes
 it, gave U1 to U5 (section 3). A fifth review, of the SRAM clock gates of
-release 2.0, gave G1 to G5 (section 4). Where a later fix replaced an
+release 2.0, gave G1 to G5 (section 4), and a sixth, of the register clock
+gates of release 2.1, gave G6 to G8 (section 5). Where a later fix replaced an
 earlier one, the earlier row says so. The design as
 *Cliffrose-SWC: Specification* describes it includes every fix.
 
@@ -253,6 +254,18 @@ SRAM clock gate checks                  run: faults macro_write_unclocked and
                                         and fails on release 1.3's activity on all
                                         36 clock pins, and its kept case fails on
                                         its one macro (power_02)
+register clock gate checks              run: ``make gating-proofs`` (3 proofs and 3
+                                        reach runs) and its 4 bad cases, faults
+                                        state_gate_misses_grant,
+                                        response_gate_misses_select,
+                                        settings_gate_misses_column_end and
+                                        clock_gate_pin_open fail the bench, and the
+                                        power split checks the 33 register gates
+                                        with its kept case (gating_01)
+held macro outputs                      run, pass: 12 bench runs on the poisoned
+                                        models, and the repeated-read case fails
+                                        there only (``make held-output``,
+                                        gating_01)
 ======================================  ================================================
 
 The results of the models are given in *Protocol and rate models*, and
@@ -360,4 +373,53 @@ G5     The goal's comment gave half of release   minor      The comment gives 72
        as switching.
 =====  ========================================  =========  ========================================  ==================================
 
-Row G4 leaves a weakness open: no simulation masks a macro's held output.
+Row G4 is answered by ``make held-output``: the locked bench passes all 12
+runs with the macro models inverting every held output from 1.25 periods
+after the macro's last edge, and a bank that takes a held output for a
+repeated read passes on the plain models and fails on the poisoned ones
+(``make held-output-case``, run gating_01).
+
+
+5. Review of the register clock gates
+=====================================
+
+Release 2.1 clocks 1,813 registers of the scoreboard, the crossbar and the
+register bank through 16 gates (*Cliffrose-SWC: Specification*, section
+5). The review read the change against the ungated units register by
+register, the units that feed and read the gated registers, the clock tree
+scripts, the class margins and the cell library's gate timing. It found no
+cycle after a reset of three clocks in which an output of a unit differs.
+Its findings are listed below.
+
+=====  ========================================  =========  ========================================  ==================================
+No.    Failing case                              Severity   Fix                                       Covered by
+=====  ========================================  =========  ========================================  ==================================
+G6     A gate open in more cycles than its       serious    Every clock gate counts its edges         fault clock_gate_pin_open (every
+       enable, or in every cycle, changes no                against the cycles with its enable or     bench run fails); ``make
+       output, so neither the bench nor a unit              test enable high in simulation, and the   power-split`` checks the 33 register
+       proof can see it, and only the SRAM                  power split checks the same on the        gates and 36 macro pins on the
+       wrappers counted their edges.                        sign-off's activity. An enable term       sign-off's activity, with the case
+                                                            held high in the RTL itself stays         ``power-split-register-case``
+                                                            invisible to every functional check;
+                                                            the power split shows each gate's open
+                                                            share.
+
+G7     Some enable terms show rarely or never    minor      A formal proof per unit holds the gated   ``make gating-proofs`` (3 proofs, 3
+       at the top's outputs (the crossbar's                 unit against its ungated copy at every    reach runs) and
+       response term, the state gate's port                 output in every cycle, and each bad case  ``gating-proofs-cases`` (4 of 4
+       reset and dropped-fetch terms), so no                drops one term. Three faults drop a       as expected); faults
+       bench run is known to catch their loss.              term that the bench must catch.           state_gate_misses_grant,
+                                                                                                      response_gate_misses_select,
+                                                                                                      settings_gate_misses_column_end
+
+G8     The new enables fall in no timing         minor      The margins time them as a class of       margin class "register clock gate
+       class, and a gate either clocks its                  their own at SS and FF in both modes.     enables" (run margins_06); setup
+       registers late or takes time from its                                                          and hold at sign-off
+       enable (the ICG's setup at SS is 64 to
+       71 ps).
+=====  ========================================  =========  ========================================  ==================================
+
+The proofs also showed that the crossbar's gating holds only for resets of
+three clocks or more: a reset of one or two clocks in the middle of a read
+leaves the response data non-zero while its valid is low. The 8 ns minimum
+of rst_swc_n rules such a reset out, and the proof assumes it.

@@ -321,6 +321,46 @@ loads only then, so the held output of an unclocked macro is never read.
 An assertion in each wrapper fails when a macro is read or written in a
 cycle in which its gate's enable and test enable are both low.
 
+The top's registers that hold in most cycles are clocked through gates of
+their own as well, 16 gates over 1,813 registers, listed below. Each enable
+is a superset of the cycles in which its registers change, or, for fields
+that are read only beside their valid, of the cycles in which that valid
+enters the stage. The register values behind a closed gate can then differ
+from those of an ungated design only where no reader takes them, so no
+output of the unit changes in any cycle, as long as every reset lasts three
+clocks or more. A reset of one or two clocks in the middle of a read would
+leave the crossbar's response data non-zero while its valid is low, and
+the 8 ns minimum of rst_swc_n (section 13) rules it out. A gate over
+registers with a synchronous reset opens in reset, and every gate opens in
+scan shift through its test enable.
+
+==================  ===================  =========  ==================================================
+Unit                Gate                 Registers  Opens in a cycle with
+==================  ===================  =========  ==================================================
+swc_scoreboard      u_stage_a_gate       136        a position valid from any port
+swc_scoreboard      u_stage_b_gate       160        a position valid in the first input stage
+swc_scoreboard      u_candidate_gate     65         a refill candidate for the next cycle
+swc_scoreboard      u_state_gate         329        reset, a port reset or position, a refill grant,
+                                                    a finished fetch, or a fetch that a refill reset
+                                                    dropped
+swc_scoreboard      u_out_a_gate         104        reset, or the cycle after u_state_gate opened
+swc_scoreboard      u_out_b_gate         104        reset, or the cycle after u_out_a_gate opened
+                                                    for a state change
+swc_xbar            u_response_gate (8)  80 each    reset, or a read of that port in the access,
+                                                    select or response stage
+swc_reg_bank        u_access_gate        75         the capture or the perform cycle of an access
+swc_reg_bank        u_settings_gate      200        either reset, a register write, or the end of a
+                                                    column
+==================  ===================  =========  ==================================================
+
+The crossbar's request, access and tag registers follow the partitions'
+request outputs in every cycle, and gating them without changing any cycle
+would need a comparator on each word, so they stay ungated. So do the turn
+and read counters, which change in nearly every cycle of the workload, and
+the AXI master, the refill, the FIFO's pointers and the partitions, whose
+ideal savings are 0.42 mW at the top and 0.63 mW a partition (run
+power_01).
+
 The scoreboard sits in the west column. Its link to each port has at most
 two register stages in each direction, which the models include as delays.
 
@@ -344,7 +384,8 @@ swc_cdc_fifo        149
 ==================  ======
 
 With the SRAM clock gates of release 2.0 the top synthesizes to 21,771
-cells (21,729 by the sign-off's count).
+cells (21,729 by the sign-off's count), and with the register gates of
+release 2.1 to 21,765 by the sign-off's count.
 
 The whole cache has about 92,000 cells against the estimate of 193,000.
 After placement the top holds 34,418 standard cells (top_place_07), 418
