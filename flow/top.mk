@@ -217,7 +217,7 @@ $(eval $(call stamp_rule,$(TOP_STAMPS)/cts.stamp,$(TOP_SHIFT_SDC) \
 $(eval $(call stamp_rule,$(TOP_STAMPS)/grt.stamp,$(TOP_SHIFT_SDC) \
   $(foreach file,post_grt.tcl replica.tcl shift_hold.tcl clock_estimate.mk,$(TOP_SETTINGS)/$(file)),,'ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS)'))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/route.stamp,$(TOP_SHIFT_SDC) $(TOP_SETTINGS)/post_drt.tcl $(TOP_SETTINGS)/replica.tcl \
-  $(TOP_SETTINGS)/power_recovery.tcl,,'ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS)'))
+  $(TOP_SETTINGS)/power_recovery.tcl $(TOP_SETTINGS)/size_recovery.tcl,,'ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS)'))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/final.stamp,$(PROJECT_ROOT)/flow/common/final_timing.tcl $(PROJECT_ROOT)/flow/common/port_checks.tcl,,))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PORT_FINAL_VIEWS)/swc_port.lef $(TOP_STAMPS)/cts.stamp

@@ -237,3 +237,4 @@ report_worst_slack -min
 # Power recovery
 # ----------------------------------------------------------------------------
 source $::env(TOP_FLOW_DIR)/power_recovery.tcl
+source $::env(TOP_FLOW_DIR)/size_recovery.tcl
