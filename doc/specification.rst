@@ -670,6 +670,15 @@ misses hold is repaired locally and reported in the macro class. Each macro
 clock pin loads about 25 fF, so each bank tile has its own clock driver,
 counted in the insertion budget.
 
+The register clock gates of section 5 stay on the clk_swc tree where the
+tree builder puts them, as the banks' output gates and the refill's write
+gate do. The builder balances the registers behind a gate with the
+ungated ones, within the skew that the clock report gives, so the gate's
+clock input arrives ahead of its registers by
+the gate's delay and its subtree, and its enable is timed against that
+earlier edge as a clock-gating check, with the derates and the
+uncertainty. The margins time the enables as a class of their own.
+
 clk_noc and hclk have local trees in the west and east columns. In shift,
 all four trees run on scan_clk.
 

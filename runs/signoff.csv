@@ -16,19 +16,19 @@ swc_port,timed_endpoints,12064
 swc_port,wire_length_um,70082.6
 swc_top,bench_peak_port_reads,8
 swc_top,bench_port_reads_per_kcycle,7940
-swc_top,cell_area_um2,5826.15
+swc_top,cell_area_um2,5475.36
 swc_top,core_area_um2,88863.6
 swc_top,die_area_um2,89685.2
 swc_top,excepted_endpoints,372
 swc_top,exceptions,14
-swc_top,hold_slack_ns,0.005384
+swc_top,hold_slack_ns,0.006162
 swc_top,max_delays_ns,1
 swc_top,period_ns,1
-swc_top,power_mw,119.082
-swc_top,setup_slack_ns,0.041541
-swc_top,synth_cells,21729
+swc_top,power_mw,116.571
+swc_top,setup_slack_ns,0.054606
+swc_top,synth_cells,21765
 swc_top,timed_endpoints,26594
-swc_top,wire_length_um,647292
+swc_top,wire_length_um,650945
 swc_top_eco1,bench_peak_port_reads,8
 swc_top_eco1,bench_port_reads_per_kcycle,7940
 swc_top_eco1,cell_area_um2,5818.85
