@@ -307,6 +307,30 @@ module swc_scoreboard
     .gated_clk   (state_clk)
   );
 
+`ifndef SYNTHESIS
+  // State gate events
+  // Out of reset the gate may open only in a cycle with an event that can
+  // change the state registers. The events are counted here apart from the
+  // enable's own terms, so a term that opens the gate in vain fails.
+  int filling_slots;
+
+  always @(posedge clk) begin
+    if (rst_n && state_update) begin
+      filling_slots = 0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int c = 0; c < SLOTS; c++) begin
+          if (slot_state[p][c] == FILLING) begin
+            filling_slots = filling_slots + 1;
+          end
+        end
+      end
+      assert (in_reset_b != '0 || in_valid_b != '0 || select || fill_done
+              || (filling_slots > 0 && !fill_active && !fill_start))
+        else $error("state gate opened in a cycle without a state event");
+    end
+  end
+`endif
+
   always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       for (int p = 0; p < NUM_PORTS; p++) begin

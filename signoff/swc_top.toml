@@ -256,3 +256,10 @@ fails = "bench:run/test=ahb,seed=1"
 name  = "clock_gate_pin_open"
 patch = "tests/faults/clock_gate_pin_open.patch"
 fails = "bench:run/test=workload,seed=1"
+
+# The scoreboard's state gate counts its events apart from its enable: a
+# term that opens the gate in idle cycles changes no output.
+[[fault]]
+name  = "state_gate_opens_idle"
+patch = "tests/faults/state_gate_opens_idle.patch"
+fails = "bench:run/test=workload,seed=1"
