@@ -399,10 +399,14 @@ G6     A gate open in more cycles than its       serious    Every clock gate cou
        output, so neither the bench nor a unit              test enable high in simulation, and the   power-split`` checks the 33 register
        proof can see it, and only the SRAM                  power split checks the same on the        gates and 36 macro pins on the
        wrappers counted their edges.                        sign-off's activity. An enable term       sign-off's activity, with the case
-                                                            held high in the RTL itself stays         ``power-split-register-case``
-                                                            invisible to every functional check;
+                                                            held high in the RTL itself stays         ``power-split-register-case``;
+                                                            invisible to every functional check;      fault state_gate_opens_idle
                                                             the power split shows each gate's open
-                                                            share.
+                                                            share. The scoreboard's state gate
+                                                            counts its events apart from its
+                                                            enable, after a control mutant that
+                                                            opened it in idle cycles survived the
+                                                            release bars.
 
 G7     Some enable terms show rarely or never    minor      A formal proof per unit holds the gated   ``make gating-proofs`` (3 proofs, 3
        at the top's outputs (the crossbar's                 unit against its ungated copy at every    reach runs) and

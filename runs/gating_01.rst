@@ -76,7 +76,16 @@ response_gate_misses_select        workload: port 0 beat 5 with a zero low word 
 settings_gate_misses_column_end    ahb: REFILL_COUNT reads 0, expected 6; refill: STATUS
                                    after the error reads 0
 clock_gate_pin_open                every run: clock gate passed 1 edges in 0 open cycles
+state_gate_opens_idle              every run: state gate opened in a cycle without a state
+                                   event
 =================================  ==========================================================
+
+The fault state_gate_opens_idle is the control mutant that survived the
+first release run of release 2.1 (run release_06): the compare in
+any_filling inverted, which opens the state gate in nearly every idle
+cycle and changes no output. The scoreboard now counts the gate's events
+apart from its enable in simulation (commit 02dd1fe), and the mutant fails
+every run.
 
 A first version of the state-gate fault dropped the fill_done term, and
 the bench passed. The refill lowers fill_active at the edge that raises
