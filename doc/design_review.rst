@@ -406,7 +406,9 @@ G6     A gate open in more cycles than its       serious    Every clock gate cou
                                                             counts its events apart from its
                                                             enable, after a control mutant that
                                                             opened it in idle cycles survived the
-                                                            release bars.
+                                                            release bars; the mutant runs leave
+                                                            that check out, so the mutant still
+                                                            survives.
 
 G7     Some enable terms show rarely or never    minor      A formal proof per unit holds the gated   ``make gating-proofs`` (3 proofs, 3
        at the top's outputs (the crossbar's                 unit against its ungated copy at every    reach runs) and

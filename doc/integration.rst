@@ -247,15 +247,16 @@ M7          straps 0.544 um wide at a pitch of 10.752 um, the block's  swc_top
 The SoC grid must land on the M7 pins of the block. The 3% static IR drop
 of the specification is shared out as 1.0% inside a partition and 2.0% at
 the top up to the partition pins. The SoC grid's own drop to the block pins
-comes on top of these. The block draws 119.1 mW at TT on the sustained
-workload (run power_02), with each SRAM clocked only in its access cycles.
+comes on top of these. The block draws 116.6 mW at TT on the sustained
+workload (run power_03), with each SRAM clocked only in its access cycles
+and the top's holding registers behind clock gates.
 The signed-off drops are listed below.
 
 ==========  =======  ========  ========  ==============
 Level       Share    VDD       VSS       Run
 ==========  =======  ========  ========  ==============
 swc_port    1.0%     0.20%     0.15%     port_signoff_07
-swc_top     2.0%     0.52%     0.51%     top_signoff_12
+swc_top     2.0%     0.48%     0.48%     top_signoff_13
 ==========  =======  ========  ========  ==============
 
 7. Pin sides and layers

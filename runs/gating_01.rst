@@ -84,8 +84,9 @@ The fault state_gate_opens_idle is the control mutant that survived the
 first release run of release 2.1 (run release_06): the compare in
 any_filling inverted, which opens the state gate in nearly every idle
 cycle and changes no output. The scoreboard now counts the gate's events
-apart from its enable in simulation (commit 02dd1fe), and the mutant fails
-every run.
+apart from its enable in simulation (commit 02dd1fe), and the fault fails
+every run. The mutant itself still survives the sign-off's mutant check,
+whose runs leave assertions out (run release_06).
 
 A first version of the state-gate fault dropped the fill_done term, and
 the bench passed. The refill lowers fill_active at the edge that raises
