@@ -46,6 +46,19 @@ gds  = "build/swc_port/final/swc_port.gds"
 lib  = { slow = "$port_views/swc_port_slow.lib", typical = "$port_views/swc_port_typical.lib", fast = "$port_views/swc_port_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+# Stops one fetch in each slot of each port with rst_noc_n and expects the
+# same column fetched next, in area order. The main bench stops fetches of
+# ports 1 to 3 only, with later columns queued, so a state gate that misses
+# one slot's stopped fetch passes it.
+[[extra_bench]]
+top      = "swc_top_refetch_tb"
+files    = ["tb/swc_tb_pkg.sv", "tb/swc_core_agent.sv", "tb/swc_axi_slave.sv",
+            "tb/swc_ahb_master.sv", "tests/bench/swc_top_refetch_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
 # Workload power at TT with the SRAMs' clock gates. Release 1.3 drew
