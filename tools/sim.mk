@@ -203,3 +203,62 @@ scan-shift-case:
 	  --order $(SCAN_SHIFT_CASE)/absent.txt --models $(SCAN_SHIFT_MACROS) --out $(SCAN_SHIFT_CASE)/unordered.svh \
 	  2> $(SCAN_SHIFT_CASE)/unordered.log
 	grep "missing chain order" $(SCAN_SHIFT_CASE)/unordered.log
+
+# ============================================================================
+# Fetches stopped by rst_noc_n
+# ============================================================================
+# The directed bench stops one fetch in every column of every port and must
+# see the same column fetched next. The case is a state gate that misses the
+# stopped fetch of port 0's slot 4. It runs with the RTL's assertions left
+# out, as the sign-off's mutant runs do, so that only the bench's own checks
+# can fail it.
+REFETCH_BUILD = $(BUILD_DIR)/refetch
+REFETCH_CASE  = $(PROJECT_ROOT)/tests/refetch/stopped_fetch_kept.patch
+REFETCH_BENCH = tb/swc_tb_pkg.sv tb/swc_core_agent.sv tb/swc_axi_slave.sv tb/swc_ahb_master.sv \
+  tests/bench/swc_top_refetch_tb.sv
+REFETCH_SIM   = $(POPPY) sim -v $(XCHECK_CELLS) --top swc_top_refetch_tb --timescale 1ns/1ps -nospecify \
+  --threads 2 --build-threads 2 +seed=1 +period_ns=1.0
+
+$(REFETCH_BUILD)/files.f: $(XCHECK_BUILD)/files.f
+	mkdir -p $(@D)
+	cat $< > $@
+	for file in $(REFETCH_BENCH); do echo $$file; done >> $@
+
+.PHONY: refetch-bench refetch-bench-case
+refetch-bench: $(REFETCH_BUILD)/files.f
+	cd $(PROJECT_ROOT) && $(REFETCH_SIM) -f $< > $(REFETCH_BUILD)/refetch.log 2>&1 \
+	  || (tail -20 $(REFETCH_BUILD)/refetch.log; exit 1)
+	test "$$(tail -1 $(REFETCH_BUILD)/refetch.log)" = "BENCH PASS" || (tail -20 $(REFETCH_BUILD)/refetch.log; exit 1)
+	@echo "refetch-bench: BENCH PASS"
+
+# The patched copy is made anew in every call, so that it follows rtl/.
+refetch-bench-case: $(REFETCH_BUILD)/files.f
+	rm -rf $(REFETCH_BUILD)/case && mkdir -p $(REFETCH_BUILD)/case
+	cp -r $(PROJECT_ROOT)/rtl $(REFETCH_BUILD)/case/rtl
+	cd $(REFETCH_BUILD)/case && patch --quiet -p1 < $(REFETCH_CASE)
+	sed 's|^rtl/|$(REFETCH_BUILD)/case/rtl/|' $< > $(REFETCH_BUILD)/case/files.f
+	-cd $(PROJECT_ROOT) && $(REFETCH_SIM) -D SYNTHESIS -f $(REFETCH_BUILD)/case/files.f > $(REFETCH_BUILD)/case/refetch.log 2>&1
+	tail -1 $(REFETCH_BUILD)/case/refetch.log | grep -q "^BENCH FAIL" || (tail -20 $(REFETCH_BUILD)/case/refetch.log; exit 1)
+	grep "CHECK FAIL" $(REFETCH_BUILD)/case/refetch.log | head -3
+	@echo "refetch-bench-case: the stopped fetch of port 0's slot 4 fails the bench"
+
+# Each of the 48 slots' compares in the state gate's dropped-fetch term is
+# inverted alone, and every variant must fail the bench. Outside CI. With
+# REFETCH_VARIANT=true no slot is inverted, and the sweep must fail.
+REFETCH_SWEEP   = $(REFETCH_BUILD)/sweep
+REFETCH_VARIANT ?= python3 $(PROJECT_ROOT)/tests/refetch/slot_variant.py
+
+.PHONY: refetch-sweep
+refetch-sweep: $(REFETCH_BUILD)/files.f
+	rm -rf $(REFETCH_SWEEP) && mkdir -p $(REFETCH_SWEEP)
+	@status=0; for port in 0 1 2 3 4 5 6 7; do for slot in 0 1 2 3 4 5; do \
+	  dir=$(REFETCH_SWEEP)/p$${port}_s$${slot}; mkdir -p $$dir; cp -r $(PROJECT_ROOT)/rtl $$dir/rtl; \
+	  $(REFETCH_VARIANT) $$dir/rtl/swc_scoreboard.sv $$port $$slot || exit 1; \
+	  sed "s|^rtl/|$$dir/rtl/|" $< > $$dir/files.f; \
+	  ( cd $(PROJECT_ROOT) && $(REFETCH_SIM) -D SYNTHESIS -f $$dir/files.f > $$dir/refetch.log 2>&1 ); \
+	  result=$$(tail -1 $$dir/refetch.log); first=$$(grep -m1 "CHECK FAIL" $$dir/refetch.log | sed 's/^ *//'); \
+	  echo "port $$port slot $$slot: $$result: $$first" | tee -a $(REFETCH_SWEEP)/results.txt; \
+	  case "$$result" in "BENCH FAIL"*) ;; *) status=1 ;; esac; \
+	done; done; \
+	echo "refetch-sweep: $$(grep -c ': BENCH FAIL' $(REFETCH_SWEEP)/results.txt) of 48 variants fail the bench"; \
+	exit $$status
