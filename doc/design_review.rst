@@ -18,7 +18,8 @@ and they are the reason for the RTL changes after the freeze. A fourth
 review, made from the requirements and the plan as functional ECO 1 changes
 it, gave U1 to U5 (section 3). A fifth review, of the SRAM clock gates of
 release 2.0, gave G1 to G5 (section 4), and a sixth, of the register clock
-gates of release 2.1, gave G6 to G8 (section 5). Where a later fix replaced an
+gates of release 2.1, gave G6 to G8 (section 5). G9 came from a mutant that
+survived release 2.1's mutant check. Where a later fix replaced an
 earlier one, the earlier row says so. The design as
 *Cliffrose-SWC: Specification* describes it includes every fix.
 
@@ -404,11 +405,7 @@ G6     A gate open in more cycles than its       serious    Every clock gate cou
                                                             the power split shows each gate's open
                                                             share. The scoreboard's state gate
                                                             counts its events apart from its
-                                                            enable, after a control mutant that
-                                                            opened it in idle cycles survived the
-                                                            release bars; the mutant runs leave
-                                                            that check out, so the mutant still
-                                                            survives.
+                                                            enable.
 
 G7     Some enable terms show rarely or never    minor      A formal proof per unit holds the gated   ``make gating-proofs`` (3 proofs, 3
        at the top's outputs (the crossbar's                 unit against its ungated copy at every    reach runs) and
@@ -423,7 +420,21 @@ G8     The new enables fall in no timing         minor      The margins time the
        registers late or takes time from its                                                          and hold at sign-off
        enable (the ICG's setup at SS is 64 to
        71 ps).
+
+G9     A state gate that misses the stopped      serious    A directed bench stops one fetch in each  extra bench swc_top_refetch_tb
+       fetch of one slot passes the locked                  of the 48 slots with no other port        (48 stops); ``make
+       bench, which stops fetches of ports 1 to             queued and expects the same column        refetch-bench-case`` (port 0's
+       3 only, each with later columns queued.              fetched next, in area order. It counts    slot 4); ``make refetch-sweep``
+       The column then waits for the next state             for the sign-off's mutants outside a      (48 of 48 variants fail); run
+       event, out of area order or for ever.                release.                                  refetch_01
+       Control mutant 102 of release 2.1 is
+       this case.
 =====  ========================================  =========  ========================================  ==================================
+
+Row G9 was not found by the review. Control mutant 102 of release 2.1
+survived the top's mutant check, and reading its netlist showed that it
+inverts a single slot's compare in the state gate's enable, which the
+review had not considered (run refetch_01).
 
 The proofs also showed that the crossbar's gating holds only for resets of
 three clocks or more: a reset of one or two clocks in the middle of a read

@@ -920,6 +920,14 @@ Run                  Content
 The figures that the workload prints, with their goals, are given in
 *Cliffrose-SWC: Ports, Registers and Timing*, section 3.2.
 
+Two further benches count for the sign-off's coverage and mutants outside
+a release. The partition's own bench drives the crossbar side of
+``swc_port``, so that denied reads fill the reorder buffer. The top's
+stopped-fetch bench (``swc_top_refetch_tb``) sends one port a position at a
+time, stops one fetch in each of the 48 slots with rst_noc_n, and expects
+the same column to be fetched next, in area order, and the whole area to
+be read afterwards.
+
 14.3 Sign-off
 -------------
 

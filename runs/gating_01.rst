@@ -88,6 +88,10 @@ apart from its enable in simulation (commit 02dd1fe), and the fault fails
 every run. The mutant itself still survives the sign-off's mutant check,
 whose runs leave assertions out (run release_06).
 
+This reading of the mutant is wrong. It inverts port 0's slot 4 alone, so
+it also keeps that slot FILLING when rst_noc_n stops its fetch, and the
+fault is a different change (run refetch_01).
+
 A first version of the state-gate fault dropped the fill_done term, and
 the bench passed. The refill lowers fill_active at the edge that raises
 fill_done, so the term of a fetch that the refill path dropped already

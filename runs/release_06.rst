@@ -91,6 +91,12 @@ in place, fails every bench run. The scoreboard's gating proof, run with
 this mutant in place of the gated unit, ended undecided in its induction
 at depths 8 and 12. The mutant stays a listed survivor.
 
+The description above is wrong. The mutant inverts the compare of port 0's
+slot 4 alone, not every slot's, and the fault plants a different change.
+The mutant keeps a fetch of that slot that rst_noc_n stops FILLING until
+the next state event, which the locked bench never reaches. Run
+refetch_01 gives the analysis and the bench that catches it.
+
 3. Figures
 ----------
 
