@@ -77,7 +77,7 @@ model rate model-self-test:
 CI_STEPS = bench-top bench-port model-self-test rate xcheck xcheck-case ci-port early-top \
            flat-cases metrics-case mutant-proofs mutant-proofs-cases replica-fit-cases \
            gating-proofs gating-proofs-cases held-output held-output-case \
-           refetch-bench refetch-bench-case
+           refetch-bench refetch-bench-case unreached-proof
 
 .PHONY: ci ci-steps
 ci-steps:

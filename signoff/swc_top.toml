@@ -59,6 +59,16 @@ files    = ["tb/swc_tb_pkg.sv", "tb/swc_core_agent.sv", "tb/swc_axi_slave.sv",
 plusargs = ["+seed=1"]
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+# The exclusion matches the line, so it leaves out the covered then arm
+# with the else arm.
+[[coverage.exclude]]
+module = "swc_scoreboard"
+text   = ["refilled = position_held[p] ? QUEUED : EMPTY;"]
+reason = "the arm that empties a dropped FILLING column cannot be taken: every column that is not EMPTY belongs to a port holding a position, proved by k-induction with the refill side free (make unreached-proof)"
+
+# ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
 # Workload power at TT with the SRAMs' clock gates. Release 1.3 drew

@@ -37,3 +37,13 @@ gating-proofs:
 gating-proofs-cases:
 	$(FORMAL_RUN) xbar_gating:response_dropped:fail scoreboard_gating:done_dropped:fail \
 	              reg_bank_gating:column_dropped:fail xbar_gating:reset_short:fail
+
+# ----------------------------------------------------------------------------
+# Unreached scoreboard arm
+# ----------------------------------------------------------------------------
+# A FILLING column that the refill path drops always belongs to a port with
+# a position, so the arm that empties it is never taken. The bad case keeps
+# a FILLING column through its port's reset.
+.PHONY: unreached-proof
+unreached-proof:
+	$(FORMAL_RUN) unreached:prove:pass unreached:reach:pass unreached:reset_kept:fail

@@ -28,6 +28,7 @@ JOBS = {
                           "swc_scoreboard_mutant.sv"),
     "reg_bank_gating": ("reg_bank_gating_miter.sv", "rtl/swc_reg_bank.sv",
                         "swc_reg_bank_mutant.sv"),
+    "unreached": ("unreached_miter.sv", "rtl/swc_scoreboard.sv", "swc_scoreboard_unreached.sv"),
 }
 
 
