@@ -113,7 +113,9 @@ top-port-final-views: $(PORT_FINAL_VIEWS)/swc_port.lef
 # ----------------------------------------------------------------------------
 $(eval $(call synthesis_rule,swc_top))
 
-$(TOP_NETLIST): export SYNTH_MACRO_LIBS = $(TOP_MACRO_LIBS) $(TOP_PORT_SLOW_LIB)
+# Private, so that the partition's synthesis, a prerequisite, does not
+# inherit the top's macro libraries.
+$(TOP_NETLIST): private export SYNTH_MACRO_LIBS = $(TOP_MACRO_LIBS) $(TOP_PORT_SLOW_LIB)
 $(TOP_NETLIST): $(TOP_PORT_SLOW_LIB)
 
 # The fast corner reads renamed copies of the typical SRAM views, because a
