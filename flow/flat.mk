@@ -231,3 +231,18 @@ flat-cases-layout: $(CLOCKS_DIR)/partition/func/TT/clocks.rpt
 	$(call expect_failure,tight_insertion,$(FLAT_CHECK) clocks --report $(CLOCKS_DIR)/partition/func/TT/clocks.rpt \
 	  --log $(CLOCKS_DIR)/partition/func/TT/clocks.log --allow-warnings "$(FLAT_ALLOWED_WARNINGS)" \
 	  --insertion-limit 100 --skew-limit $(PORT_SKEW_LIMIT),insertion clk_swc)
+
+# ----------------------------------------------------------------------------
+# Clock sinks
+# ----------------------------------------------------------------------------
+# Every clk_swc sink's insertion at SS in the functional mode, with the
+# clock gate above it, split by gate class. Outside CI and sign-off.
+CLOCK_SINKS_DIR ?= $(CLOCKS_DIR)/sinks
+
+.PHONY: clock-sinks
+clock-sinks: $(call flat_seq_libs,SS)
+	mkdir -p $(CLOCK_SINKS_DIR)
+	$(call flat_environment,func,SS) SDC=$(FLAT_TOP_SDC_DIR)/func.sdc REPORT=$(CLOCK_SINKS_DIR)/sinks.tsv \
+	  $(LAYOUT_TOOL) -threads $(FLAT_THREADS) $(FLAT_TCL)/clock_sinks.tcl > $(CLOCK_SINKS_DIR)/sinks.log 2>&1 \
+	  || (tail -5 $(CLOCK_SINKS_DIR)/sinks.log; exit 1)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/clock_sinks.py $(CLOCK_SINKS_DIR)/sinks.tsv
