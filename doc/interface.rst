@@ -416,8 +416,10 @@ beats with ``axi_rlast`` on the sixteenth.
 ``axi_araddr`` and ``axi_arid`` change only at the clk_noc edge at which
 ``axi_arvalid`` rises. Between addresses they keep the last address
 presented, through rst_swc_n as well, and may change while rst_noc_n is
-asserted. The credit limit of 48 beats is a multiple of the 16-beat burst,
-so the beats issued are always a multiple of 16.
+asserted. A burst is issued only while at most 48 beats are reserved (the
+credit limit), so at most 64 beats, four bursts, are reserved at a time.
+The limit is a multiple of the 16-beat burst, so the beats issued are
+always a multiple of 16.
 
 8.3 Error responses
 -------------------
@@ -563,7 +565,7 @@ Reset               Minimum  Effect
                              the master's burst counts and epoch clear. The interconnect
                              port is reset with it. ``axi_arvalid`` and ``axi_rready`` are
                              0. The column being fetched returns to QUEUED and is fetched
-                             again. Ports see only the delay.
+                             again in its place in the area order. Ports see only the delay.
 ``hresetn``         20 ns    The registers return to their reset values, so refill is
                              disabled. A column fetch in progress finishes and no new one
                              starts. ``hreadyout`` is 1 and ``hresp`` 0 during the reset.
