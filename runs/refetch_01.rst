@@ -47,9 +47,10 @@ simulation (run gating_01).
 
 ``tests/bench/swc_top_refetch_tb.sv`` stops one fetch in each of the 48
 slots. It reuses the locked bench's core, AXI and AHB agents, and stays at
-the ports. For each port in turn, it sends a position with tx a multiple
-of 3, so that area column k sits in slot k (*Cliffrose-SWC:
-Specification*, section 2), and no other port holds a position. For each
+the ports. For each port in turn, it sends a position whose tx gives a slot
+offset (4tx mod 6) of 0, 4 or 2 as p mod 3 is 0, 1 or 2, so that area
+column k sits in slot (offset + k) mod 6 (*Cliffrose-SWC: Specification*,
+section 2), and no other port holds a position. For each
 column, it waits until the fetch has returned (16k + 7p) mod 80 beats with
 a burst outstanding, pulses rst_noc_n for 8 ns, and checks that the AXI
 model dropped a burst and that the next fetch reads the same column. After
@@ -84,13 +85,16 @@ seeds 1 to 5, all passing.
 Every one fails, 37 s in all. With ``REFETCH_VARIANT=true`` no compare is
 inverted, all 48 runs pass, and the sweep fails as it must.
 
-======  ===========  ===============================================================
-Slot    Ports        First failure
-======  ===========  ===============================================================
-0 to 4  0 to 7       first fetch after rst_noc_n reads area column k + 1
-5       0 to 7       first fetch after rst_noc_n did not start within 1000 clk_noc
-                     cycles
-======  ===========  ===============================================================
+The first failure depends on the area column k that sits in the inverted
+slot, as listed below.
+
+========  ===========  ===============================================================
+Column k  Ports        First failure
+========  ===========  ===============================================================
+0 to 4    0 to 7       first fetch after rst_noc_n reads area column k + 1
+5         0 to 7       first fetch after rst_noc_n did not start within 1000 clk_noc
+                       cycles
+========  ===========  ===============================================================
 
 4. Sign-off's mutant check
 --------------------------
@@ -112,6 +116,11 @@ commit 2df35f7, with the partition's placed views::
    102,control,caught,swc_top_refetch_tb.seed=1,"rtl/swc_scoreboard.sv:295:
    'slot_state[p][c] == FILLING' inverted, in the logic of u_scoreboard.any_filling"
 
+The same groups were run again on the bench with the three slot offsets
+(folder refetch_mutants2, with the coverage exclusion of run unreached_01):
+both passed in 130 and 388 s, mutant 102 was caught by
+``swc_top_refetch_tb.seed=1`` again, and mutant 15 was the one survivor.
+
 With the extra bench every control mutant of the draw is caught, and the
 one survivor left is mutant 15, which ``make mutant-proofs`` proves
 changes no output. At a release mutant 102 still counts as a survivor,
@@ -121,8 +130,11 @@ of the control draw).
 5. Not covered
 --------------
 
-- Only positions whose area column k sits in slot k are used, so the
-  stopped fetch never meets a slot offset of 2 or 4.
+- The bench was first run with the slot offset 0 on every port. It now
+  gives ports 1, 4 and 7 the offset 4 and ports 2 and 5 the offset 2, and
+  the case and the sweep were run again on it with the same results (48 of
+  48 fail; port 1's slot 4 now fails at its column 0). Each port still
+  meets one offset only.
 - Stops land after the first burst's address and with a burst still
   outstanding. A stop before the first address, or after the last beat
   while rows are still written, is not tried.

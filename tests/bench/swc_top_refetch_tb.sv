@@ -524,7 +524,9 @@ module swc_top_refetch_tb;
   // ==========================================================================
   // One stop in every column of every port
   // ==========================================================================
-  // tx is a multiple of 3, so (4tx mod 6) = 0 and area column k is slot k.
+  // Port p's tx gives (4tx mod 6) = 0, 4 or 2 as p mod 3 is 0, 1 or 2, so
+  // the area starts at another slot from port to port and every slot of
+  // every port still has one stop.
   // The stop point moves through the fetch from port to port, from the
   // first burst's address up to the last burst's beats.
   task automatic refetch_port(int p);
@@ -539,7 +541,7 @@ module swc_top_refetch_tb;
 
     pic        = p % NUM_PICTURES;
     stop_beats = "";
-    tx         = 6 + 15 * p;
+    tx         = 6 + 15 * p + p % 3;
     ty         = p + 1;
     send_queue[p].push_back(position_descriptor(pic, tx, ty));
 
