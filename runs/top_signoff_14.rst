@@ -65,4 +65,7 @@ Mutants, all / control              96.7% / 95.0%     96.7% / 95.0%
 ==================================  ================  ================
 
 The branch figure rose by the excluded line of run unreached_01. These
-runs were made in the working build, not from a clean clone.
+runs were made in the working build, not from a clean clone. A later
+commit gave the extra bench three slot offsets. A release reads the locked
+bench alone, so only the coverage and mutant groups outside a release were
+run again on it (run refetch_01).
