@@ -236,5 +236,25 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Power recovery
 # ----------------------------------------------------------------------------
+# The recoveries are timed in the functional mode alone, so the worst
+# slack of both modes is logged before and after each of them.
+proc step_slack {step} {
+  foreach {mode sdc} [list shift $::env(SWC_SHIFT_SDC_FILE) func $::env(SWC_SDC_FILE)] {
+    delete_clock [all_clocks]
+    if {$mode eq "func"} {
+      unset_case_analysis [get_ports scan_en]
+    }
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    puts [format "recovery step %s, %s: setup %.2f ps, hold %.2f ps" $step $mode \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  }
+}
+
+step_slack start
 source $::env(TOP_FLOW_DIR)/power_recovery.tcl
+extract_wires
+step_slack threshold
 source $::env(TOP_FLOW_DIR)/size_recovery.tcl
+extract_wires
+step_slack drive
