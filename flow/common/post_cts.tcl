@@ -14,7 +14,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Matched trees
 # ----------------------------------------------------------------------------
-# Synchronous clocks that enter side by side (CLOCK_MATCH, pairs LATE:EARLY)
+# Synchronous clocks that enter side by side (CLOCK_MATCH, pairs EARLY:LATE)
 # must reach their registers together. The smaller tree comes out early, so
 # its root gets buffers beside its pin until its mean arrival at the slow
 # corner is within CLOCK_MATCH_PS of the larger one's.
