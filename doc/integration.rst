@@ -177,7 +177,9 @@ Software drives the block as follows:
    with a new position descriptor on the same channel.
 5. On STATUS.AXI_ERROR, read ERR_COLUMN, write 1 to STATUS.AXI_ERROR to
    clear both, and have the core send its position again, which fetches the
-   failed column again.
+   failed column again. A core that gets an error beat for a block inside
+   its area sends its position again, which also retries a failure that
+   ERR_COLUMN does not hold.
 
 Columns are kept by tag (picture identifier, strip, CTU row), and the tag
 does not include the base address. PIC_BASE[p] may therefore be changed

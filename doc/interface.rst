@@ -158,7 +158,8 @@ AHB-Lite        2500 ps       300 ps        2500 ps       300 ps
 
 ``clk_coreN`` must be the divide-by-two of the ``clk_swc`` source, rising
 on a rising edge of ``clk_swc``. ``clk_noc`` and ``hclk`` are asynchronous
-to every other clock.
+to every other clock. clk_noc and hclk run at their rated frequencies;
+other rates are not specified.
 
 2. Descriptors
 ==============
@@ -209,8 +210,9 @@ it are served from the old area and blocks after it from the new one.
 
 A block is w samples wide (8, 16, 32 or 64) and h rows high (1 to 64), with
 its top-left sample at (ax, ay). It must lie inside the area
-(ax + w <= 96 and ay + h <= 80). A block waits until every column that it
-touches is VALID or FAILED, and then starts. Once it has started it
+(ax + w <= 96 and ay + h <= 80). A block starts when every column that it
+touches is VALID, and is answered at once with one error beat when any of
+them is FAILED. Once it has started it
 completes unless a reset ends it, because the columns of the current area
 change only at a position change, and that waits for the block.
 
@@ -220,7 +222,10 @@ change only at a position change, and that waits for the block.
 Each port issues at most one 64-bit read each clk_swc cycle. A block row
 takes ``((ax mod 8) + w + 7) div 8`` reads. The return channel delivers one
 beat each clk_coreN cycle and consumes up to three words of a row at once, so
-a port is limited by its read rate for every block width.
+a port is limited by its read rate for every block width. A port that
+streams blocks alone, with ``cN_data_ready`` at 1 and no refill running,
+issues at least seven reads in every eight clk_swc cycles. A block answered
+with an error beat alone reads no bank, so READ_COUNT does not count it.
 
 3.1 Sustained workload
 ----------------------
@@ -240,7 +245,8 @@ model and the testbench both run:
 * core n moves to tx + 1 for the first time after 2000 - 250n blocks and
   then every 2,000 blocks, so refill runs beside the reads,
 * the measurement window starts in the first cycle in which all eight
-  ``cN_area_ready`` are 6'b111111.
+  ``cN_area_ready`` are 6'b111111 and ends 100,000 clk_swc cycles later, so
+  that every core moves at least once in it.
 
 3.2 Figures
 -----------
@@ -326,8 +332,10 @@ FILLING with the same tag, and is queued for refill otherwise, FAILED columns
 included. A move from tx to tx + 1 therefore keeps two columns and refills
 four. Sending the same position again refetches the columns that failed. A
 column that is FILLING when a position names another tag for it is queued at
-once. Its fetch still runs to its end, but that end changes nothing, so the
-column never shows the old tag's rows as VALID.
+once. Its fetch still runs to its end and is counted in REFILL_COUNT, and an
+error response in it sets STATUS.AXI_ERROR and ERR_COLUMN with the old tag,
+but the column stays as the position left it. It never shows the old tag's
+rows as VALID.
 
 Every column of a port therefore carries a tag of the port's last position,
 and a reset of the port (rst_coreN_n) empties all six of them. A column is
@@ -395,7 +403,7 @@ before any burst of the next column. ``axi_arcache`` is 4'b0011 and
 ``axi_arid`` carries a 2-bit refill epoch. The master counts the
 outstanding bursts of each epoch, and a count falls at the beat with
 ``axi_rlast``. Beats whose ``axi_rid`` is not the current epoch are accepted
-and discarded.
+and discarded. An error response on a discarded beat sets nothing.
 
 rst_noc_n is the reset of the AXI read link at both ends. The SoC must
 assert the reset of the interconnect port that serves this master (its
@@ -426,7 +434,9 @@ always a multiple of 16.
 
 A beat with ``axi_rresp`` other than OKAY (2'b00) marks its column FAILED.
 The remaining beats of the column's bursts are still taken and discarded.
-``STATUS.AXI_ERROR`` is set and ``ERR_COLUMN`` records the column. Blocks of
+``STATUS.AXI_ERROR`` is set and ``ERR_COLUMN`` written when the failed
+column's fetch ends. A fetch that rst_noc_n or rst_swc_n stops sets
+neither. Blocks of
 the port that touch the column then return an error beat, so no core waits
 on it.
 
@@ -450,7 +460,8 @@ write to a read-only register or field                      OKAY, write ignored
 ``hsize`` other than 3'b010, or ``haddr[1:0]`` not 0        two-cycle ERROR, no effect
 unmapped offset                                             two-cycle ERROR, no effect
 address phase while the hclk view of rst_swc_n is asserted  two-cycle ERROR, no effect
-address phase while the register interface is in reset      ignored, ``hreadyout`` held at 1
+address phase while the register interface is in reset,     ignored, ``hreadyout`` held at 1
+also while the hclk view of rst_swc_n is asserted
 ==========================================================  ================================
 
 A two-cycle ERROR drives ``hresp`` = 1 with ``hreadyout`` = 0 in the first
@@ -552,9 +563,16 @@ Reset               Minimum  Effect
                              reset, and every column becomes EMPTY. Each front half ends the
                              block in progress and every accepted block with one error beat,
                              discards queued positions, and holds ``cN_desc_ready`` at 0
-                             until both halves are out of reset and the flush beats have
-                             been taken. It then sends again the most recent position
-                             descriptor accepted on its channel, even one that was still
+                             until both halves are out of reset and every flush beat has
+                             been presented. The last of them may still wait for
+                             ``cN_data_ready``, and later blocks return after it. A beat
+                             that the port starts to present on one of the first two rising
+                             edges of clk_coreN after the assertion may still be an ordinary
+                             beat. The block in progress then ends with one error beat after
+                             the beats it has returned, and every later accepted block
+                             returns one error beat. The front half then sends again the most
+                             recent position descriptor accepted on its channel, even one that
+                             was still
                              queued and discarded, and the columns are fetched again.
                              No new burst starts. ``axi_rready`` stays 1, and beats that
                              arrive are taken and discarded. An address already presented

@@ -304,8 +304,8 @@ The models required the following decisions. The specification can refer to them
 3. On rst_swc_n alone the master moves to an epoch value with no outstanding burst, and waits if none is free. A
    two-value field with counts is enough for correctness, and the two-bit field only shortens waits. rst_noc_n
    resets the interconnect port with the master, which drops every burst, so it clears the counts and the epoch.
-4. A block starts when no column that it touches is QUEUED or FILLING. It is answered with one error beat if any of
-   them is FAILED.
+4. A block starts when every column that it touches is VALID, and is answered at once with one error beat when any
+   of them is FAILED.
 5. A position descriptor whose area holds a FAILED column with the same tag queues that column again, so a core can
    retry by giving the position again.
 6. After rst_swc_n the port gives again the most recent position descriptor accepted on its channel, even one that was
@@ -370,7 +370,9 @@ reaches the port after it. In the design this rests on the back half staying in 
 toggle has reached it, which the model does not check. Each run has one port reset and at most one PIC_BASE rewrite,
 and the rewrite is not combined with rst_noc_n or rst_swc_n. The rows that the fetch of an emptied column writes,
 REFILL_COUNT, STATUS.AXI_ERROR and STRIP_PITCH are not modelled, and a fetch takes the picture's generation at its
-start, where the design reads PIC_BASE in the cycle after the grant. The pipeline model has a depth of 2, no
+start, where the design reads PIC_BASE in the cycle after the grant. A block in the message model waits until no column
+that it touches is QUEUED or FILLING, so the earlier error beat of a block that meets a FAILED column while others
+are still on their way is not modelled. The pipeline model has a depth of 2, no
 round-robin pointer, lets refill take only bank 0 and retire one entry per core edge, and its drain check shows that
 draining is possible without refill writes, not that it is certain under them. The rate model does not model
 clock-domain phase effects of the front half beyond one beat per clk_core cycle, and its AXI latency is an assumption.

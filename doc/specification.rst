@@ -485,8 +485,8 @@ The protocol keeps these rules:
 * The scoreboard answers with the state of the six columns and echoes the
   toggle. The port takes the answer only while the echo equals its own
   toggle, and issues reads only into VALID columns of its current area.
-* A block starts when no column that it touches is QUEUED or FILLING, and
-  is answered with one error beat if any of them is FAILED.
+* A block starts when every column that it touches is VALID, and is
+  answered at once with one error beat when any of them is FAILED.
 * A column changes only at a position change of its own port, so a block
   that has started on VALID columns always completes.
 * A position whose area holds a FAILED column with the same tag queues that
