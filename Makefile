@@ -39,6 +39,7 @@ include $(PROJECT_ROOT)/tools/sim.mk
 include $(PROJECT_ROOT)/flow/port.mk
 include $(PROJECT_ROOT)/flow/top.mk
 include $(PROJECT_ROOT)/flow/flat.mk
+include $(PROJECT_ROOT)/flow/insertion.mk
 include $(PROJECT_ROOT)/flow/metrics.mk
 include $(PROJECT_ROOT)/flow/classes.mk
 include $(PROJECT_ROOT)/flow/power.mk
@@ -74,7 +75,7 @@ model rate model-self-test:
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-CI_STEPS = bench-top bench-port model-self-test rate xcheck xcheck-case ci-port early-top \
+CI_STEPS = bench-top bench-port model-self-test rate xcheck xcheck-case ci-port early-top core-budgets core-budgets-case \
            flat-cases metrics-case mutant-proofs mutant-proofs-cases replica-fit-cases \
            gating-proofs gating-proofs-cases held-output held-output-case \
            refetch-bench refetch-bench-case unreached-proof
@@ -110,7 +111,7 @@ SIGNOFF_MAKE = $(MAKE)
 .PHONY: signoff layouts
 layouts: port-final top-port-final-views top-final
 
-signoff: layouts
+signoff: layouts core-insertion-check
 	status=0; \
 	signoff run signoff/swc_port.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/swc_top.toml $(SIGNOFF_ARGS) || status=1; \

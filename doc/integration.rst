@@ -34,9 +34,13 @@ Each clk_coreN must be delivered as a clock at the block pin, never as a
 data-derived phase. The port budgets are counted from the mean clock
 arrival at the block's registers. The registers behind a core's pins stand
 inside its partition, which the top's own constraints see as a timing view.
-There the budgets count from the arrival at the partition's clk_core pin,
-which leaves out the partition's insertion (115 ps at FF to 230 ps at SS) and
-so only tightens hold. Timed flat, they count from the registers' mean.
+There the budgets count from the arrival at the partition's clk_core pin
+plus the partition's mean clk_core insertion behind that pin at the view's
+corner (115.9 ps at FF, 147.7 ps at TT and 202.1 ps at SS, measured on the
+routed partition by ``make core-insertion``), which is the registers' mean.
+The layout, which loads the slow and the fast view together, takes the slow
+insertion for setup budgets and the fast one for hold budgets. Timed flat,
+the budgets count from the registers' mean directly.
 
 1.1 Skew between clk_coreN and clk_swc
 --------------------------------------

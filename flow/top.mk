@@ -214,15 +214,20 @@ TOP_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/1_synth.odb \
   -o $(TOP_RESULTS)/2_floorplan.odb -o $(TOP_RESULTS)/3_place.odb -o $(TOP_RESULTS)/3_place.sdc
 
+# The partition's insertion enters the core budgets once the tree is built.
+CORE_INSERTION_TABLE ?= $(PROJECT_ROOT)/constraints/swc_top/core_insertion.tcl
+CORE_INSERTION_DIR   ?= $(BUILD_DIR)/flow_top/core_insertion
+
 $(eval $(call stamp_rule,$(TOP_STAMPS)/cts.stamp,$(TOP_SHIFT_SDC) \
-  $(foreach file,pre_cts.tcl post_cts.tcl replica.tcl shift_hold.tcl,$(TOP_SETTINGS)/$(file)),,))
+  $(foreach file,pre_cts.tcl post_cts.tcl replica.tcl shift_hold.tcl,$(TOP_SETTINGS)/$(file)),$(CORE_INSERTION_TABLE),))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/grt.stamp,$(TOP_SHIFT_SDC) \
   $(foreach file,post_grt.tcl replica.tcl shift_hold.tcl clock_estimate.mk,$(TOP_SETTINGS)/$(file)),,'ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS)'))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/route.stamp,$(TOP_SHIFT_SDC) $(TOP_SETTINGS)/post_drt.tcl $(TOP_SETTINGS)/replica.tcl \
   $(TOP_SETTINGS)/power_recovery.tcl $(TOP_SETTINGS)/size_recovery.tcl,,'ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS)'))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/final.stamp,$(PROJECT_ROOT)/flow/common/final_timing.tcl $(PROJECT_ROOT)/flow/common/port_checks.tcl,,))
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PORT_FINAL_VIEWS)/swc_port.lef $(TOP_STAMPS)/cts.stamp
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PORT_FINAL_VIEWS)/swc_port.lef $(TOP_STAMPS)/cts.stamp \
+  | core-insertion-check
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_ROUTE_FLOW) cts
 

@@ -61,31 +61,49 @@ set_timing_derate -late  -cell_delay 1.10 $memories
 # Core interfaces (clk_core0 to clk_core7)
 # ----------------------------------------------------------------------------
 # The registers of clk_coreN stand inside partition N. Where the partition
-# is read as a timing view, they are hidden and at_mean_arrival would count
-# from the ideal edge, which asks for 400 ps of hold delay on every core
-# input and costs that much setup once the design is timed flat. The
-# arrival at the partition's clk_core pin is the reference there instead;
-# it leaves out the partition's own insertion (115 to 230 ps), which only
-# tightens hold. Read flat, the registers are seen and the mean serves.
+# is read as a timing view they are hidden, so the budgets count from the
+# arrival at its clk_core pin plus the partition's own mean insertion behind
+# that pin at the view's corner (core_insertion.tcl). With the slow and the
+# fast view loaded together, as in the layout, the setup budgets take the
+# slow insertion and the hold budgets the fast one, each exact at the corner
+# that binds it. Read flat, the registers are seen and the mean serves.
+set core_insertion_file [file join [file dirname [file normalize [info script]]] core_insertion.tcl]
+
+# Reference options, then the insertion for -max and for -min budgets
 proc core_reference {clock core} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    return [list -clock $clock]
+    return [list [list -clock $clock] 0 0]
   }
-  if {[llength [get_lib_cells -quiet */swc_port]]} {
-    return [list -clock $clock -reference_pin [get_pins u_port$core/clk_core]]
+  set views [lsort [lmap lib [get_libs -quiet swc_port*] { get_name $lib }]]
+  if {![llength $views]} {
+    return [list [at_mean_arrival $clock] 0 0]
   }
-  return [at_mean_arrival $clock]
+  source $::core_insertion_file
+  switch -- $views {
+    swc_port - swc_port_typical - swc_port_fast {
+      set late  [dict get $core_insertion $views]
+      set early $late
+    }
+    {swc_port swc_port_fast} {
+      set late  [dict get $core_insertion swc_port]
+      set early [dict get $core_insertion swc_port_fast]
+    }
+    default {
+      error "core_reference: no insertion for the partition views $views"
+    }
+  }
+  list [list -clock $clock -reference_pin [get_pins u_port$core/clk_core]] $late $early
 }
 
 foreach core $cores {
   set core_inputs  [get_ports "c${core}_desc_valid c${core}_desc[*] c${core}_data_ready"]
   set core_outputs [get_ports "c${core}_desc_ready c${core}_data_valid c${core}_data[*] c${core}_data_last c${core}_data_error c${core}_area_ready[*]"]
 
-  set outside [core_reference clk_core$core $core]
-  set_input_delay  {*}$outside -max  800 $core_inputs
-  set_input_delay  {*}$outside -min   50 $core_inputs
-  set_output_delay {*}$outside -max  800 $core_outputs
-  set_output_delay {*}$outside -min  -50 $core_outputs
+  lassign [core_reference clk_core$core $core] outside late early
+  set_input_delay  {*}$outside -max [expr {800 + $late}]  $core_inputs
+  set_input_delay  {*}$outside -min [expr {50 + $early}]  $core_inputs
+  set_output_delay {*}$outside -max [expr {800 - $late}]  $core_outputs
+  set_output_delay {*}$outside -min [expr {-50 - $early}] $core_outputs
 }
 
 # ----------------------------------------------------------------------------
@@ -170,11 +188,11 @@ set chain_clocks [dict create 48 clk_noc 55 hclk]
 for {set bit 0} {$bit < 56} {incr bit} {
   if {$bit < 48 && $bit % 6 == 0} {
     set core [expr {$bit / 6}]
-    set outside [core_reference clk_core$core $core]
-    set_input_delay  {*}$outside -max  500 [get_ports "scan_in\[$bit\]"]
-    set_input_delay  {*}$outside -min   50 [get_ports "scan_in\[$bit\]"]
-    set_output_delay {*}$outside -max  500 [get_ports "scan_out\[$bit\]"]
-    set_output_delay {*}$outside -min  -50 [get_ports "scan_out\[$bit\]"]
+    lassign [core_reference clk_core$core $core] outside late early
+    set_input_delay  {*}$outside -max [expr {500 + $late}]  [get_ports "scan_in\[$bit\]"]
+    set_input_delay  {*}$outside -min [expr {50 + $early}]  [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$outside -max [expr {500 - $late}]  [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$outside -min [expr {-50 - $early}] [get_ports "scan_out\[$bit\]"]
     continue
   }
   set chain_clock clk_swc
