@@ -142,10 +142,10 @@ sent, and sends a new position only then.
 
 The budgets at the ports of ``swc_top`` are listed below. They are counted
 from the mean clock arrival at the capturing or launching registers. For
-the ``cN_*`` ports those registers stand inside partition N, and the top's
-own constraints, which see the partition as a timing view, count from the
-arrival at its clk_core pin instead (*Cliffrose-SWC: Integration Notes*,
-section 1).
+the ``cN_*`` ports those registers stand inside partition N. The top's own
+constraints, which see the partition as a timing view, count from the
+arrival at its clk_core pin plus the partition's mean insertion behind that
+pin (*Cliffrose-SWC: Integration Notes*, section 1).
 
 ==============  ============  ============  ============  ===========
 Ports           Input valid   Input held    Output due    Output held
@@ -354,8 +354,9 @@ Refill fetches one column at a time while ``CTRL.REFILL_EN`` is 1. It serves
 the ports in round-robin order and each port's queued columns in area order
 (k = 0 to 5). A column becomes VALID when all 80 of its rows are written, or
 FAILED when any of its beats had an error response. The column's address is
-computed when its fetch starts, so a register write affects the next column
-fetched, never the one in progress.
+computed from the registers as they stand when its fetch is granted, so a
+register write or hresetn affects the next column fetched, never the one in
+progress.
 
 7. Reference picture in memory
 ==============================

@@ -370,7 +370,7 @@ reaches the port after it. In the design this rests on the back half staying in 
 toggle has reached it, which the model does not check. Each run has one port reset and at most one PIC_BASE rewrite,
 and the rewrite is not combined with rst_noc_n or rst_swc_n. The rows that the fetch of an emptied column writes,
 REFILL_COUNT, STATUS.AXI_ERROR and STRIP_PITCH are not modelled, and a fetch takes the picture's generation at its
-start, where the design reads PIC_BASE in the cycle after the grant. A block in the message model waits until no column
+grant, as the design takes the registers of the grant cycle. A block in the message model waits until no column
 that it touches is QUEUED or FILLING, so the earlier error beat of a block that meets a FAILED column while others
 are still on their way is not modelled. The pipeline model has a depth of 2, no
 round-robin pointer, lets refill take only bank 0 and retire one entry per core edge, and its drain check shows that

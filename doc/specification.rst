@@ -890,9 +890,9 @@ The self-checking top-level testbench is written from
 ===================  ================================================================
 Run                  Content
 ===================  ================================================================
-+test=workload       sustained workload, prints the two figures from READ_COUNT and
-                     READ_PEAK and fails a peak above 8, gives the activity for
-                     power
++test=workload       sustained workload over its 100,000-cycle window, prints the
+                     two figures from READ_COUNT and READ_PEAK and fails a peak
+                     above 8, gives the activity for power
 +test=random         random blocks, positions and back pressure, blocks outside the
                      area and of reserved kind
 +test=conflicts      all ports on few banks, rows of three words on alternating
@@ -910,7 +910,10 @@ Run                  Content
 +test=reset_noc      rst_noc_n alone in repeated pulses with bursts outstanding,
                      which the AXI model drops because the interconnect port is
                      reset with it
-+test=reset_ahb      hresetn alone during accesses and a fetch
++test=reset_ahb      hresetn alone during accesses and a fetch, then at its minimum
+                     length swept in 0.75 ns steps across the start of a column
+                     fetch, each burst address checked against the registers as
+                     they stood before the reset
 +test=reset_all      all resets together from a random start state
 +test=reset_phase    each reset at its minimum length in each cycle of a transfer
                      between clocks, with the AXI model's protocol assertions off

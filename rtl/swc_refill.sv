@@ -28,6 +28,7 @@ module swc_refill
   input  logic                       refill_enable,
   input  logic [3:0][31:0]           pic_base,
   input  logic [15:0]                strip_pitch,
+  input  logic                       settings_update,
   output logic                       refill_busy,
   output logic [1:0]                 column_pic,
   output logic [8:0]                 column_strip,
@@ -166,10 +167,43 @@ module swc_refill
     end
   end
 
+  // Register copy for the address
+  // hresetn or a register write can change the registers between the grant
+  // and the cycle that loads the base. The address is therefore computed
+  // from a copy that follows the registers one cycle behind and holds in the
+  // cycle of fill_start, so it keeps the values of the grant cycle.
+  logic                copy_stale;
+  logic                copy_load;
+  logic                copy_clk;
+  logic [3:0][31:0]    base_copy;
+  logic [15:0]         pitch_copy;
+
+  assign copy_load = copy_stale && !fill_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_stale <= 1'b1;
+    end else begin
+      copy_stale <= settings_update || (copy_stale && !copy_load);
+    end
+  end
+
+  swc_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_load),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    base_copy  <= pic_base;
+    pitch_copy <= strip_pitch;
+  end
+
   logic [31:0] address_term;
   logic [31:0] address_addend;
 
-  assign address_term   = base_load ? pic_base[column_pic] : column_address;
+  assign address_term   = base_load ? base_copy[column_pic] : column_address;
   assign address_addend = base_load ? {23'd0, column_ty, 2'b00}
                               : {7'd0, multiplicand & {25{multiplier[0]}}};
 
@@ -182,7 +216,7 @@ module swc_refill
   always_ff @(posedge clk) begin
     if (state == ADDRESS && base_load) begin
       multiplier   <= column_strip;
-      multiplicand <= {9'd0, strip_pitch};
+      multiplicand <= {9'd0, pitch_copy};
     end else if (state == ADDRESS) begin
       multiplier   <= multiplier >> 1;
       multiplicand <= multiplicand << 1;

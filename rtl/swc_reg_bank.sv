@@ -23,6 +23,7 @@ module swc_reg_bank
   output logic                      refill_enable,
   output logic [15:0]               strip_pitch,
   output logic [3:0][31:0]          pic_base,
+  output logic                      settings_update,
   input  logic                      refill_busy,
   input  logic                      column_done,
   input  logic                      column_failed,
@@ -142,9 +143,11 @@ module swc_reg_bank
   // reset, on a register write or at the end of a column.
   logic settings_clk;
 
+  assign settings_update = !handshake_rst_n || (perform && write) || column_done;
+
   swc_clock_gate u_settings_gate (
     .clk         (clk),
-    .enable      (!handshake_rst_n || (perform && write) || column_done),
+    .enable      (settings_update),
     .test_enable (scan_en),
     .gated_clk   (settings_clk)
   );

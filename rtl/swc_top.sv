@@ -848,6 +848,7 @@ module swc_top
   logic                 refill_enable;
   logic [15:0]          strip_pitch;
   logic [3:0][31:0]     pic_base;
+  logic                 settings_update;
   logic                 refill_busy;
   logic [1:0]           column_pic;
   logic [8:0]           column_strip;
@@ -883,6 +884,7 @@ module swc_top
     .refill_enable    (refill_enable),
     .pic_base         (pic_base),
     .strip_pitch      (strip_pitch),
+    .settings_update  (settings_update),
     .refill_busy      (refill_busy),
     .column_pic       (column_pic),
     .column_strip     (column_strip),
@@ -994,6 +996,7 @@ module swc_top
     .refill_enable  (refill_enable),
     .strip_pitch    (strip_pitch),
     .pic_base       (pic_base),
+    .settings_update (settings_update),
     .refill_busy    (refill_busy),
     .column_done    (fill_done),
     .column_failed  (fill_failed),

@@ -753,6 +753,8 @@ module swc_top_tb;
     sample.cycle       = swc_cycle_count;
   endtask
 
+  localparam int WORKLOAD_WINDOW_CYCLES = 100000;
+
   task automatic test_workload();
     count_sample_t   first;
     count_sample_t   last;
@@ -776,9 +778,13 @@ module swc_top_tb;
     wait_all_areas(30000, "workload fill");
     check_refill_order();
 
-    // Measurement window, bounded by two reads of READ_COUNT
-    sample_read_count(first);
-    swc_cycles(12000);
+    // Measurement window, bounded by two reads of READ_COUNT. Both reads
+    // start at the same phase of clk_swc and hclk, so they sample the
+    // register exactly the window's length apart.
+    fork
+      sample_read_count(first);
+      swc_cycles(WORKLOAD_WINDOW_CYCLES);
+    join
     sample_read_count(last);
     ahb_read(REG_READ_PEAK, peak);
 
@@ -1797,6 +1803,206 @@ module swc_top_tb;
     read_area(0);
     wait_idle(8'h01, 8000, "reset_ahb: area read after hresetn");
     expect_read_count(AREA_READS, 1, "reset_ahb: area read after hresetn");
+  endtask
+
+  // ==========================================================================
+  // hresetn across the start of a column fetch
+  // ==========================================================================
+  // Addresses taken on the AR channel while the log is on
+  bit          ar_log_on = 0;
+  logic [39:0] ar_addresses [$];
+  realtime     ar_times     [$];
+
+  always @(posedge clk_noc)
+    if (ar_log_on && rst_noc_n && axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+      ar_addresses.push_back(axi_araddr);
+      ar_times.push_back($realtime);
+    end
+
+  // The position is accepted FETCH_LEAD_NS after the reference edge, so that
+  // hresetn can also fall before it. The grid of offsets passes through
+  // 8.6 ns, where the fetch is granted in the last clk_swc cycles before the
+  // registers clear.
+  localparam real FETCH_LEAD_NS         = 20.0;
+  localparam real FETCH_SWEEP_BEFORE_NS = 45.0;
+  localparam real FETCH_SWEEP_AFTER_NS  = 2.5;
+  localparam real FETCH_SWEEP_STEP_NS   = 0.75;
+  localparam real FETCH_GRID_NS         = 8.6;
+  localparam int  FETCH_QUIET_CYCLES    = 100;
+
+  // Every column of the area fetched once, five bursts in address order
+  task automatic expect_area_bursts(int pic, int tx, int ty, string what);
+    int seen [AREA_COLUMNS];
+    int column;
+    foreach (seen[k])
+      seen[k] = 0;
+    if (ar_addresses.size() != 5 * AREA_COLUMNS)
+      report_error($sformatf("%s: %0d bursts for the area, expected %0d", what, ar_addresses.size(),
+                             5 * AREA_COLUMNS));
+    for (int i = 0; i + 4 < ar_addresses.size(); i += 5) begin
+      column = -1;
+      for (int k = 0; k < AREA_COLUMNS; k++)
+        if (ar_addresses[i] == column_address(pic, 4 * tx + k, ty))
+          column = k;
+      if (column < 0) begin
+        report_error($sformatf("%s: column fetch at %h belongs to no column of the area", what, ar_addresses[i]));
+        continue;
+      end
+      seen[column]++;
+      for (int b = 1; b < 5; b++)
+        if (ar_addresses[i + b] !== ar_addresses[i] + 40'(256 * b))
+          report_error($sformatf("%s: burst %0d of the column at %h has address %h", what, b, ar_addresses[i],
+                                 ar_addresses[i + b]));
+    end
+    foreach (seen[k])
+      if (seen[k] != 1)
+        report_error($sformatf("%s: area column %0d fetched %0d times", what, k, seen[k]));
+  endtask
+
+  // Port p takes a position whose six columns are all new, and hresetn falls
+  // offset ns after the clk_coreN edge that accepts it (t0), unless reset is
+  // 0. first_ar returns the time from t0 to the first AR address before
+  // refill was enabled again, or -1 when no fetch started.
+  task automatic fetch_reset_step(int p, int pic, int tx, int ty, bit reset, real offset, output real first_ar);
+    string       what;
+    realtime     accepted;
+    int unsigned taken;
+    int unsigned done;
+    int          bursts;
+    logic [39:0] want;
+
+    what = reset ? $sformatf("reset_ahb_fetch: hresetn at t0 + %0.2f ns, port %0d position (%0d,%0d,%0d)", offset,
+                             p, pic, tx, ty)
+                 : $sformatf("reset_ahb_fetch: no reset, port %0d position (%0d,%0d,%0d)", p, pic, tx, ty);
+    ar_addresses.delete();
+    ar_times.delete();
+    ar_log_on = 1;
+    taken     = positions_accepted[p];
+
+    @(posedge clk_core[p]);
+    accepted = $realtime + FETCH_LEAD_NS;
+    fork
+      if (reset) begin
+        #(FETCH_LEAD_NS + offset);
+        pulse_ahb_reset();
+      end
+      begin
+        repeat (int'(FETCH_LEAD_NS / core_period) - 1)
+          @(posedge clk_core[p]);
+        send_position(p, pic, tx, ty);
+        @(posedge clk_core[p]);
+        #(DRIVE_DELAY_NS / 2.0);
+        if (positions_accepted[p] != taken + 1 || $realtime - DRIVE_DELAY_NS / 2.0 - accepted > 0.001
+            || accepted - $realtime + DRIVE_DELAY_NS / 2.0 > 0.001)
+          report_error($sformatf("%s: case not set up (position not accepted at t0)", what));
+      end
+    join
+
+    if (reset) begin
+      // The first address phase after hresetn is ignored
+      repeat (3)
+        @(posedge hclk);
+
+      // Column 0 is served only if its fetch started, column 1 waits for refill
+      done = blocks_done[p];
+      send(p, block_descriptor(0, 0, 16, 64));
+      send(p, block_descriptor(0, 64, 16, AREA_HEIGHT - 64));
+      send(p, block_descriptor(16, 0, 16, 2));
+      wait_refill_idle(what);
+      swc_cycles(FETCH_QUIET_CYCLES);
+      for (int i = 0; i < 400 && ar_addresses.size() > 0 && blocks_done[p] - done < 2; i++)
+        @(posedge clk_swc);
+      swc_cycles(20);
+      bursts   = ar_addresses.size();
+      first_ar = (bursts > 0) ? ar_times[0] - accepted : -1.0;
+
+      if (bursts != 0 && bursts != 5)
+        report_error($sformatf("%s: %0d bursts before refill was enabled again, expected none or the 5 of one column",
+                               what, bursts));
+      for (int b = 0; b < bursts && b < 5; b++) begin
+        want = column_address(pic, 4 * tx, ty) + 40'(256 * b);
+        if (ar_addresses[b] !== want)
+          report_error($sformatf("%s: burst %0d at %h, expected %h from PIC_BASE[%0d] %h and STRIP_PITCH %0d as they stood before the reset",
+                                 what, b, ar_addresses[b], want, pic, picture_base[pic], strip_pitch));
+      end
+      if (area_ready[p] !== ((bursts > 0) ? 6'h01 : 6'h00))
+        report_error($sformatf("%s: area_ready %b with refill disabled after %0d bursts", what, area_ready[p],
+                               bursts));
+      if (blocks_done[p] - done != ((bursts > 0) ? 2 : 0))
+        report_error($sformatf("%s: %0d blocks served with refill disabled after %0d bursts", what,
+                               blocks_done[p] - done, bursts));
+      ahb_expect(REG_CTRL, 32'd0, what);
+      ahb_expect(REG_STRIP_PITCH, 32'd0, what);
+      ahb_expect(REG_PIC_BASE_LO + 12'(8 * pic), 32'd0, what);
+      program_registers(1);
+    end
+
+    read_columns(p);
+    wait_idle(8'(1 << p), 8000, what);
+    wait_area(p, 6'h3F, 4000, what);
+    wait_refill_idle(what);
+    ar_log_on = 0;
+    if (!reset)
+      first_ar = (ar_times.size() > 0) ? ar_times[0] - accepted : -1.0;
+    expect_area_bursts(pic, tx, ty, what);
+    if (reset)
+      ahb_expect(REG_REFILL_COUNT, 32'(AREA_COLUMNS), what);
+  endtask
+
+  task automatic test_reset_ahb_fetch();
+    real delay;
+    real offset;
+    real first_ar;
+    int  first_step;
+    int  last_step;
+    int  fetches;
+    int  before_reset;
+    int  failed;
+    int  p;
+    int unsigned errors;
+
+    set_layout(0);
+    program_registers(1);
+    axi_latency_min = 3;
+    axi_latency_max = 6;
+    wait_refill_idle("reset_ahb_fetch: start");
+
+    // First AR address after t0 with no reset
+    fetch_reset_step(7, 2, 87, 100, 0, 0.0, delay);
+    $display("reset_ahb_fetch: first AR address at t0 + %0.3f ns with no reset", delay);
+
+    // Offsets from before the grant to just after the first AR address
+    first_step   = int'($ceil((delay - FETCH_SWEEP_BEFORE_NS - FETCH_GRID_NS) / FETCH_SWEEP_STEP_NS));
+    last_step    = int'($floor((delay + FETCH_SWEEP_AFTER_NS - FETCH_GRID_NS) / FETCH_SWEEP_STEP_NS));
+    fetches      = 0;
+    before_reset = 0;
+    failed       = 0;
+    for (int j = first_step; j <= last_step; j++) begin
+      offset = FETCH_GRID_NS + FETCH_SWEEP_STEP_NS * j;
+      p      = (7 + j + 64) % 8;
+      errors = error_count;
+      fetch_reset_step(p, (2 + j + 64) % 4, 87 + 13 * ((j + 63) % 3), 23 + (j + 64) % 64, 1, offset, first_ar);
+      if (error_count != errors)
+        failed++;
+      if (first_ar >= 0.0) begin
+        fetches++;
+        if (first_ar < offset)
+          before_reset++;
+        $display("reset_ahb_fetch: hresetn at t0 + %0.2f ns, port %0d: fetch with first AR address at t0 + %0.3f ns, %0d check failures",
+                 offset, p, first_ar, error_count - errors);
+      end
+      else
+        $display("reset_ahb_fetch: hresetn at t0 + %0.2f ns, port %0d: no fetch, %0d check failures", offset, p,
+                 error_count - errors);
+      if (j == first_step && first_ar >= 0.0)
+        report_error("reset_ahb_fetch: case not set up (a fetch started with the earliest hresetn)");
+    end
+    if (fetches == 0 || before_reset == 0)
+      report_error($sformatf("reset_ahb_fetch: case not set up (%0d steps with a fetch, %0d with the first AR address before hresetn)",
+                             fetches, before_reset));
+    $display("reset_ahb_fetch: %0d steps from t0 + %0.2f to t0 + %0.2f ns, %0d with a fetch, %0d failing",
+             last_step - first_step + 1, FETCH_GRID_NS + FETCH_SWEEP_STEP_NS * first_step,
+             FETCH_GRID_NS + FETCH_SWEEP_STEP_NS * last_step, fetches, failed);
   endtask
 
   // ==========================================================================
@@ -2928,11 +3134,13 @@ module swc_top_tb;
       test_name = "workload";
 
     case (test_name)
-      "workload":    watchdog_ns = 60000.0;
+      "workload":    watchdog_ns = 200000.0;
       "random":      watchdog_ns = 80000.0;
       "reset_phase": watchdog_ns = 100000.0;
       "reset_swc":   watchdog_ns = 80000.0;
       "reset_core":  watchdog_ns = 200000.0;
+      "reset_ahb":   watchdog_ns = 300000.0;
+      "reset_ahb_fetch": watchdog_ns = 300000.0;
       "retire":      watchdog_ns = 200000.0;
       default:       watchdog_ns = 60000.0;
     endcase
@@ -2955,7 +3163,11 @@ module swc_top_tb;
       end
       "reset_swc":   test_reset_swc();
       "reset_noc":   test_reset_noc();
-      "reset_ahb":   test_reset_ahb();
+      "reset_ahb":   begin
+        test_reset_ahb();
+        test_reset_ahb_fetch();
+      end
+      "reset_ahb_fetch": test_reset_ahb_fetch();
       "reset_all":   test_reset_all();
       "reset_phase": test_reset_phase();
       "position":    test_position();
