@@ -65,8 +65,8 @@ CI.
 
 Sign-off's sdc check reads a -reference_pin as the mean clock arrival at
 the registers, which it cannot see inside the partition's view, so it
-takes the new delays as looser and tighter than the limits (run
-top_route_16's first sign-off, ``--only slack,sdc,electrical,clocks,constrained``):
+takes the new delays as looser and tighter than the limits (the partial
+sign-off of top_route_16 in run top_signoff_15):
 
 .. code-block:: text
 

@@ -78,3 +78,8 @@ top_signoff_12,2026-12-25,swc_top,signoff,0.0415,,0.0054,,0,5826,21729,layout A 
 power_02,2026-12-25,swc_top,power,,,,,,,,power split of layout C against release 1.3: 192.615 to 119.082 mW; macro clock pins 94.33 to 21.96 mW (72.37 mW saved as expected); gates cost 0.189 mW; every macro clocked exactly in its access cycles (make power-split); no register gating
 release_05,2026-12-25,all,release,0.0415,,0.0006,0,0,,,clean clone of efc432b: make signoff --release built both levels in 8 min; the partition's faults stopped on a full disk; a second call on the same clone rebuilt nothing and gave swc_port (29) and swc_top (31) SIGNOFF PASS with every own check passing in 28 min; DEFs equal port_route_07 and top_route_12; make handoff 7 min; handoff-check failed the top's timing on unraised views; at af5e300 handoff-check 306 pass and handoff-cases 16 of 16; CI 13 steps 16.2 min
 margins_05,2026-12-25,all,margins,0.0415,,0.0054,,,,,class margins on port_route_07 and top_route_12 in the release build: 372 class checks none negative; SRAM clock gate enables +44.7 ps setup at SS and +96.5 ps hold at FF; macro inputs +98.3 to +46.9 ps setup at SS
+fetch_reset_01,2026-12-26,swc_top,rtl,,,,,,,,a fetch granted just before hresetn read its address from the reset registers; refill copy of PIC_BASE and STRIP_PITCH held at fill_start; reset_ahb sweeps hresetn over 64 steps of 0.75 ns and fails 2 on the previous RTL; workload window 100000 cycles: 7939 reads per kcycle
+core_budgets_01,2026-12-26,swc_top,constraints,0.0465,,0.0035,,,,,core budgets count from the partition pin plus its mean insertion (202.1 SS 147.7 TT 115.9 FF); make core-budgets passes 3040 delays a corner and its case fails FF; sign-off's sdc reads the pin as the mean and fails input_delay and output_delay (tool rows)
+top_route_16,2026-12-26,swc_top,6_final,0.0465,,0.0035,0,0,5767,50362,release 2.2 layout from synthesis with the refill copy and the new core budgets; flat setup +9.35 hold +1.85 ps; skew 68.2 ps; hold buffers 8.02%; SLVT 2.09%; shift setup +76.2 ps after the recoveries
+port_signoff_08,2026-12-26,swc_port,signoff,0.0074,,0.0006,,0,1992,9138,port_route_07 signed off again on the RTL and testbench of release 2.2 with --record: SIGNOFF PASS; 7939 reads per kcycle; 2.97 mW
+top_signoff_15,2026-12-26,swc_top,signoff,0.0465,,0.0035,,0,5767,21918,top_route_16 with --record: SIGNOFF OPEN on sdc input_delay and output_delay (tool rows); 117.49 mW; IR 0.59%; 18 of 18 faults; mutants 96.7% all 100% control
