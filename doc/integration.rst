@@ -351,7 +351,9 @@ out, and they source no helper and read no variable. Times are in ps and
 capacitances in fF, the units of the ASAP7 cell libraries, and a reader
 whose first library uses other units must convert them. The port budgets
 count from the register whose clock arrival is nearest the mean at that
-corner (section 1), so each corner has its own file. The files keep the
+corner, and the top's core budgets from the partition's clk_core pin with
+the partition's insertion at that corner added to the delays (section 1),
+so each corner has its own file. The files keep the
 ``set_driving_cell`` and ``set_load`` lines of the project's constraints.
 
 Every Liberty file is written in a session that loads one corner only,
