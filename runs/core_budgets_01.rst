@@ -28,7 +28,13 @@ partition, one corner a session, with the partition's own constraints and
 sign-off's definition of the mean, and writes the committed table
 ``constraints/swc_top/core_insertion.tcl``. ``make core-insertion-check``
 compares the table with a fresh measurement before the top's clock tree
-and before ``make signoff``.
+and before ``make signoff``, and ``make core-insertion-case`` shows it
+failing on a table whose fast insertion is 100.0 ps:
+
+.. code-block:: text
+
+   FAIL  core insertion: .../case/core_insertion.tcl differs from the routed partition; run make core-insertion
+   core-insertion-case: a stale fast insertion fails the check
 
 =======  ========================  ====================================
 Corner   View                      Mean clk_core insertion behind the pin
