@@ -82,7 +82,10 @@ sign-off of top_route_16 in run top_signoff_15):
         [-0.2521, 0.5979] ns against the mean clock arrival at SS (min at most -0.05, max at least 0.8)
 
 Both items stand in ``signoff/pending`` with a reason that starts with
-'tool:', and ``make core-budgets`` stands in for them. The same run passed
+'tool:', and ``make core-budgets`` stands in for them. The early run that
+CI makes on the top's synthesized netlist takes port delays as written and
+fails the same two items; they stand there as early rows with the same
+reason, and that run is PARTIAL again. The same run passed
 slack, electrical, clocks and constrained, with the worst setup at +46.5 ps
 (SS) and the worst hold at +3.5 ps (FF).
 
