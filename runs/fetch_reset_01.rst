@@ -69,6 +69,15 @@ beside it, and the AXI model answers in 3 to 6 clk_noc cycles without
 back-pressure. The sweep runs inside ``reset_ahb`` because the sign-off
 takes twelve runs at most.
 
+Two variants of the copy were run by hand with ``+test=reset_ahb`` and the
+RTL's assertions out. The copy that also loads in the cycle of
+``fill_start`` fails the sweep at t0 + 8.60 ns as the previous RTL does (93
+check failures). The copy whose load flag is not held across that cycle
+passes: it loses a register change that lands exactly in the cycle of
+``fill_start``, so a write in that cycle would reach no later column until
+the next write. No test writes a register in that cycle, and this stays
+open.
+
 4. Workload window
 ------------------
 
