@@ -75,8 +75,8 @@ RTL's assertions out. The copy that also loads in the cycle of
 check failures). The copy whose load flag is not held across that cycle
 passes: it loses a register change that lands exactly in the cycle of
 ``fill_start``, so a write in that cycle would reach no later column until
-the next write. No test writes a register in that cycle, and this stays
-open.
+the next write. No test aims a write at that cycle, the other runs were
+not tried with this variant, and it stays open.
 
 4. Workload window
 ------------------
