@@ -83,3 +83,4 @@ core_budgets_01,2026-12-26,swc_top,constraints,0.0465,,0.0035,,,,,core budgets c
 top_route_16,2026-12-26,swc_top,6_final,0.0465,,0.0035,0,0,5767,50362,release 2.2 layout from synthesis with the refill copy and the new core budgets; flat setup +9.35 hold +1.85 ps; skew 68.2 ps; hold buffers 8.02%; SLVT 2.09%; shift setup +76.2 ps after the recoveries
 port_signoff_08,2026-12-26,swc_port,signoff,0.0074,,0.0006,,0,1992,9138,port_route_07 signed off again on the RTL and testbench of release 2.2 with --record: SIGNOFF PASS; 7939 reads per kcycle; 2.97 mW
 top_signoff_15,2026-12-26,swc_top,signoff,0.0465,,0.0035,,0,5767,21918,top_route_16 with --record: SIGNOFF OPEN on sdc input_delay and output_delay (tool rows); 117.49 mW; IR 0.59%; 18 of 18 faults; mutants 96.7% all 100% control
+release_08,2026-12-26,all,release,0.0465,,0.0035,0,0,,,clean clone of 25bc712: make signoff --release built both levels and signed off in 48 min; swc_port SIGNOFF PASS; swc_top FAIL on sdc input_delay and output_delay alone (tool rows open nothing at release); DEFs equal the working build's; handoff 9 min; handoff-check every check passed (311 PASS lines) in 41 min; handoff-cases 16 of 16; margins 384 none negative
