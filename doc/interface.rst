@@ -161,6 +161,40 @@ on a rising edge of ``clk_swc``. ``clk_noc`` and ``hclk`` are asynchronous
 to every other clock. clk_noc and hclk run at their rated frequencies;
 other rates are not specified.
 
+1.4 Latencies
+-------------
+
+The most cycles that each step below takes are counted from the edge of its
+first event to the edge that presents the second, or that completes the
+access. Each synchronizer counts three edges of its clock at the worst phase
+between the clocks, and the times are at the rated frequencies.
+
+==============================================  ===============================  ========================
+From                                            To                               At most
+==============================================  ===============================  ========================
+a column becoming fetchable (QUEUED with        its first burst address on       13 clk_swc + 5 clk_noc
+``CTRL.REFILL_EN`` at 1) with no column ahead   ``axi_araddr``                   cycles (22.4 ns)
+of it in the refill order and
+``STATUS.REFILL_BUSY`` at 0
+the last beat of a column's fetch on the AXI    the column's bit at 1 in         1 clk_noc + 14 clk_swc
+read data channel, the port keeping its         ``cN_area_ready``                cycles (15.9 ns)
+position
+a block descriptor accepted with no earlier     ``cN_data_valid`` at 1 with the  13 clk_coreN cycles
+descriptor of the port outstanding and its      block's first beat               (26 ns), 21 (42 ns)
+columns at 1 in ``cN_area_ready``                                                when refill writes
+                                                                                 into the port's macro
+an AHB access taken                             its completion (``hreadyout``    9 hclk cycles (45 ns)
+                                                at 1)
+==============================================  ===============================  ========================
+
+Each position or port reset of another port that reaches the scoreboard
+meanwhile, and queues no column ahead of it, adds at most two clk_swc cycles
+to the first step. A read that a refill write denies
+is issued again eight clk_swc cycles later (section 11). The rows of one
+fetch that write one bank lie five and eleven beats apart in turn, and
+eleven beats take longer than eight clk_swc cycles, so no read is denied
+more than twice.
+
 2. Descriptors
 ==============
 
@@ -222,9 +256,11 @@ change only at a position change, and that waits for the block.
 Each port issues at most one 64-bit read each clk_swc cycle. A block row
 takes ``((ax mod 8) + w + 7) div 8`` reads. The return channel delivers one
 beat each clk_coreN cycle and consumes up to three words of a row at once, so
-a port is limited by its read rate for every block width. A port that
+a port is limited by its read rate for every block except one 8 samples
+wide with ax a multiple of 8, whose rows take one read each. A port that
 streams blocks alone, with ``cN_data_ready`` at 1 and no refill running,
-issues at least seven reads in every eight clk_swc cycles. A block answered
+averages at least seven reads in eight clk_swc cycles, and on such 8-wide
+blocks at least seven beats in eight clk_coreN cycles. A block answered
 with an error beat alone reads no bank, so READ_COUNT does not count it.
 
 3.1 Sustained workload
