@@ -259,9 +259,10 @@ beat each clk_coreN cycle and consumes up to three words of a row at once, so
 a port is limited by its read rate for every block except one 8 samples
 wide with ax a multiple of 8, whose rows take one read each. A port that
 streams blocks alone, with ``cN_data_ready`` at 1 and no refill running,
-averages at least seven reads in eight clk_swc cycles, and on such 8-wide
-blocks at least seven beats in eight clk_coreN cycles. A block answered
-with an error beat alone reads no bank, so READ_COUNT does not count it.
+averages at least seven reads in eight clk_swc cycles, except on such
+8-wide blocks, where it averages at least seven beats in eight clk_coreN
+cycles. A block answered with an error beat alone reads no bank, so
+READ_COUNT does not count it.
 
 3.1 Sustained workload
 ----------------------
